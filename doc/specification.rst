@@ -1,0 +1,399 @@
+==========================================
+Conegliano-DPI Prefilter Engine
+==========================================
+
+.. ruled banner
+.. specification.rst  -- engine specification, floorplan and clocking
+
+1 Design
+========
+
+The Conegliano-DPI engine finds byte patterns in reassembled TCP payload for
+a 200G network security processor. One engine serves one direction. It is a
+hardened block in ASAP7 at 1.1 GHz with a top level (``cdpi_top``) and four
+identical slice partitions (``cdpi_slice``, instances ``u_slice0`` to
+``u_slice3``).
+
+The top takes 256-bit payload beats on a valid/ready port, assigns each flow
+to a fixed slice, restores the flow's context from a 2,048-flow context store
+and drives the payload east to the slices. Each slice cuts its payload into
+content-defined blocks by winnowing, fingerprints the block ends, looks them
+up in eight signature banks and queues the hits for a byte-serial
+Aho-Corasick verifier. The verifier rereads the payload from a history ring
+and emits 64-bit match records, which the top merges into one record queue
+and drives out on the east edge. A four-phase register port on its own clock
+loads all tables.
+
+The engine sustains 24 payload bytes a cycle (26.4 GB/s) over the four slices
+when 1% of the block lookups hit and the sender keeps to the rules of
+section 9.
+
+2 Terms
+=======
+
+The following terms are used throughout.
+
+=================  ==========================================================
+Term               Meaning
+=================  ==========================================================
+segment            beats of one flow from ``pl_sof`` to ``pl_eof``
+position           byte index inside a segment, from 0; the eight carry
+                   bytes of the previous segment are positions -8 to -1
+slice beat         64 bits (eight bytes) of payload inside a slice
+window end         a position i at which the winnowing window [i-7, i] closes
+block end          a position selected by some window
+candidate          a block end whose fingerprint hits a signature entry
+walk               the verifier's pass over consecutive positions
+=================  ==========================================================
+
+3 Winnowing
+===========
+
+3.1 Two-byte hash
+-----------------
+
+Every position i has a 12-bit hash of the byte pair that ends there, with
+a = byte(i-1) and c = byte(i)::
+
+   h(i) = ((a << 4) ^ c ^ (c << 8) ^ (a >> 2) ^ (c << 5)) & 0xFFF
+
+The hash of a pair of zero bytes is zero.
+
+3.2 Selection
+-------------
+
+The window that ends at position i holds h(i-7) to h(i) (w = 8). It selects
+the rightmost position of its minimum hash, sel(i). Because sel(i) never
+decreases from one window to the next, block ends are found in order. A
+window whose selection differs from that of the window before it emits one
+block end at sel(i), and its block is the bytes after sel(i-1) up to and
+including sel(i). A block is therefore 1 to 8 bytes long.
+
+Windows are evaluated for every position of a segment, from 0 to the last
+position E. A block end may lie in the carry (positions -7 to -1) when the
+previous segment left it undecided.
+
+3.3 Segment context
+-------------------
+
+A flow's context is 78 bits. It holds the carry (the last eight bytes of the
+previous segment), the offset of the last block end before the segment end,
+and the verifier's saved state. The carry restores h(-7) to h(-1) and the
+offset restores sel(-1) = -1 - offset, so that block ends and fingerprints
+of a flow do not depend on where its segments were cut.
+
+The context is laid out as follows.
+
+=========  =====  ============================================================
+Bits       Field  Meaning
+=========  =====  ============================================================
+63:0       carry  byte at position E-7+k in bits 8k+7:8k
+72:64      state  verifier state after the segment end
+73         walk   the state field is valid
+76:74      off    E - sel(E), 0 to 7
+77         --     zero
+=========  =====  ============================================================
+
+A zero context (``pl_new``, or a flow never seen since reset) is eight zero
+bytes with offset 0, so the first window that can emit a block end inside
+a new flow is the one ending at position 7, unless payload hashes are zero.
+
+4 Fingerprints and signature entries
+====================================
+
+4.1 Fingerprint
+---------------
+
+The fingerprint of a block of n bytes that ends at position q is 27 bits::
+
+   E(x)  = x ^ (x << 9) ^ (x << 19)                  (27 bits)
+   f     = (0x13A5C7 * n)  ^  XOR over j = 0 .. n-1 of rotl27(E(byte(q-j)), (7*j) % 27)
+
+Here rotl27 rotates a 27-bit value left. The fingerprint is split into the
+bank f[2:0], the row f[9:3], the entry in the row f[10] and the tag f[26:11].
+
+4.2 Signature banks
+-------------------
+
+Each slice has eight banks of 128 rows of 64 bits. Entry 0 of a row is bits
+31:0 and entry 1 is bits 63:32. An entry is laid out as follows.
+
+=======  ======  ==============================================================
+Bits     Field   Meaning
+=======  ======  ==============================================================
+31       valid   the entry is loaded
+30:15    tag     f[26:11]
+14:9     ahead   how far past the block end the walk must run, 0 to 61
+8:0      --      zero
+=======  ======  ==============================================================
+
+A lookup hits when the entry is valid and its tag equals the block's tag.
+The requirements call the second field the verifier start state. In this
+engine it is the walk extent: every walk enters the automaton at the root,
+16 bytes before the block end, because a walk that started inside the
+automaton would accept the bytes before the block without checking them.
+
+4.3 Patterns
+------------
+
+A pattern is stored under its second block. The compiler computes the
+pattern's own windows (those that lie wholly inside it, ending at pattern
+offsets 8 to L-1) and their distinct selections e1 < e2 < ... . Wherever
+the pattern occurs, these positions are block ends and no other block end
+lies between e1 and the last of them, whatever bytes surround it, so the
+block (e1, e2] is always formed. The first block depends on the byte before
+the pattern and is never used.
+
+The compiler accepts patterns of 17 to 64 bytes. A pattern of 17 bytes has
+two disjoint windows of its own and so always two distinct selections. The
+compiler rejects a pattern that is a substring of another loaded pattern, a
+pattern whose entry is taken by a different tag, and a pattern set that
+needs more than 512 states or cannot place a transition (section 5.2). For
+a pattern of length L the entry's ahead field is at least L - 1 - e2.
+
+5 Verifier
+==========
+
+5.1 Automaton
+-------------
+
+The verifier runs one Aho-Corasick automaton of up to 512 states. State 0
+is the root. One step reads the transitions of the current state S for the
+current byte c:
+
+* a stored transition (S, c) moves to its next state and consumes c,
+* otherwise, at the root, the automaton stays at the root and consumes c,
+* otherwise it moves to fail(S) and does not consume c (one more cycle).
+
+When a step consumes the byte at position t and enters a state with its
+output flag set, the verifier reports the state's rule ID with end offset t.
+Because no pattern is a substring of another, a state reports at most one
+rule.
+
+5.2 Transition store and rule table
+-----------------------------------
+
+The transition store has two ways of 256 rows of 64 bits, two entries a
+row. A transition (S, c) lies in row H0(S, c) of way 0 or row H1(S, c) of
+way 1, in either entry::
+
+   H0(S, c) = (S[7:0] ^ c ^ (S[8] << 7)) & 0xFF
+   H1(S, c) = rotl8(c, 3) ^ S[8:1] ^ S[0]
+
+============  ========  ========================================================
+Bits          Field     Meaning
+============  ========  ========================================================
+31            valid     the entry is loaded
+30:22         state     from-state S
+21:14         byte      input byte c
+13:5          next      next state
+4:0           --        zero
+============  ========  ========================================================
+
+The rule table has 256 rows of 64 bits. Row r holds state 2r in bits 31:0
+and state 2r+1 in bits 63:32.
+
+============  ========  ========================================================
+Bits          Field     Meaning
+============  ========  ========================================================
+8:0           fail      failure link
+9             out       the state reports a rule
+21:10         rule      rule ID
+27:22         depth     length of the state's string, 0 to 63
+31:28         --        zero
+============  ========  ========================================================
+
+5.3 Walks
+---------
+
+A candidate at block end q asks for the positions from q - 16 to q + ahead
+to be walked without a gap, starting at the root no later than q - 16. A
+pattern occurrence that starts at s has its key block end at q = s + e2 with
+e2 at most 16, so the walk sees the whole occurrence. The verifier serves a
+segment's candidates in order and keeps one position p (the next byte to
+walk) and one state S:
+
+1. At the segment start, p = 0 and S is the saved state if the walk flag is
+   set, else the root. While depth(S) > p (an occurrence that began in the
+   previous segment may still be running), the verifier walks on.
+2. For each candidate, if q - 16 > p, the walk restarts at the root at
+   position q - 16. It then walks until p passes min(q + ahead, E).
+3. At the segment end the saved state must come from a walk that began at
+   the root no later than E - 23, or at the segment start. If the running
+   walk did, it continues to E. Otherwise a new walk starts at the root at
+   max(E - 23, 0) (from the segment-start state if E < 23) and runs to E.
+   Reports are suppressed at positions that this segment has walked before.
+4. The state after E is written back with the walk flag set.
+
+Each position of a segment reports at most once, so each occurrence of a
+loaded pattern is reported exactly once: by the walk of its own candidate if
+it ends in the segment of that candidate, or by the resumed walk of the next
+segment. A block end inside the carry lies at -7 or later, so its walk
+reaches back to -23 at most, which is why the end-of-segment walk covers 24
+positions (the plan estimated 16). A walk never reads a byte of an earlier
+segment, and no walk runs more than 16 + 61 positions past a restart.
+
+5.4 Match record
+----------------
+
+The match record is 64 bits.
+
+=========  ============  ======================================================
+Bits       Field         Meaning
+=========  ============  ======================================================
+10:0       flow          flow ID
+22:11      rule          rule ID
+38:23      end           position of the last byte of the match
+40:39      slice         slice that found it
+62:41      --            zero
+63         uninspected   zero in the base stepping (reserved for a dropped
+                         candidate)
+=========  ============  ======================================================
+
+Records of one flow leave in the order of their end positions. Records of
+different slices interleave in any order.
+
+6 Slice
+=======
+
+6.1 Data path
+-------------
+
+The slice takes 256-bit beats into a four-beat input buffer. Every beat is
+written into the history ring as soon as it arrives (two 64-bit words a
+cycle), ahead of the lookup. A segment starts at a fresh ring word, so
+position p lies in ring word base + p/8. The ring holds 256 words (2 KB) in
+two ``fakeregfile_128x64`` macros, even words in one and odd words in the
+other. The writer never overwrites a word at or after position p - 24 of
+the segment that the verifier is working on.
+
+The hash and winnow stage takes one slice beat a cycle. Each beat has eight
+window ends and so up to eight block ends. The lookup serves up to ``LANES``
+block ends a cycle (planned 4) in offset order. A block end that would meet
+a bank already taken in that cycle waits, with all later block ends, for the
+next cycle. A beat therefore takes one cycle unless it has more block ends
+than lanes or two of them meet in one bank. Hits enter an eight-entry
+candidate queue in order, followed by a segment-end marker.
+
+6.2 Pending contexts
+--------------------
+
+A segment holds one of four pending slots from its first beat until the
+top confirms the write-back of its context. A new segment whose flow holds
+a pending slot takes its context from that slot (the carry and offset when
+the prefilter reaches it, the state when the verifier reaches it), never
+from the copy that came from the store. A segment with ``pl_new`` takes a
+zero context. The slice stops taking beats while all four slots are held.
+
+6.3 Control registers
+---------------------
+
+The slice has a control register whose bit 0 is reserved for the drop mode
+of the B0 stepping and has no effect in the base stepping, and a candidate
+counter.
+
+7 Top
+=====
+
+7.1 Dispatcher
+--------------
+
+The slice of a flow is the XOR of the flow ID's bit pairs::
+
+   slice = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^ f[9:8] ^ {1'b0, f[10]}
+
+A beat moves when ``pl_valid`` and ``pl_ready[slice]`` are both high.
+``pl_ready[k]`` is registered and is high when slice k has a free input
+buffer beat (credit). The dispatcher registers the beat at the west edge,
+reads the flow's context for a first beat without ``pl_new`` and sends the
+beat east with the context.
+
+7.2 Context store
+-----------------
+
+The store holds 2,048 words of 78 bits in two ``fakeram7_2048x39`` macros
+(bits 38:0 and 77:39) and performs one access a cycle. After ``rst_n`` it
+writes zero to every word, with ``pl_ready`` low, in 2,048 cycles. Reads have
+priority. A write-back that has waited four cycles takes the store by
+holding ``pl_ready`` low for one cycle. The confirmation of a write travels
+to its slice in the same pipeline as the beats, so a slice sees reads and
+write confirmations in the order in which the store served them.
+
+7.3 Record merge
+----------------
+
+The top merges the slices' records round-robin into a 128-entry queue in a
+``fakeregfile_128x64`` and drives them from output registers at the east
+edge. ``rec_valid`` and ``rec_data`` hold until ``rec_ready``.
+
+8 Registers
+===========
+
+The register space is 16-bit addressed with 64-bit data. Address bit 15
+selects the slice tables; below it lie the top registers.
+
+8.1 Top registers
+-----------------
+
+============  ======  =========  ==================================================
+Address       Name    Access     Contents
+============  ======  =========  ==================================================
+0x0000        ID      RO         0x0000_0001_4344_5049
+0x0001        STATUS  RO, W1C    [3:0] sender rule broken by slice k (sticky),
+                                 [8] context clear done
+0x0002        BEATS   RO         payload beats taken since reset
+0x0003        RECORDS RO         match records sent since reset
+0x0004        SCRATCH RW         no function
+other         --      --         read as zero, writes ignored
+============  ======  =========  ==================================================
+
+8.2 Slice tables
+----------------
+
+For ``reg_addr[15]`` = 1, bit 14 broadcasts a write to all four slices,
+bits 13:12 select the slice for a read or a single write, and bits 11:0 are
+the slice address.
+
+============  =====================  ======================================
+Slice addr    Table                  Index
+============  =====================  ======================================
+0x000-0x3FF   signature banks        [9:7] bank, [6:0] row
+0x400-0x5FF   transition store       [8] way, [7:0] row
+0x800-0x8FF   rule table             [7:0] row
+0xC00         control                [0] drop mode (reserved)
+0xC01         candidates             RO, candidates since reset
+============  =====================  ======================================
+
+Other slice addresses read as zero and ignore writes. A table write is
+applied between two lookups: a lookup issued after the write's cycle sees
+the new row, one issued before sees the old row.
+
+9 Sender rules and throughput
+=============================
+
+The sender offers a beat only for a slice whose ready bit is high, never
+interleaves two segments of one slice, keeps segments to at most 16,384
+bytes, and sets ``pl_bytes`` only on the last beat. It keeps all four slices
+busy by interleaving segments of different slices; one flow alone runs at
+one slice's rate.
+
+A broken rule is flagged in STATUS. A beat without ``pl_sof`` that does not
+continue the slice's open segment (another flow, or no open segment) is
+taken and dropped. A first beat that arrives while the slice's segment is
+still open ends that segment at its last byte and starts the new one.
+
+10 Clocks and resets
+====================
+
+The core clock ``clk`` runs at 1.1 GHz (0.909 ns). ``reg_clk`` runs at
+200 MHz and is asynchronous to ``clk``. Both resets are active low and
+synchronous to their clock at the port. Every flop resets synchronously.
+
+A core reset (``rst_n``) clears the pipelines, drops records in flight and
+clears the context store. Tables in SRAM keep their contents. ``pl_ready``
+stays low and the register port takes no new request until the clear is
+done. A register access that the core had not finished is performed after
+the clear, once. A register reset (``reg_rst_n``) alone ends the register
+side's handshake. A late acknowledge of the old access never completes a
+new request, because the register side takes a request only while the
+core reports idle through its synchronizer.
