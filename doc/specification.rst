@@ -218,11 +218,14 @@ walk) and one state S:
    previous segment may still be running), the verifier walks on.
 2. For each candidate, if q - 16 > p, the walk restarts at the root at
    position q - 16. It then walks until p passes min(q + ahead, E).
-3. At the segment end the saved state must come from a walk that began at
-   the root no later than E - 23, or at the segment start. If the running
-   walk did, it continues to E. Otherwise a new walk starts at the root at
-   max(E - 23, 0) (from the segment-start state if E < 23) and runs to E.
-   Reports are suppressed at positions that this segment has walked before.
+3. At the segment end the saved state must come from a walk that covers
+   position E - 23 (or the segment start, if E < 23) without a gap from a
+   root start or from the segment-start state. If the running walk began at
+   or before that position and has reached it, it continues to E. Otherwise
+   a new walk starts at the root at E - 23 (from the segment-start state at
+   position 0 if E < 23) and runs to E. Reports are suppressed at positions
+   that this segment has walked before. A segment without candidates near
+   its end therefore costs at most 24 walk steps, whatever its length.
 4. The state after E is written back with the walk flag set.
 
 Each position of a segment reports at most once, so each occurrence of a
@@ -232,6 +235,12 @@ segment. A block end inside the carry lies at -7 or later, so its walk
 reaches back to -23 at most, which is why the end-of-segment walk covers 24
 positions (the plan estimated 16). A walk never reads a byte of an earlier
 segment, and no walk runs more than 16 + 61 positions past a restart.
+
+While the verifier has no candidate of its segment to serve, the prefilter
+reports the lowest block end q that a later candidate of the same segment can
+still have (the bound). Every later walk starts at or after bound - 16, so
+the history ring may overwrite everything before that. Without this a
+segment longer than the ring, with no candidate, would stop the slice.
 
 5.4 Match record
 ----------------
@@ -392,8 +401,9 @@ synchronous to their clock at the port. Every flop resets synchronously.
 A core reset (``rst_n``) clears the pipelines, drops records in flight and
 clears the context store. Tables in SRAM keep their contents. ``pl_ready``
 stays low and the register port takes no new request until the clear is
-done. A register access that the core had not finished is performed after
-the clear, once. A register reset (``reg_rst_n``) alone ends the register
+done. A register access that is still open at a core reset is performed
+again after the clear and acknowledged once. Every register access is
+idempotent, so the repeat is harmless. A register reset (``reg_rst_n``) alone ends the register
 side's handshake. A late acknowledge of the old access never completes a
 new request, because the register side takes a request only while the
 core reports idle through its synchronizer.

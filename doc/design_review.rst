@@ -1,0 +1,75 @@
+=====================================
+Design Review of the Architecture Plan
+=====================================
+
+.. design_review.rst -- review findings and their coverage
+
+1 Result
+========
+
+The plan was reviewed once before design work, from the requirements and the
+plan alone. Each finding below was shown with a failing case. The plan was
+then fixed, and the specification carries the fix. The last column names the
+testbench run or layout run that covers the finding.
+
+The findings are listed in the following table.
+
+=====  ========  =====================================  =====================================  ==========================
+ID     Severity  Failing case                           Fix                                    Covered by
+=====  ========  =====================================  =====================================  ==========================
+DR-1   high      A 20-byte pattern at flow bytes 84 to  The verifier saves the state of a      bench ``test=span``
+                 103 whose segment ends at byte 99.     walk over the segment's last bytes,
+                 Its key block end (95) is found only   and a candidate early in the next
+                 in the next segment, and the walk      segment continues from it
+                 from byte 84 has nothing to read.      (specification section 5.3).
+DR-2   high      Whole segments sent back to back to    ``pl_ready`` has one registered bit    bench ``test=stream``
+                 random slices behind one shared        a slice, and interleaving segments
+                 ready run near one slice's rate.       of different slices is the sender's
+                                                        rule (specification section 9).
+DR-3   high      Power-up contents of the context       ``pl_new`` starts from a zero          bench ``test=reuse``
+                 store, or a reused flow ID, restore    context, and the top clears all
+                 random carry bytes and states.         2,048 words after ``rst_n`` with
+                                                        ``pl_ready`` low.
+DR-4   high      A run of 0x90 under a pattern whose    Beats enter the history ring on        bench ``test=flood``
+                 second block is 0x90 fills the         arrival, ahead of the lookup, and a
+                 candidate queue. The ring stops        walk needs at most 61 bytes past its
+                 behind the lookup and the running      block end, which the input buffer
+                 walk waits for a byte forever.         holds.
+DR-5   high      The verifier loop needs about 1,010    The loop is built in LVT and SLVT      slice placement runs
+                 ps in RVT cells against 909 ps.        cells and its three macros share one   (``runs/``)
+                                                        clock branch.
+DR-6   medium    A context read issued by the slice     The dispatcher reads the context       bench ``test=stream``,
+                 costs about 8 cycles at every          when it takes the first beat, and the  throughput model
+                 segment start.                         context travels with the payload.
+DR-7   medium    A core reset during a register read    The core side captures address and     bench ``test=resets``
+                 pulses the acknowledge, and a          data on the synchronized request, held
+                 register reset lets a late             flops have no reset, and a request is
+                 acknowledge complete the next access.  taken only while the core reports idle.
+DR-8   medium    ECO 2 emits one record a drop and      One uninspected record a segment, at   B0 stepping
+                 floods the record path.                its end.
+DR-9   medium    The macros and hold buffers fill a     The slice is about 175 by 120 um,      slice floorplan run
+                 120 by 155 um slice to 50%.            sized from the first synthesis.
+DR-10  medium    The top's grid drops about 3.4% with   2.5% at the top and 0.5% in each       first full pass
+                 one feed point a bump, over a 2.0%     slice, with the top fed across each
+                 share.                                 bump's width.
+=====  ========  =====================================  =====================================  ==========================
+
+2 Findings from the specification
+=================================
+
+Two faults were found while the specification was written. They change the
+plan and are listed here with their cases.
+
+=====  ========  =====================================  =====================================  ==========================
+ID     Severity  Failing case                           Fix                                    Covered by
+=====  ========  =====================================  =====================================  ==========================
+DR-11  high      A block end in the carry (position     The end-of-segment walk covers 24      bench ``test=span``
+                 -7) whose pattern starts 16 bytes      positions, not 16.
+                 earlier begins at -23. A saved state
+                 from the last 16 bytes misses it.
+DR-12  medium    A pattern longer than the tail walk    The saved state comes from the         bench ``test=span``
+                 crosses a segment end after its        running walk when that began early
+                 candidate's walk began. A state from   enough, and the next segment resumes
+                 a fresh 16-byte walk loses the match.  while the state's depth exceeds the
+                                                        position (section 5.3).
+=====  ========  =====================================  =====================================  ==========================
