@@ -76,8 +76,8 @@ previous segment left it undecided.
 3.3 Segment context
 -------------------
 
-A flow's context is 78 bits. It holds the carry (the last eight bytes of the
-previous segment), the offset of the last block end before the segment end,
+A flow's context is 78 bits. It holds the carry (the flow's last eight
+bytes, which reach into older segments when the last one was shorter), the offset of the last block end before the segment end,
 and the verifier's saved state. The carry restores h(-7) to h(-1) and the
 offset restores sel(-1) = -1 - offset, so that block ends and fingerprints
 of a flow do not depend on where its segments were cut.
@@ -199,7 +199,7 @@ Bits          Field     Meaning
 8:0           fail      failure link
 9             out       the state reports a rule
 21:10         rule      rule ID
-27:22         depth     length of the state's string, 0 to 63
+27:22         depth     length of the state's string, held at 63 above
 31:28         --        zero
 ============  ========  ========================================================
 
