@@ -189,13 +189,17 @@ module cdpi_dispatch (
   // Store stage
   // --------------------------------------------------------------------------
 
-  logic [3:0]   b_valid;
-  logic [255:0] b_data;
-  logic [10:0]  b_flow;
-  logic         b_sof;
-  logic         b_eof;
-  logic         b_new;
-  logic [4:0]   b_bytes;
+  localparam int ZERO_COPIES = 6;
+  localparam int ZERO_BITS   = 13;
+
+  logic [3:0]             b_valid;
+  logic [255:0]           b_data;
+  logic [10:0]            b_flow;
+  logic                   b_sof;
+  logic                   b_eof;
+  logic                   b_new;
+  logic [4:0]             b_bytes;
+  logic [ZERO_COPIES-1:0] b_zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -215,6 +219,7 @@ module cdpi_dispatch (
       b_eof   <= a_eof;
       b_new   <= a_new;
       b_bytes <= a_bytes;
+      b_zero  <= {ZERO_COPIES{a_new}};
     end
   end
 
@@ -241,7 +246,15 @@ module cdpi_dispatch (
     east_eof   <= b_eof;
     east_new   <= b_new;
     east_bytes <= b_bytes;
-    east_ctx   <= b_new ? '0 : ctx_read_data;
+  end
+
+  // The zero context of a new flow is selected by six copies of b_new, each
+  // for 13 bits. One register alone would drive all 78 bits along the store
+  // macros, whose read data pins are spread over their full height.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ZERO_COPIES; i++) begin
+      east_ctx[i*ZERO_BITS +: ZERO_BITS] <= b_zero[i] ? '0 : ctx_read_data[i*ZERO_BITS +: ZERO_BITS];
+    end
   end
 
 endmodule

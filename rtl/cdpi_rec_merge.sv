@@ -73,8 +73,8 @@ module cdpi_rec_merge (
   logic [1:0]  pick;
   logic        pick_valid;
   logic        push;
-  logic [39:0] push_record;
-  logic [7:0]  queue_count;
+  logic [7:0]  queue_used;
+  logic [7:0]  queue_filled;
   logic [6:0]  queue_tail;
   logic [6:0]  queue_head;
   logic        pull;
@@ -90,8 +90,7 @@ module cdpi_rec_merge (
     end
   end
 
-  assign push        = pick_valid && (queue_count != 8'(QUEUE_DEPTH));
-  assign push_record = fifo_data[pick][fifo_head[pick]];
+  assign push = pick_valid && (queue_used != 8'(QUEUE_DEPTH));
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -102,14 +101,41 @@ module cdpi_rec_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn         <= '0;
-      queue_tail   <= '0;
       slice_credit <= '0;
     end else begin
       if (push) begin
-        turn       <= pick + 1'b1;
-        queue_tail <= queue_tail + 1'b1;
+        turn <= pick + 1'b1;
       end
       slice_credit <= fifo_pop;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Queue write register
+  // --------------------------------------------------------------------------
+
+  // The picked record is registered before the queue write, because the
+  // pick and the receive queue read take most of a cycle. A place is taken
+  // in queue_used at the pick, but the record counts in queue_filled only
+  // once written, so that a read never meets the write of its own entry.
+  logic        write_valid;
+  logic [1:0]  write_slice;
+  logic [39:0] write_record;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      queue_tail  <= '0;
+    end else begin
+      write_valid <= push;
+      queue_tail  <= queue_tail + 7'(write_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      write_slice  <= pick;
+      write_record <= fifo_data[pick][fifo_head[pick]];
     end
   end
 
@@ -122,27 +148,29 @@ module cdpi_rec_merge (
   logic        pulled;
   logic [63:0] queue_rdata;
 
-  assign pull = (queue_count != 8'd0) && (east_credit != 3'd0);
+  assign pull = (queue_filled != 8'd0) && (east_credit != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= '0;
-      queue_head  <= '0;
-      east_credit <= 3'(EAST_DEPTH);
-      pulled      <= 1'b0;
+      queue_used   <= '0;
+      queue_filled <= '0;
+      queue_head   <= '0;
+      east_credit  <= 3'(EAST_DEPTH);
+      pulled       <= 1'b0;
     end else begin
-      queue_count <= queue_count + 8'(push) - 8'(pull);
-      queue_head  <= queue_head + 7'(pull);
-      east_credit <= east_credit - 3'(pull) + 3'(east_return);
-      pulled      <= pull;
+      queue_used   <= queue_used + 8'(push) - 8'(pull);
+      queue_filled <= queue_filled + 8'(write_valid) - 8'(pull);
+      queue_head   <= queue_head + 7'(pull);
+      east_credit  <= east_credit - 3'(pull) + 3'(east_return);
+      pulled       <= pull;
     end
   end
 
   cdpi_rf_128x64 u_queue (
     .clk   (clk),
-    .we    (push),
+    .we    (write_valid),
     .waddr (queue_tail),
-    .wdata ({push_record[39], 22'd0, pick, push_record[38:0]}),
+    .wdata ({write_record[39], 22'd0, write_slice, write_record[38:0]}),
     .re    (pull),
     .raddr (queue_head),
     .rdata (queue_rdata)

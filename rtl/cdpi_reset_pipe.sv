@@ -1,5 +1,5 @@
 // ============================================================================
-// cdpi_reset_pipe.sv -- port reset register, stretch and pipeline
+// cdpi_reset_pipe.sv -- port reset register, stretch and region copies
 // ============================================================================
 
 module cdpi_reset_pipe #(
@@ -35,24 +35,45 @@ module cdpi_reset_pipe #(
     end
   end
 
-  // release pipeline
+  // The release pipeline clears as a whole while the port is low. A reset
+  // of one cycle would otherwise let the output rise again for one cycle in
+  // the middle of the stretch.
   always_ff @(posedge clk) begin
     stage_n[0] <= port_n && (count == COUNT_W'(HOLD));
     for (int i = 1; i < STAGES; i++) begin
-      stage_n[i] <= stage_n[i-1];
+      stage_n[i] <= stage_n[i-1] && port_n;
     end
   end
 
   // The reset takes hold one cycle after the port, so that no port of the
   // block can take or acknowledge a transfer once the reset has been seen.
-  // Only the release is pipelined.
+  // Only the release is pipelined. This output serves the logic near the pin.
   assign rst_n_out = stage_n[STAGES-1] && port_n;
 
-  // Slice resets follow one stage apart along the corridor.
-  always_ff @(posedge clk) begin
-    rst_n_tap[0] <= rst_n_out;
-    for (int i = 1; i < TAPS; i++) begin
-      rst_n_tap[i] <= rst_n_tap[i-1];
+  // --------------------------------------------------------------------------
+  // Region copies
+  // --------------------------------------------------------------------------
+
+  // Tap i is one cycle behind tap i-1. A relay register carries the reset on
+  // to the next region, so that each tap drives only its own region and no
+  // reset net crosses more than one region in a cycle.
+  logic [TAPS-1:0] feed_n;
+
+  assign feed_n[0] = rst_n_out;
+
+  for (genvar i = 0; i < TAPS; i++) begin : g_tap
+    always_ff @(posedge clk) begin
+      rst_n_tap[i] <= feed_n[i];
+    end
+
+    if (i + 1 < TAPS) begin : g_relay
+      logic relay_n;
+
+      always_ff @(posedge clk) begin
+        relay_n <= feed_n[i];
+      end
+
+      assign feed_n[i+1] = relay_n;
     end
   end
 

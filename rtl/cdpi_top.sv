@@ -62,19 +62,23 @@ module cdpi_top (
   // Resets
   // --------------------------------------------------------------------------
 
+  // The west end takes the core reset straight from the port register. The
+  // corridor stage at each slice, with the slice itself, and then the merge
+  // take it one register later each, so every reset net stays within one
+  // region of the strip.
   logic       core_rst_n;
-  logic [3:0] slice_rst_n;
+  logic [4:0] region_rst_n;
   logic       reg_rst_core_n;
 
   cdpi_reset_pipe #(
     .STAGES (2),
-    .TAPS   (4),
+    .TAPS   (5),
     .HOLD   (8)
   ) u_core_reset (
     .clk       (clk),
     .rst_n     (rst_n),
     .rst_n_out (core_rst_n),
-    .rst_n_tap (slice_rst_n)
+    .rst_n_tap (region_rst_n)
   );
 
   cdpi_reset_pipe #(
@@ -199,7 +203,7 @@ module cdpi_top (
 
   cdpi_rec_merge u_rec_merge (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (region_rst_n[4]),
     .slice_valid  (rec_back_valid),
     .slice_record (rec_back_record),
     .slice_credit (west_control[4].rec_credit),
@@ -218,7 +222,8 @@ module cdpi_top (
   // The payload and table buses pass every slice and gain a stage at each, so
   // slice k sees them k + 1 stages after the dispatcher. Returns to the west
   // end take k + 1 stages. Records go to the merge east of slice 3 and take
-  // 4 - k stages, as do their credits on the way back.
+  // 4 - k stages, as do their credits on the way back. Stage k of every bus
+  // lies at slice k and takes that region's reset.
   logic [3:0]        slice_in_credit;
   logic [3:0]        slice_ctx_valid;
   logic [3:0][10:0]  slice_ctx_flow;
@@ -229,11 +234,28 @@ module cdpi_top (
   logic [3:0][63:0]  slice_cfg_rdata;
   logic [7:0]        scan_chain      [5];
   logic [63:0]       cfg_rdata_chain [5];
+  logic [2:0]        pulse_path      [4][5];
+  logic [88:0]       ctx_path        [4][5];
+  logic              rec_valid_path  [4][5];
+  logic [39:0]       rec_data_path   [4][5];
 
   assign scan_chain[0]      = scan_in[7:0];
   assign cfg_rdata_chain[4] = '0;
 
-  for (genvar k = 0; k < 4; k++) begin : g_corridor
+  // path ends at the slices, the west end and the merge
+  for (genvar k = 0; k < 4; k++) begin : g_ends
+    assign pulse_path[k][k+1]   = {slice_in_credit[k], slice_ctx_valid[k], slice_cfg_done[k]};
+    assign ctx_path[k][k+1]     = {slice_ctx_flow[k], slice_ctx_data[k]};
+    assign rec_valid_path[k][k] = slice_rec_valid[k];
+    assign rec_data_path[k][k]  = {slice_rec_data[k][63], slice_rec_data[k][38:0]};
+
+    assign {in_credit_back[k], ctx_back_valid[k], cfg_done_back[k]} = pulse_path[k][0];
+    assign {ctx_back_flow[k], ctx_back_data[k]}                     = ctx_path[k][0];
+    assign rec_back_valid[k]                                        = rec_valid_path[k][4];
+    assign rec_back_record[k]                                       = rec_data_path[k][4];
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_corridor
 
     // east bus stage
     cdpi_pipe #(
@@ -242,9 +264,9 @@ module cdpi_top (
       .RESET  (1'b1)
     ) u_east_control (
       .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     (east_control[k]),
-      .q     (east_control[k+1])
+      .rst_n (region_rst_n[j]),
+      .d     (east_control[j]),
+      .q     (east_control[j+1])
     );
 
     cdpi_pipe #(
@@ -253,9 +275,9 @@ module cdpi_top (
       .RESET  (1'b0)
     ) u_east_data (
       .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     (east_data[k]),
-      .q     (east_data[k+1])
+      .rst_n (region_rst_n[j]),
+      .d     (east_data[j]),
+      .q     (east_data[j+1])
     );
 
     // west bus stage, filled from the merge end
@@ -265,32 +287,9 @@ module cdpi_top (
       .RESET  (1'b1)
     ) u_west_control (
       .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     (west_control[k+1]),
-      .q     (west_control[k])
-    );
-
-    // returns to the west end
-    cdpi_pipe #(
-      .WIDTH  (3),
-      .STAGES (k + 1),
-      .RESET  (1'b1)
-    ) u_west_pulse (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     ({slice_in_credit[k], slice_ctx_valid[k], slice_cfg_done[k]}),
-      .q     ({in_credit_back[k], ctx_back_valid[k], cfg_done_back[k]})
-    );
-
-    cdpi_pipe #(
-      .WIDTH  (89),
-      .STAGES (k + 1),
-      .RESET  (1'b0)
-    ) u_west_ctx (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     ({slice_ctx_flow[k], slice_ctx_data[k]}),
-      .q     ({ctx_back_flow[k], ctx_back_data[k]})
+      .rst_n (region_rst_n[j]),
+      .d     (west_control[j+1]),
+      .q     (west_control[j])
     );
 
     // Only the addressed slice answers a read, so the read data of all four
@@ -301,33 +300,60 @@ module cdpi_top (
       .RESET  (1'b0)
     ) u_west_rdata (
       .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     (cfg_rdata_chain[k+1] | (slice_cfg_rdata[k] & {64{slice_cfg_done[k]}})),
-      .q     (cfg_rdata_chain[k])
+      .rst_n (region_rst_n[j]),
+      .d     (cfg_rdata_chain[j+1] | (slice_cfg_rdata[j] & {64{slice_cfg_done[j]}})),
+      .q     (cfg_rdata_chain[j])
     );
 
-    // records to the merge
-    cdpi_pipe #(
-      .WIDTH  (1),
-      .STAGES (4 - k),
-      .RESET  (1'b1)
-    ) u_rec_valid (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     (slice_rec_valid[k]),
-      .q     (rec_back_valid[k])
-    );
+    // returns of slice j and every slice east of it
+    for (genvar k = j; k < 4; k++) begin : g_return
+      cdpi_pipe #(
+        .WIDTH  (3),
+        .STAGES (1),
+        .RESET  (1'b1)
+      ) u_west_pulse (
+        .clk   (clk),
+        .rst_n (region_rst_n[j]),
+        .d     (pulse_path[k][j+1]),
+        .q     (pulse_path[k][j])
+      );
 
-    cdpi_pipe #(
-      .WIDTH  (40),
-      .STAGES (4 - k),
-      .RESET  (1'b0)
-    ) u_rec_data (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     ({slice_rec_data[k][63], slice_rec_data[k][38:0]}),
-      .q     (rec_back_record[k])
-    );
+      cdpi_pipe #(
+        .WIDTH  (89),
+        .STAGES (1),
+        .RESET  (1'b0)
+      ) u_west_ctx (
+        .clk   (clk),
+        .rst_n (region_rst_n[j]),
+        .d     (ctx_path[k][j+1]),
+        .q     (ctx_path[k][j])
+      );
+    end
+
+    // records of slice j and every slice west of it
+    for (genvar k = 0; k <= j; k++) begin : g_record
+      cdpi_pipe #(
+        .WIDTH  (1),
+        .STAGES (1),
+        .RESET  (1'b1)
+      ) u_rec_valid (
+        .clk   (clk),
+        .rst_n (region_rst_n[j]),
+        .d     (rec_valid_path[k][j]),
+        .q     (rec_valid_path[k][j+1])
+      );
+
+      cdpi_pipe #(
+        .WIDTH  (40),
+        .STAGES (1),
+        .RESET  (1'b0)
+      ) u_rec_data (
+        .clk   (clk),
+        .rst_n (region_rst_n[j]),
+        .d     (rec_data_path[k][j]),
+        .q     (rec_data_path[k][j+1])
+      );
+    end
 
   end
 
@@ -336,7 +362,7 @@ module cdpi_top (
   // slices
   cdpi_slice u_slice0 (
     .clk        (clk),
-    .rst_n      (slice_rst_n[0]),
+    .rst_n      (region_rst_n[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_chain[0]),
     .scan_out   (scan_chain[1]),
@@ -367,7 +393,7 @@ module cdpi_top (
 
   cdpi_slice u_slice1 (
     .clk        (clk),
-    .rst_n      (slice_rst_n[1]),
+    .rst_n      (region_rst_n[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_chain[1]),
     .scan_out   (scan_chain[2]),
@@ -398,7 +424,7 @@ module cdpi_top (
 
   cdpi_slice u_slice2 (
     .clk        (clk),
-    .rst_n      (slice_rst_n[2]),
+    .rst_n      (region_rst_n[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_chain[2]),
     .scan_out   (scan_chain[3]),
@@ -429,7 +455,7 @@ module cdpi_top (
 
   cdpi_slice u_slice3 (
     .clk        (clk),
-    .rst_n      (slice_rst_n[3]),
+    .rst_n      (region_rst_n[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_chain[3]),
     .scan_out   (scan_chain[4]),
