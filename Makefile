@@ -1,0 +1,171 @@
+# ==============================================================================
+# Makefile -- build, check and sign-off of the engine
+# ==============================================================================
+
+SHELL      := /bin/bash
+BUILD      ?= build
+STAMPS     := $(BUILD)/stamps
+LANES      ?= 4
+PERIOD_NS  := 0.909
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL         := rtl/cdpi_pkg.sv $(filter-out rtl/cdpi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODELS      := $(sort $(wildcard tb/models/*.sv))
+BENCH_TOP   := cdpi_tb
+BENCH_FILES := $(sort $(wildcard tb/*.sv))
+BENCH_RUNS  := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The layout include names its own targets and files. These defaults hold
+# until it is present.
+-include flow/layout.mk
+SLICE_PLACE_TARGET   ?= slice-place
+SLICE_FINAL_TARGET   ?= slice-final
+TOP_FINAL_TARGET     ?= top-final
+LAYOUT_CHECK_TARGET  ?= layout-check
+SLICE_PLACED_DEF     ?= $(BUILD)/slice/layout/placed.def
+SLICE_PLACED_NETLIST ?= $(BUILD)/slice/layout/placed.v
+SLICE_LIB            ?= $(wildcard $(BUILD)/slice/views/cdpi_slice_SS.lib)
+
+include tools/tools.mk
+
+.PHONY: all rtl-lint bench bench-four-state synth-slice synth-top eq-slice eq-top eq-slice-placed \
+        signoff-bench signoff-early signoff-early-slice signoff-early-top signoff ci clean FORCE
+
+all: synth-slice synth-top
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp is rewritten only when the digest of its inputs changes, so a stage
+# runs again for a change of content and never for a touched file.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/rtl.sha: FORCE
+	$(call stamp,$(RTL) $(MODELS))
+
+$(STAMPS)/bench.sha: FORCE
+	$(call stamp,$(RTL) $(MODELS) $(BENCH_FILES) design.json,$(PERIOD_NS))
+
+$(STAMPS)/synth-slice.sha: FORCE
+	$(call stamp,$(RTL) constraints/slice_func.sdc tools/synth.tcl,lanes=$(LANES))
+
+$(STAMPS)/synth-top.sha: FORCE
+	$(call stamp,$(RTL) constraints/top_func.sdc tools/synth.tcl $(SLICE_LIB))
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# RTL
+# ------------------------------------------------------------------------------
+
+rtl-lint: $(BUILD)/lint/lint.pass
+
+$(BUILD)/lint/lint.pass: $(STAMPS)/rtl.sha
+	@mkdir -p $(@D)
+	verilator --lint-only --timing -Wno-MULTITOP --top-module cdpi_top \
+	  --Mdir $(@D)/obj $(RTL) $(MODELS)
+	verilator --lint-only --timing -Wno-MULTITOP --top-module cdpi_slice -GLANES=$(LANES) \
+	  --Mdir $(@D)/obj $(RTL) $(MODELS)
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+
+# Built and run as sign-off runs it: two-state, unique x, each run from the
+# project root with the period of clk added last.
+bench: $(BUILD)/bench/bench.pass
+
+$(BUILD)/bench/bench.pass: $(STAMPS)/bench.sha
+	@rm -rf $(@D)/obj && mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -j 4 -o bench --Mdir $(@D)/obj \
+	  $(RTL) $(MODELS) $(BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	@failed=0; \
+	while read -r run; do \
+	  log=$(@D)/run.$$(echo $$run | tr -c 'A-Za-z0-9=\n' _).log; \
+	  $(@D)/obj/bench +verilator+seed+1 $$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "PASS $$run"; \
+	  else echo "FAIL $$run ($$log)"; failed=1; fi; \
+	done < <($(BENCH_RUNS)); \
+	exit $$failed
+	@touch $@
+
+bench-four-state: $(BUILD)/bench/four_state.pass
+
+# ------------------------------------------------------------------------------
+# Synthesis and equivalence
+# ------------------------------------------------------------------------------
+
+synth-slice: $(BUILD)/slice/synth/synth.v
+synth-top: $(BUILD)/top/synth/synth.v
+
+eq-slice: $(BUILD)/slice/eq/synth.pass
+eq-top: $(BUILD)/top/eq/synth.pass
+eq-slice-placed: $(BUILD)/slice/eq/placed.pass
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Add ",mutants" once the testbench passes, and ",coverage" from RTL freeze on.
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+signoff-bench:
+	signoff run signoff/top.toml --only $(CI_SIGNOFF_CHECKS)
+
+signoff-early: signoff-early-slice signoff-early-top
+
+signoff-early-slice: $(SLICE_PLACE_TARGET)
+	signoff run signoff/slice.toml --early $(SLICE_PLACED_DEF)
+
+signoff-early-top: $(BUILD)/top/synth/synth.v
+	signoff run signoff/top.toml --early $<
+
+# Every level from the sources to GDS, then the whole sign-off of each, the
+# slice first because the top reads its report.
+signoff: $(SLICE_FINAL_TARGET) $(TOP_FINAL_TARGET)
+	signoff run signoff/slice.toml
+	signoff run signoff/top.toml
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The testbench build takes as long as the slice layout, so it runs beside the
+# other steps, which follow one another.
+CI_BESIDE   := signoff-bench
+CI_IN_ORDER := $(SLICE_PLACE_TARGET) eq-slice-placed signoff-early-slice signoff-early-top $(LAYOUT_CHECK_TARGET)
+
+ci:
+	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	@step() { \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$1 > $(BUILD)/ci/$$1.log 2>&1; then \
+	    echo "PASS  $$1  $$((SECONDS - start)) s" > $(BUILD)/ci/$$1.result; \
+	  else \
+	    { echo "FAIL  $$1  $$((SECONDS - start)) s  ($(BUILD)/ci/$$1.log)"; \
+	      tail -15 $(BUILD)/ci/$$1.log | sed 's/^/      /'; } > $(BUILD)/ci/$$1.result; \
+	  fi; \
+	  cat $(BUILD)/ci/$$1.result; \
+	}; \
+	for beside in $(CI_BESIDE); do step $$beside & done; \
+	for ordered in $(CI_IN_ORDER); do step $$ordered; done; \
+	wait; \
+	passed=$$(grep -l '^PASS' $(BUILD)/ci/*.result | wc -l); \
+	failed=$$(grep -l '^FAIL' $(BUILD)/ci/*.result | wc -l); \
+	echo "$$passed passed, $$failed failed" > $(BUILD)/ci/summary.txt; \
+	cat $(BUILD)/ci/summary.txt; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)/stamps $(BUILD)/lint $(BUILD)/bench $(BUILD)/slice $(BUILD)/top $(BUILD)/ci

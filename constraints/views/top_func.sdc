@@ -1,0 +1,8 @@
+# ==============================================================================
+# top_func.sdc -- engine top level, functional mode, for timing views
+# ==============================================================================
+
+# Timing views are written without the port driving cells. A driver on the
+# clock port would add its delay to every arc of the view (about 25 ps).
+set sdc_for_views 1
+source [file join [file dirname [info script]] .. top_func.sdc]

@@ -1,0 +1,86 @@
+# ==============================================================================
+# top.toml -- sign-off configuration of the engine top level
+# ==============================================================================
+
+include = "signoff/top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/top/synth/synth.v"
+def   = "build/top/layout/final.def"
+gds   = "build/top/layout/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/top_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# The slice macros sit inside the hardened slice, and need their entries at
+# this level too.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name   = "cdpi_slice"
+lef    = "build/slice/views/cdpi_slice.lef"
+gds    = "build/slice/layout/final.gds"
+lib    = { slow = "build/slice/views/cdpi_slice_SS.lib", typical = "build/slice/views/cdpi_slice_TT.lib", fast = "build/slice/views/cdpi_slice_FF.lib" }
+report = "build/signoff/slice/report.json"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Register port crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regblock.u_port.req_level*"]
+reason = "the request level enters the core through the two-flop synchronizer u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regblock.ack_level*", "u_regblock.idle_level*"]
+reason = "the acknowledge and core-idle levels enter the register side through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regblock.u_port.held_*"]
+reason = "the held request fields are stable while the request level is high and are copied only once it is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regblock.read_data*"]
+reason = "the read data is stable while the acknowledge is high and is loaded only once it is synchronized"
