@@ -1,0 +1,57 @@
+# ==============================================================================
+# settings.tcl -- slice layout settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set slice_utilization       0.46
+set slice_synth_cells       22072
+set slice_synth_cell_area   3493.8
+set slice_synth_flops       5595
+set slice_scan_flop_delta   0.0729
+set slice_cell_growth       1.16
+set slice_sram_inputs       966
+set slice_hold_per_input    5
+set slice_hold_cell_area    0.08748
+set slice_core_height       117.72
+set slice_core_margin       1.08
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set slice_macro_gap         0.54
+set slice_halo              1.08
+set slice_crossbar_width    30.24
+set slice_verifier_width    25.38
+set slice_rule_pattern      *rule*
+
+# ------------------------------------------------------------------------------
+# Spare rows
+# ------------------------------------------------------------------------------
+
+set slice_spare_width       10.8
+set slice_spare_height      2.16
+set slice_spare_density     30
+
+# ------------------------------------------------------------------------------
+# Pins and layers
+# ------------------------------------------------------------------------------
+
+set slice_pin_layer_h       M4
+set slice_pin_layer_v       M5
+set slice_input_share       0.55
+set slice_min_layer         M2
+set slice_max_layer         M6
+set slice_supply_layer      M6
+
+# ------------------------------------------------------------------------------
+# Scan and placement
+# ------------------------------------------------------------------------------
+
+set slice_scan_chains       8
+set slice_scan_fanout       24
+set slice_scan_buffer       BUFx4f_ASAP7_75t_R
+set slice_density           0.45

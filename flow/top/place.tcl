@@ -1,0 +1,38 @@
+# ==============================================================================
+# place.tcl -- top timing-driven global placement
+# ==============================================================================
+
+source flow/kit.tcl
+source flow/top/settings.tcl
+set_thread_count $::env(LAYOUT_THREADS)
+set layout_dir $::env(LAYOUT_DIR)
+
+read_kit_liberty
+read_liberty $::env(LAYOUT_BLOCK_LIB)
+read_db $layout_dir/stitched.odb
+read_sdc $::env(LAYOUT_SDC)
+read_kit_parasitics
+set_kit_dont_use
+set_routing_layers -signal $top_min_layer-$top_max_layer -clock M4-$top_max_layer
+
+check_constraints
+check_supplies
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -incremental -density $top_density
+connect_supplies
+estimate_parasitics -placement
+
+write_stage $layout_dir placed
+write_verilog $layout_dir/placed.v
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# The slice arcs come from its placed slow view, so paths through a slice
+# are estimates until the slice is routed.
+report_timing_summary $layout_dir/place_timing.rpt

@@ -1,0 +1,19 @@
+# ==============================================================================
+# scan.tcl -- top flops replaced by scan flops
+# ==============================================================================
+
+source flow/kit.tcl
+source flow/scan_chains.tcl
+source flow/top/settings.tcl
+set_thread_count $::env(LAYOUT_THREADS)
+set layout_dir $::env(LAYOUT_DIR)
+
+read_kit_liberty
+read_liberty $::env(LAYOUT_BLOCK_LIB)
+read_db $layout_dir/floorplan.odb
+
+set replaced [scan_replace_flops scan_en]
+puts "scan: $replaced flops replaced"
+connect_supplies
+
+write_stage $layout_dir scan
