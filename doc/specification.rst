@@ -273,8 +273,11 @@ written into the history ring as soon as it arrives (two 64-bit words a
 cycle), ahead of the lookup. A segment starts at a fresh ring word, so
 position p lies in ring word base + p/8. The ring holds 256 words (2 KB) in
 two ``fakeregfile_128x64`` macros, even words in one and odd words in the
-other. The writer never overwrites a word at or after position p - 24 of
-the segment that the verifier is working on.
+other. The writer never overwrites a word that the verifier may still read,
+which is every word from position p - 24 of the verifier's segment on, or
+from max(p - 24, bound - 40) on while the verifier waits for a candidate
+(section 5.3). The prefilter takes a word only after it is in the ring, so
+every byte before the bound is written.
 
 The hash and winnow stage takes one slice beat a cycle. Each beat has eight
 window ends and so up to eight block ends. The lookup serves up to ``LANES``

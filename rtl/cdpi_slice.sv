@@ -75,6 +75,8 @@ module cdpi_slice #(
   logic        pf_from_slot;
   logic [1:0]  pf_slot;
   logic [1:0]  pf_own_slot;
+  logic [1:0]  pf_seq;
+  logic [15:0] pf_bound;
 
   logic        vf_prot_valid;
   logic [7:0]  vf_prot_word;
@@ -235,7 +237,9 @@ module cdpi_slice #(
     .tb_wdata     (request_wdata),
     .tb_done      (tb_done),
     .tb_rdata     (tb_rdata),
-    .cand_pulse   (cand_pulse)
+    .cand_pulse   (cand_pulse),
+    .pf_seq       (pf_seq),
+    .pf_bound     (pf_bound)
   );
 
   cdpi_verifier u_verifier (
@@ -258,6 +262,8 @@ module cdpi_slice #(
     .cq_ahead      (cq_ahead),
     .cq_carry      (cq_carry),
     .cq_off        (cq_off),
+    .pf_seq        (pf_seq),
+    .pf_bound      (pf_bound),
     .rr_en         (rr_en),
     .rr_addr0      (rr_addr0),
     .rr_addr1      (rr_addr1),
