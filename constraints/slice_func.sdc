@@ -35,7 +35,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fa
 if {![info exists sdc_for_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load -pin_load 5 [all_outputs]
+
+# Every output drives a top wire of up to a slice width into the corridor
+# register above it, about 15 fF, so the slice sizes its port drivers for it.
+set_load -pin_load 15 [all_outputs]
 
 # ------------------------------------------------------------------------------
 # Corridor ports

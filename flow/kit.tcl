@@ -33,14 +33,16 @@ proc read_kit_lefs {} {
   }
 }
 
-# Slow corner only, so every stage times setup at SS, 0.63 V, 100 C.
-proc read_kit_liberty {} {
+# The stages load the slow corner alone, so every stage times setup at SS,
+# 0.63 V, 100 C. Only the timing views are written at TT and FF. The kit has
+# two FF releases of the simple cells, and the older one matches the rest.
+proc read_kit_liberty {{corner SS}} {
   global lib_dir kit_macros
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach macro $kit_macros {
     read_liberty $lib_dir/$macro.lib
@@ -131,6 +133,8 @@ proc check_constraints {} {
 proc report_timing_summary {path} {
   report_worst_slack -max -digits 1 > $path
   report_tns -max -digits 1 >> $path
+  report_worst_slack -min -digits 1 >> $path
+  report_tns -min -digits 1 >> $path
   report_design_area >> $path
   set counts [dict create R 0 L 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {

@@ -22,6 +22,15 @@ check_supplies
 # ------------------------------------------------------------------------------
 
 global_placement -timing_driven -incremental -density $slice_density
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup
+detailed_placement
 connect_supplies
 estimate_parasitics -placement
 

@@ -23,6 +23,22 @@ check_supplies
 # ------------------------------------------------------------------------------
 
 global_placement -timing_driven -incremental -density $top_density
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# The corridor registers were fixed above their slices for placement. Repair
+# may now size them, and legalization moves them into free sites.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match g_corridor* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+repair_design
+repair_timing -setup
+detailed_placement
 connect_supplies
 estimate_parasitics -placement
 

@@ -18,6 +18,14 @@ set_routing_layers -signal $top_min_layer-$top_max_layer -clock M4-$top_max_laye
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Corridor stages
+# ------------------------------------------------------------------------------
+
+# The bus stages are fixed above their slices before the first placement, so
+# that the chains are stitched through them where they stay.
+source flow/top/corridor.tcl
+
+# ------------------------------------------------------------------------------
 # First placement
 # ------------------------------------------------------------------------------
 
