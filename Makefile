@@ -5,7 +5,7 @@
 SHELL      := /bin/bash
 BUILD      ?= build
 STAMPS     := $(BUILD)/stamps
-LANES      ?= 4
+LANES      ?= 5
 PERIOD_NS  := 0.909
 export FLOW_HOME ?= /opt/orfs/flow
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cdpi_slice #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
