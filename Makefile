@@ -94,7 +94,7 @@ $(BUILD)/bench/bench.pass: $(STAMPS)/bench.sha
 	while read -r run; do \
 	  log=$(@D)/run.$$(echo $$run | tr -c 'A-Za-z0-9=\n' _).log; \
 	  $(@D)/obj/bench +verilator+seed+1 $$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "PASS $$run"; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "PASS $$run"; \
 	  else echo "FAIL $$run ($$log)"; failed=1; fi; \
 	done < <($(BENCH_RUNS)); \
 	exit $$failed

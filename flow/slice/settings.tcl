@@ -7,9 +7,9 @@
 # ------------------------------------------------------------------------------
 
 set slice_utilization       0.46
-set slice_synth_cells       23341
-set slice_synth_cell_area   3663.8
-set slice_synth_flops       5914
+set slice_synth_cells       24228
+set slice_synth_cell_area   3807.4
+set slice_synth_flops       6114
 set slice_scan_flop_delta   0.0729
 set slice_cell_growth       1.16
 set slice_sram_inputs       966
