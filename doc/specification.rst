@@ -410,3 +410,86 @@ idempotent, so the repeat is harmless. A register reset (``reg_rst_n``) alone en
 side's handshake. A late acknowledge of the old access never completes a
 new request, because the register side takes a request only while the
 core reports idle through its synchronizer.
+
+11 Size and floorplan
+=====================
+
+11.1 Slice
+----------
+
+The slice was sized from its first synthesis at full size. With four lanes
+it had 23,770 cells and with five 24,216, so ``LANES`` is 5, the count nearest
+the estimate of 24,000 cells a slice. The content at routing is derived in
+the following table.
+
+======================================================  ===========
+Item                                                    Area (um2)
+======================================================  ===========
+13 macros (8 ``fakeram7_128x64``, 3 ``fakeram_256x64``,  5,557.7
+2 ``fakeregfile_128x64``)
+cells of the five-lane synthesis                        3,807.4
+scan flops, 6,114 flops at 0.0729 um2 more each           445.7
+growth from synthesis to routing, 16%                      680.5
+hold buffers, five on each of 966 SRAM inputs              422.5
+total                                                   10,913.8
+======================================================  ===========
+
+At 46% this needs a core of 23,726 um2. The core is 436 rows (117.72 um)
+tall, so it is 201.6 um wide, with a 1.08 um margin to a die of 203.7 by
+119.9 um. The plan's 175 um did not hold this content. The eight banks stand
+in two columns of four that face each other across a 30 um crossbar channel
+(the west column is MY). The ring, rule table and second ring macro form a
+column with their pins facing east into a 25 um verifier channel, and the two
+transition ways stand at the east edge facing west. Every pin of the slice
+is on its north edge.
+
+11.2 Top
+--------
+
+The strip is 1,050 by 175 um (6:1). Its height follows from the context store
+macro (166.6 um tall) and its margins. The two store macros stand side by
+side at the west end, facing each other, with the dispatcher and the register
+block north of them. The four slices follow in a row on the south edge from
+x = 110 um, 4 x 203.7 um with three channels of 11.9 um, so the row ends near
+x = 961 um. The record queue stands east of slice 3 and the output registers
+at the east edge. The 54 um north of the slices is the corridor for the
+east-west buses, with one register stage placed over each slice.
+
+11.3 Layers and power
+---------------------
+
+The slices route M2 to M6 and carry their own grid on M1 to M6 with pins on
+M6. The top routes up to M7 and has M8 and M9 straps. M7 straps run along
+the whole strip, because M6 and M8 both run east to west and the top's own
+rows reach M8 only through M7. The static drop is shared as 2.5% at the top
+and 0.5% in each slice.
+
+12 Timing budgets
+=================
+
+Setup is checked at SS (0.63 V, 100 C) and hold at FF as well, with 27 ps of
+setup and 8 ps of hold uncertainty and 5% OCV. The verifier loop has the
+following budget, counted from the SS Liberty.
+
+==================================================  ==========
+Item                                                Time (ps)
+==================================================  ==========
+period                                              909
+SRAM read (218 ps with 10% on the typical view)     240
+wire                                                60
+SRAM setup                                          55
+uncertainty                                         27
+OCV, 5% of the rest of the path                     about 30
+left for the ten cells of the loop                  about 497
+==================================================  ==========
+
+Ten cells take about 600 ps in RVT, 460 ps in LVT and 380 ps in SLVT, so the
+loop is built from LVT and SLVT cells. Synthesized alone with all three
+flavours, the verifier met the loop with +10 ps before placement, with
+6% SLVT cells.
+
+Every slice input and output is registered at the slice boundary. The slice
+constraints give each port 40% of the period outside the slice and load
+each output with 15 fF, the top wire from a slice pin into the corridor. At
+the top the ports follow the external delays of the requirements, counted
+from the mean clock arrival at the port registers.

@@ -1,0 +1,30 @@
+=================
+Runs of the Flow
+=================
+
+.. runs.rst -- table of layout and synthesis runs
+
+1 Table
+=======
+
+Every run that decided something is listed below, with its record. Slack is
+at the slow corner with 5% OCV and 27 ps of setup uncertainty, with ideal
+clocks up to placement. Hold is the fast-corner figure before the clock tree
+is built, so small misses there are expected. Overflow and DRC counts need
+global and detailed routing, which no run has reached yet (n/r).
+
+The runs are listed in the following table.
+
+=====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================
+Run    Stage reached             Level  WNS (ps)     TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)       Record
+=====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================
+R01    synthesis, LANES 4/5/6    slice  +1/+4/0 est  --        --         n/r       n/r    9,090/9,172/     ``r01_first_synthesis.rst``
+                                                                                             9,267
+R02    global placement          slice  +43.0        0         --         n/r       n/r    core 22,840      ``r02_first_placement.rst``
+R02    global placement          top    -100.0       -374.4    --         n/r       n/r    die 183,750      ``r02_first_placement.rst``
+R03    global placement          top    -74.3        -729      --         n/r       n/r    die 183,750      ``r03_top_paths.rst``
+R04    placement and repair      slice  +43.6        0         -5.3       n/r       n/r    core 22,840      ``r04_corridor_and_repair.rst``
+R04    placement and repair      top    +102.0       0         +6.4       n/r       n/r    die 183,750      ``r04_corridor_and_repair.rst``
+R05    placement and repair      slice  +35.7        0         -5.3       n/r       n/r    core 23,730      ``r05_five_lanes.rst``
+R05    placement and repair      top    +69.8        0         +21.1      n/r       n/r    die 183,750      ``r05_five_lanes.rst``
+=====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================
