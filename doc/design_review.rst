@@ -1,6 +1,6 @@
-=====================================
+======================================
 Design Review of the Architecture Plan
-=====================================
+======================================
 
 .. design_review.rst -- review findings and their coverage
 
@@ -42,9 +42,10 @@ DR-6   medium    A context read issued by the slice     The dispatcher reads the
                  costs about 8 cycles at every          when it takes the first beat, and the  throughput model
                  segment start.                         context travels with the payload.
 DR-7   medium    A core reset during a register read    The core side captures address and     bench ``test=resets``
-                 pulses the acknowledge, and a          data on the synchronized request, held
-                 register reset lets a late             flops have no reset, and a request is
-                 acknowledge complete the next access.  taken only while the core reports idle.
+                 pulses the acknowledge, and a          data on the synchronized request,
+                 register reset lets a late             held flops have no reset, and a
+                 acknowledge complete the next access.  request is taken only while the core
+                                                        reports idle.
 DR-8   medium    ECO 2 emits one record a drop and      One uninspected record a segment, at   B0 stepping
                  floods the record path.                its end.
 DR-9   medium    The macros and hold buffers fill a     The slice is about 175 by 120 um,      slice floorplan run

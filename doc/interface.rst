@@ -112,16 +112,25 @@ work. The figure assumes that about 1% of the block lookups hit, that
 figure below.
 
 A slice takes one slice beat (8 bytes) a cycle, unless the beat has more
-block ends than lookup lanes (four) or two block ends meet in one bank. On
+block ends than lookup lanes (five) or two block ends meet in one bank. On
 random payload this gives about 1.12 cycles a slice beat, or about 7 bytes a
 cycle for a slice. A flow is bound to one slice, so one flow alone runs at
 that rate.
 
 Short segments cost throughput. Each costs a context read (unless it has
-``pl_new``) and a write-back, and a slice stops taking beats while four of
-its segments wait for their write-backs to be confirmed.
+``pl_new``), a write-back and a walk of up to 24 verifier steps at its end,
+and a slice stops taking beats while four of its segments wait for their
+write-backs to be confirmed. The throughput model of the reference model
+(four lanes, random payload, 1% of lookups hitting) gives the following
+rates.
 
-Shortest average segment for 24 bytes a cycle: pending the throughput model.
+=======================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Average segment (bytes)  64     128    192    256    320    384    512    1024   1460
+Bytes a cycle            8.4    14.0   18.2   21.4   23.6   25.2   27.0   28.1   28.1
+=======================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The shortest average segment at which 24 bytes a cycle hold is about 335
+bytes. Below about 500 bytes the verifier sets the rate.
 
 4 Match record port
 ===================
@@ -261,11 +270,13 @@ pl_*         ``pl_ready`` falls at the first ``clk`` edge     no effect
              flight, and open segments are lost.
              ``pl_ready`` stays low until the context clear
              ends, about 2,060 cycles after release.
-rec_*        ``rec_valid`` can stay high for one cycle        no effect
-             after the first edge that samples ``rst_n``
-             low. A record taken at the end of that cycle
-             is complete. Every record not yet taken is
-             dropped.
+rec_*        ``rec_valid`` can stay high for up to six        no effect
+             cycles after the first edge that samples
+             ``rst_n`` low, because the reset reaches the
+             east edge through one relay register in each
+             corridor region. A record taken in those
+             cycles is complete. Every record not yet taken
+             is dropped.
 reg_*        An access still open is performed again after    ``reg_ack`` falls at the first ``reg_clk``
              the clear and acknowledged once. A new request   edge that samples ``reg_rst_n`` low and
              waits until the clear ends.                      ``reg_rdata`` reads zero from the next edge. An

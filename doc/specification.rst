@@ -347,17 +347,17 @@ selects the slice tables; below it lie the top registers.
 8.1 Top registers
 -----------------
 
-============  ======  =========  ==================================================
-Address       Name    Access     Contents
-============  ======  =========  ==================================================
-0x0000        ID      RO         0x0000_0001_4344_5049
-0x0001        STATUS  RO, W1C    [3:0] sender rule broken by slice k (sticky),
-                                 [8] context clear done
-0x0002        BEATS   RO         payload beats taken since reset
-0x0003        RECORDS RO         match records sent since reset
-0x0004        SCRATCH RW         no function
-other         --      --         read as zero, writes ignored
-============  ======  =========  ==================================================
+============  =========  =========  ==================================================
+Address       Name       Access     Contents
+============  =========  =========  ==================================================
+0x0000        ID         RO         0x0000_0001_4344_5049
+0x0001        STATUS     RO, W1C    [3:0] sender rule broken by slice k (sticky),
+                                    [8] context clear done
+0x0002        BEATS      RO         payload beats taken since reset
+0x0003        RECORDS    RO         match records sent since reset
+0x0004        SCRATCH    RW         no function
+other         --         --         read as zero, writes ignored
+============  =========  =========  ==================================================
 
 8.2 Slice tables
 ----------------
@@ -422,17 +422,16 @@ it had 23,770 cells and with five 24,216, so ``LANES`` is 5, the count nearest
 the estimate of 24,000 cells a slice. The content at routing is derived in
 the following table.
 
-======================================================  ===========
-Item                                                    Area (um2)
-======================================================  ===========
-13 macros (8 ``fakeram7_128x64``, 3 ``fakeram_256x64``,  5,557.7
-2 ``fakeregfile_128x64``)
-cells of the five-lane synthesis                        3,807.4
-scan flops, 6,114 flops at 0.0729 um2 more each           445.7
-growth from synthesis to routing, 16%                      680.5
-hold buffers, five on each of 966 SRAM inputs              422.5
-total                                                   10,913.8
-======================================================  ===========
+======================================================================================  ==========
+Item                                                                                    Area (um2)
+======================================================================================  ==========
+13 macros (8 ``fakeram7_128x64``, 3 ``fakeram_256x64``, 2 ``fakeregfile_128x64``)          5,557.7
+cells of the five-lane synthesis                                                           3,807.4
+scan flops, 6,114 flops at 0.0729 um2 more each                                              445.7
+growth from synthesis to routing, 16%                                                        680.5
+hold buffers, five on each of 966 SRAM inputs                                                422.5
+total                                                                                     10,913.8
+======================================================================================  ==========
 
 At 46% this needs a core of 23,726 um2. The core is 436 rows (117.72 um)
 tall, so it is 201.6 um wide, with a 1.08 um margin to a die of 203.7 by

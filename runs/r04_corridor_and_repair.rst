@@ -21,12 +21,12 @@ The slice's timing views are written per corner in sessions of their own.
 2 Result
 ========
 
-=====  ==================  ==================  ==========  ==========
-Level  WNS before (ps)     WNS after (ps)      Hold before Hold after
-=====  ==================  ==================  ==========  ==========
-slice  +58.9               +43.6               -3.4        -5.3
-top    -66.4 (29 ends)     +102.0              +20.6       +6.4
-=====  ==================  ==================  ==========  ==========
+=====  ==================  ==================  ===========  ==========
+Level  WNS before (ps)     WNS after (ps)      Hold before  Hold after
+=====  ==================  ==================  ===========  ==========
+slice  +58.9               +43.6               -3.4         -5.3
+top    -66.4 (29 ends)     +102.0              +20.6        +6.4
+=====  ==================  ==================  ===========  ==========
 
 The slice lost about 15 ps to the output load. Its hold misses are 5 ps
 flop-to-flop paths in the input buffer under ideal clocks, left to hold
