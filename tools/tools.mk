@@ -4,6 +4,7 @@
 
 SYNTHESIS   ?= gatesyn
 PLACE_ROUTE ?= laypnr
+PLACE_ROUTE_HOOKS ?= tools/layout_hooks.tcl
 SIMULATOR   ?= poppy
 EQUIVALENCE ?= python3 tools/equivalence.py
 
