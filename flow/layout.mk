@@ -1,5 +1,5 @@
 # ==============================================================================
-# layout.mk -- floorplan, scan and global placement of both levels
+# layout.mk -- layout stages of both levels, floorplan to GDS
 # ==============================================================================
 
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
@@ -13,13 +13,19 @@ TOP_LAYOUT     := $(BUILD)/top/layout
 SLICE_VIEWS    := $(BUILD)/slice/views
 SLICE_LIBS     := $(foreach corner,SS TT FF,$(SLICE_VIEWS)/cdpi_slice_$(corner).lib)
 
+SLICE_FINAL_VIEWS := $(BUILD)/slice/final
+SLICE_FINAL_LIBS  := $(foreach corner,SS TT FF,$(SLICE_FINAL_VIEWS)/cdpi_slice_$(corner).lib)
+
 SLICE_PLACE_TARGET   := slice-place
+SLICE_FINAL_TARGET   := slice-final
+TOP_FINAL_TARGET     := top-final
 LAYOUT_CHECK_TARGET  := check-floorplan
 SLICE_PLACED_DEF     := $(SLICE_LAYOUT)/placed.def
 SLICE_PLACED_NETLIST := $(SLICE_LAYOUT)/placed.v
 SLICE_LIB            := $(SLICE_VIEWS)/cdpi_slice_SS.lib
 
 LAYOUT_COMMON  := flow/kit.tcl flow/scan_chains.tcl
+ROUTE_COMMON    = flow/kit.tcl flow/clock_tree.tcl flow/hold.tcl flow/stream_gds.py flow/picture.tcl $(PLACE_ROUTE_HOOKS)
 SLICE_SCRIPTS  := $(LAYOUT_COMMON) flow/slice/settings.tcl
 TOP_SCRIPTS    := $(LAYOUT_COMMON) flow/top/settings.tcl
 
@@ -32,7 +38,26 @@ TOP_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
             LAYOUT_SDC=constraints/top_func.sdc \
             LAYOUT_BLOCK_LEF=$(SLICE_VIEWS)/cdpi_slice.lef LAYOUT_BLOCK_LIB=$(SLICE_VIEWS)/cdpi_slice_SS.lib
 
-.PHONY: slice-floorplan slice-place top-floorplan top-place check-floorplan
+# Hold margin at the fast corner, in ps. Routing cost the slice's input paths
+# 11 ps against the estimates, and flat timing loses a few more inside the
+# slice. At the top, 20 ps took 1,414 hold buffers where 10 took 658, and the
+# extra cells overflowed the corridor at global routing.
+SLICE_HOLD_MARGIN := 20
+TOP_HOLD_MARGIN   := 10
+
+SLICE_FINAL_ENV = $(SLICE_ENV) LAYOUT_FINAL_VIEWS=$(SLICE_FINAL_VIEWS) LAYOUT_HOLD_MARGIN=$(SLICE_HOLD_MARGIN)
+TOP_FINAL_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+                  LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_SDC=constraints/top_func.sdc \
+                  LAYOUT_BLOCK_VIEWS=$(SLICE_FINAL_VIEWS) LAYOUT_BLOCK_LIB=$(SLICE_FINAL_VIEWS)/cdpi_slice_SS.lib \
+                  LAYOUT_BLOCK_FAST_LIB=$(SLICE_FINAL_VIEWS)/cdpi_slice_FF.lib
+
+KIT_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeram7_128x64 fakeram_256x64 fakeregfile_128x64 fakeram7_2048x39,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fake(ram|regfile).*
+
+.PHONY: slice-floorplan slice-place slice-final top-floorplan top-place top-final check-floorplan
 
 # ------------------------------------------------------------------------------
 # Stage runner
@@ -44,13 +69,23 @@ TOP_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 # than once.
 define layout_stage
 	@test -n "$(PLACE_ROUTE)" || { echo "PLACE_ROUTE is not set by the tools include"; exit 1; }
+	@test -f "$(PLACE_ROUTE_HOOKS)" || { echo "PLACE_ROUTE_HOOKS is not set by the tools include"; exit 1; }
 	@mkdir -p $(2)
 	@echo "layout: $(1)$(if $(4), $(4))"
 	@start=$$SECONDS; \
-	$(3) $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) -log $(2)/$(or $(4),$(basename $(notdir $(1)))).log $(1) \
+	$(3) LAYOUT_HOOKS=$(PLACE_ROUTE_HOOKS) $(PLACE_ROUTE) -exit -no_init -threads $(LAYOUT_THREADS) -log $(2)/$(or $(4),$(basename $(notdir $(1)))).log $(1) \
 	  > /dev/null 2>&1 || { tail -20 $(2)/$(or $(4),$(basename $(notdir $(1)))).log; exit 1; }; \
 	echo "layout: $(1)$(if $(4), $(4)) took $$((SECONDS - start)) s"
 	@! grep -E "WARNING STA-[0-9]+\].* not found" $(2)/$(or $(4),$(basename $(notdir $(1)))).log
+endef
+
+# The memories have no layout and stay as empty cells. A hardened block's
+# GDS goes ahead of the kit's, so its cells are not drawn twice.
+define layout_stream
+	@python3 flow/stream_gds.py --def $(1) --out $(2) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(KIT_LEFS) $(3),--lef $(lef)) $(foreach gds,$(4) $(KIT_GDS),--gds $(gds)) \
+	  --allow-empty '$(GDS_EMPTY)' > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	@tail -1 $(2).log
 endef
 
 define layout_picture
@@ -95,6 +130,32 @@ $(SLICE_PLACED_NETLIST) $(SLICE_VIEWS)/cdpi_slice.lef $(SLICE_LIBS): $(SLICE_PLA
 $(STAMPS)/synth-top.sha: $(SLICE_LIB)
 
 # ------------------------------------------------------------------------------
+# Slice clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+
+# Each corner's view is written in a session of its own. The slow session
+# also fills the rows and writes the final database.
+slice-final: $(SLICE_LAYOUT)/final.gds
+
+$(STAMPS)/slice-final.sha: $(SLICE_PLACED_DEF) FORCE
+	$(call stamp,$(SLICE_LAYOUT)/placed.odb constraints/slice_func.sdc constraints/views/slice_func.sdc \
+	  $(SLICE_SCRIPTS) $(ROUTE_COMMON) flow/slice/cts.tcl flow/slice/route.tcl flow/slice/finish.tcl,$(SLICE_HOLD_MARGIN))
+
+$(SLICE_LAYOUT)/final.gds: $(STAMPS)/slice-final.sha
+	$(call layout_stage,flow/slice/cts.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV))
+	$(call layout_stage,flow/hold.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV))
+	$(call layout_stage,flow/slice/route.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV))
+	$(call layout_stage,flow/slice/finish.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV) LAYOUT_CORNER=SS,finish_SS)
+	$(call layout_stage,flow/slice/finish.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV) LAYOUT_CORNER=TT,finish_TT)
+	$(call layout_stage,flow/slice/finish.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV) LAYOUT_CORNER=FF,finish_FF)
+	$(call layout_stream,$(SLICE_LAYOUT)/final.def,$@)
+	$(call layout_picture,$(SLICE_LAYOUT)/final.def,$(SLICE_LAYOUT)/routed.png,0.1)
+	@head -2 $(SLICE_LAYOUT)/route_timing.rpt
+
+$(SLICE_LAYOUT)/final.def $(SLICE_FINAL_VIEWS)/cdpi_slice.lef $(SLICE_FINAL_LIBS): $(SLICE_LAYOUT)/final.gds
+	@test -f $@
+
+# ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
 
@@ -118,6 +179,32 @@ $(TOP_LAYOUT)/placed.def: $(STAMPS)/top-place.sha
 	$(call layout_stage,flow/top/place.tcl,$(TOP_LAYOUT),$(TOP_ENV))
 	$(call layout_picture,$@,$(TOP_LAYOUT)/placed.png,0.2,LAYOUT_BLOCK_LEF=$(SLICE_VIEWS)/cdpi_slice.lef)
 	@head -2 $(TOP_LAYOUT)/place_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Top clock trees, routing and GDS
+# ------------------------------------------------------------------------------
+
+# From the tree on, the top is timed against the routed slice's views, and
+# its GDS takes the slice's GDS in. The top's input ports need hold delay at
+# the fast corner that the slow repair on routed wires takes back, so a fast
+# session repairs hold once more on the routed top.
+top-final: $(TOP_LAYOUT)/final.gds
+
+$(STAMPS)/top-final.sha: $(TOP_LAYOUT)/placed.def $(SLICE_LAYOUT)/final.gds FORCE
+	$(call stamp,$(TOP_LAYOUT)/placed.odb $(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/cdpi_slice.lef \
+	  $(SLICE_LAYOUT)/final.gds constraints/top_func.sdc $(TOP_SCRIPTS) $(ROUTE_COMMON) \
+	  flow/route_hold.tcl flow/top/cts.tcl flow/top/route.tcl flow/top/finish.tcl,$(TOP_HOLD_MARGIN))
+
+$(TOP_LAYOUT)/final.gds: $(STAMPS)/top-final.sha
+	$(call layout_stage,flow/top/cts.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV))
+	$(call layout_stage,flow/hold.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV))
+	$(call layout_stage,flow/top/route.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV))
+	$(call layout_stage,flow/route_hold.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV))
+	$(call layout_stage,flow/top/finish.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV) LAYOUT_CORNER=SS,finish_SS)
+	$(call layout_stage,flow/top/finish.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV) LAYOUT_CORNER=FF,finish_FF)
+	$(call layout_stream,$(TOP_LAYOUT)/final.def,$@,$(SLICE_FINAL_VIEWS)/cdpi_slice.lef,$(SLICE_LAYOUT)/final.gds)
+	$(call layout_picture,$(TOP_LAYOUT)/final.def,$(TOP_LAYOUT)/routed.png,0.2,LAYOUT_BLOCK_LEF=$(SLICE_FINAL_VIEWS)/cdpi_slice.lef)
+	@grep -E "^(worst slack|tns)" $(TOP_LAYOUT)/final_SS.rpt
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets

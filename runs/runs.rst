@@ -9,9 +9,11 @@ Runs of the Flow
 
 Every run that decided something is listed below, with its record. Slack is
 at the slow corner with 5% OCV and 27 ps of setup uncertainty, with ideal
-clocks up to placement. Hold is the fast-corner figure before the clock tree
-is built, so small misses there are expected. Overflow and DRC counts need
-global and detailed routing, which no run has reached yet (n/r).
+clocks up to placement and extracted wires after routing. Hold is the
+fast-corner figure, taken before the clock tree up to R05, so small misses
+there are expected. Overflow counts gcell edges over capacity at the end of
+global routing, and DRC counts the router's violations. Runs that did not
+route show n/r.
 
 The runs are listed in the following table.
 
@@ -27,4 +29,7 @@ R04    placement and repair      slice  +43.6        0         -5.3       n/r   
 R04    placement and repair      top    +102.0       0         +6.4       n/r       n/r    die 183,750      ``r04_corridor_and_repair.rst``
 R05    placement and repair      slice  +35.7        0         -5.3       n/r       n/r    core 23,730      ``r05_five_lanes.rst``
 R05    placement and repair      top    +69.8        0         +21.1      n/r       n/r    die 183,750      ``r05_five_lanes.rst``
+R06    tree, route, GDS          slice  +35.3        0         +6.2       0         0      core 23,730      ``r06_first_route.rst``
+R06    sign-off slack            slice  +41.4        0         +5.65      0         0      core 23,730      ``r06_first_route.rst``
+R06    tree, route, GDS          top    -25.1        -50.5     +6.5       0         0      die 183,750      ``r06_first_route.rst``
 =====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================

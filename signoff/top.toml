@@ -46,9 +46,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name   = "cdpi_slice"
-lef    = "build/slice/views/cdpi_slice.lef"
+lef    = "build/slice/final/cdpi_slice.lef"
 gds    = "build/slice/layout/final.gds"
-lib    = { slow = "build/slice/views/cdpi_slice_SS.lib", typical = "build/slice/views/cdpi_slice_TT.lib", fast = "build/slice/views/cdpi_slice_FF.lib" }
+lib    = { slow = "build/slice/final/cdpi_slice_SS.lib", typical = "build/slice/final/cdpi_slice_TT.lib", fast = "build/slice/final/cdpi_slice_FF.lib" }
 report = "build/signoff/slice/report.json"
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,94 @@
+# ==============================================================================
+# route.tcl -- slice global and detailed routing
+# ==============================================================================
+
+source flow/kit.tcl
+source $::env(LAYOUT_HOOKS)
+source flow/slice/settings.tcl
+set_thread_count $::env(LAYOUT_THREADS)
+set layout_dir $::env(LAYOUT_DIR)
+
+read_kit_liberty
+read_db $layout_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+read_kit_parasitics
+set_kit_dont_use
+set_routing_layers -signal $slice_min_layer-$slice_max_layer -clock M4-$slice_max_layer
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# M2 carries the cell pins and the followpin rails, and the crossbar and
+# verifier channels draw their buses through M3 and M4, so the lower layers
+# keep more room for the detailed router.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$slice_max_layer 0.20
+
+# The router may carry on past gcell edges that exceed their adjusted
+# capacity while real tracks remain. Such edges are written to the
+# congestion report, and any one of them stops the stage before detailed
+# routing.
+file delete -force $layout_dir/congestion.rpt
+global_route \
+  -congestion_report_file $layout_dir/congestion.rpt \
+  -verbose
+
+set overflow 0
+if {[file exists $layout_dir/congestion.rpt]} {
+  set channel [open $layout_dir/congestion.rpt]
+  set overflow [regexp -all -line {^violation type: .*congestion} [read $channel]]
+  close $channel
+}
+puts "route: $overflow gcell edges over capacity after global routing"
+if {$overflow != 0} {
+  error "global routing ends with $overflow gcell edges over capacity"
+}
+
+estimate_parasitics -global_routing
+report_timing_summary $layout_dir/global_route_timing.rpt
+
+# ASAP7 has no antenna rules, so this finds nothing today. It stays for a
+# technology file that has them.
+repair_antennas -ratio_margin 10
+
+write_stage $layout_dir global_route
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $layout_dir/route_drc.rpt \
+  -verbose 1
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# Global-route estimates read setup 80 ps worse than the extracted wires, so
+# the last setup repair waits for these. The repair reroutes what it changes
+# and the router's checker then counts what is left.
+layout_repair_routed 5 5 $platform_dir/rcx_patterns.rules
+set violations [layout_route_violations $layout_dir/route_drc.rpt]
+puts "route: $violations violations after detailed routing"
+check_antennas
+
+write_stage $layout_dir routed
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/routed.spef
+read_spef $layout_dir/routed.spef
+report_timing_summary $layout_dir/route_timing.rpt
+report_clock_skew -digits 1 > $layout_dir/route_skew.rpt
+
+if {$violations != 0} {
+  error "$violations routing violations remain"
+}
