@@ -1,16 +1,32 @@
 {
   "top": "cdpi_slice",
-  "files": ["rtl/cdpi_pkg.sv", "rtl/*.sv"],
+  "files": [
+    "rtl/cdpi_pkg.sv",
+    "rtl/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cdpi_tb",
-    "files": ["tb/cdpi_tb_protocol.sv", "tb/cdpi_tb.sv"],
+    "files": [
+      "tb/cdpi_tb_protocol.sv",
+      "tb/cdpi_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
@@ -18,6 +34,7 @@
       "+test=span",
       "+test=stream",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=workload",
       "+test=reuse",
       "+test=flood",
@@ -30,12 +47,29 @@
   "spec": "doc/specification.rst",
   "model": "model/",
   "macros": [
-    {"name": "fakeregfile_128x64", "model": "tb/models/fakeregfile_128x64.sv"},
-    {"name": "fakeram7_128x64", "model": "tb/models/fakeram7_128x64.sv"},
-    {"name": "fakeram_256x64", "model": "tb/models/fakeram_256x64.sv"}
+    {
+      "name": "fakeregfile_128x64",
+      "model": "tb/models/fakeregfile_128x64.sv"
+    },
+    {
+      "name": "fakeram7_128x64",
+      "model": "tb/models/fakeram7_128x64.sv"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "tb/models/fakeram_256x64.sv"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/slice_func.sdc"]},
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/slice_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

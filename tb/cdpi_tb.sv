@@ -1,0 +1,1834 @@
+// ============================================================================
+// cdpi_tb.sv -- self-checking testbench of the engine top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module cdpi_tb;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic    clk;
+  logic    reg_clk;
+  logic    rst_n;
+  logic    reg_rst_n;
+  realtime period_ns;
+  realtime clk_high_ns;
+  realtime clk_low_ns;
+
+  initial begin
+    clk       = 1'b0;
+    rst_n     = 1'b0;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high_ns = $rtoi(period_ns * 500.0) / 1000.0;
+    clk_low_ns  = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // The odd start offset keeps the two clock edges from lining up.
+  initial begin
+    reg_clk   = 1'b0;
+    reg_rst_n = 1'b0;
+    #1.37;
+    forever begin
+      #2.5 reg_clk = ~reg_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Engine
+  // ==========================================================================
+
+  logic         pl_valid;
+  logic [3:0]   pl_ready;
+  logic [255:0] pl_data;
+  logic [10:0]  pl_flow;
+  logic         pl_sof;
+  logic         pl_eof;
+  logic         pl_new;
+  logic [4:0]   pl_bytes;
+  logic         rec_valid;
+  logic         rec_ready;
+  logic [63:0]  rec_data;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [63:0]  reg_wdata;
+  logic [63:0]  reg_rdata;
+  logic [8:0]   scan_out;
+
+  cdpi_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .scan_en   (1'b0),
+    .scan_in   (9'b0),
+    .scan_out  (scan_out),
+    .pl_valid  (pl_valid),
+    .pl_ready  (pl_ready),
+    .pl_data   (pl_data),
+    .pl_flow   (pl_flow),
+    .pl_sof    (pl_sof),
+    .pl_eof    (pl_eof),
+    .pl_new    (pl_new),
+    .pl_bytes  (pl_bytes),
+    .rec_valid (rec_valid),
+    .rec_ready (rec_ready),
+    .rec_data  (rec_data),
+    .reg_req   (reg_req),
+    .reg_ack   (reg_ack),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata)
+  );
+
+  int violations;
+
+  cdpi_tb_protocol protocol (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .pl_ready      (pl_ready),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .rec_data      (rec_data),
+    .reg_req       (reg_req),
+    .reg_ack       (reg_ack),
+    .violations    (violations)
+  );
+
+  // ==========================================================================
+  // Run control and reporting
+  // ==========================================================================
+
+  localparam logic [63:0] ID_VALUE    = 64'h0000_0001_4344_5049;
+  localparam int          CLEAR_WORDS = 2048;
+
+  string   test;
+  int      seed;
+  longint  cycle;
+  int      errors;
+
+  initial begin
+    cycle  = 0;
+    errors = 0;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR %s cycle %0d: %s", test, cycle, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    repeat (20) @(posedge clk);
+    if (errors == 0 && violations == 0) begin
+      $display("%s: %0d cycles, no mismatch", test, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d mismatches, %0d handshake violations", test, errors, violations);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (errors + violations >= 200) begin
+      $display("%s: stopped after %0d errors", test, errors + violations);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // The longest run needs about a third of this when every table row has
+  // to be written.
+  initial begin
+    #400_000;
+    $display("ERROR %s cycle %0d: watchdog expired", test, cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Own generator, so that a seed gives the same stimulus from every start
+  // state.
+  int unsigned rng_state;
+
+  function automatic int unsigned random_word();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  function automatic int slice_of(logic [10:0] flow);
+    logic [1:0] slice;
+    slice = flow[1:0] ^ flow[3:2] ^ flow[5:4] ^ flow[7:6] ^ flow[9:8] ^ {1'b0, flow[10]};
+    return int'(slice);
+  endfunction
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  localparam int MAX_TABLE_LINES   = 16384;
+  localparam int MAX_PATTERNS      = 512;
+  localparam int MAX_BEAT_LINES    = 65536;
+  localparam int MAX_EXPECT_LINES  = 65536;
+
+  logic [79:0]  table_lines   [0:MAX_TABLE_LINES];
+  logic [531:0] pattern_lines [0:MAX_PATTERNS];
+  logic [287:0] beat_lines    [0:MAX_BEAT_LINES];
+  logic [63:0]  expect_lines  [0:MAX_EXPECT_LINES];
+
+  int table_count;
+  int pattern_count;
+  int beat_count;
+  int expect_count;
+
+  int           pattern_length [MAX_PATTERNS];
+  logic [11:0]  pattern_rule   [MAX_PATTERNS];
+  logic [511:0] pattern_bytes  [MAX_PATTERNS];
+  int           pattern_by_last_byte [256][$];
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return 1'b0;
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic int line_count(string path, logic [63:0] first);
+    if ($isunknown(first) || first > 64'(MAX_BEAT_LINES)) begin
+      fail($sformatf("%s: unreadable count line", path));
+      return 0;
+    end
+    return int'(first);
+  endfunction
+
+  task automatic read_case(string name, bit with_beats);
+    string base;
+    base = {"tests/cases/", name};
+
+    // tables and patterns
+    if (!file_exists({base, ".tables.hex"}) || !file_exists({base, ".patterns.hex"})) begin
+      fail($sformatf("case %s is missing", name));
+      finish_run();
+    end
+    $readmemh({base, ".tables.hex"}, table_lines);
+    table_count = line_count({base, ".tables.hex"}, table_lines[0][63:0]);
+    $readmemh({base, ".patterns.hex"}, pattern_lines);
+    pattern_count = line_count({base, ".patterns.hex"}, pattern_lines[0][63:0]);
+
+    for (int b = 0; b < 256; b++) begin
+      pattern_by_last_byte[b].delete();
+    end
+    for (int i = 0; i < pattern_count; i++) begin
+      pattern_rule[i]   = pattern_lines[i + 1][531:520];
+      pattern_length[i] = int'(pattern_lines[i + 1][519:512]);
+      pattern_bytes[i]  = pattern_lines[i + 1][511:0];
+      if (pattern_length[i] < 1 || pattern_length[i] > 64) begin
+        fail($sformatf("case %s: pattern %0d has length %0d", name, i, pattern_length[i]));
+      end else begin
+        pattern_by_last_byte[pattern_bytes[i][8 * (pattern_length[i] - 1) +: 8]].push_back(i);
+      end
+    end
+
+    // beats and expected records
+    beat_count   = 0;
+    expect_count = 0;
+    if (with_beats) begin
+      if (!file_exists({base, ".beats.hex"}) || !file_exists({base, ".expect.hex"})) begin
+        fail($sformatf("case %s has no beats or expected records", name));
+        finish_run();
+      end
+      $readmemh({base, ".beats.hex"}, beat_lines);
+      beat_count = line_count({base, ".beats.hex"}, beat_lines[0][63:0]);
+      $readmemh({base, ".expect.hex"}, expect_lines);
+      expect_count = line_count({base, ".expect.hex"}, expect_lines[0]);
+    end
+    $display("%s: case %s, %0d table writes, %0d patterns, %0d beats, %0d records",
+             test, name, table_count, pattern_count, beat_count, expect_count);
+  endtask
+
+  // ==========================================================================
+  // Reference model
+  // ==========================================================================
+
+  // Every occurrence of a loaded pattern in a flow's byte stream is one
+  // record, in the segment where it ends. The winnowing and fingerprint
+  // below only count the candidates that the signature tables should give.
+
+  byte unsigned history   [2048][64];
+  logic [11:0]  hash_ring [2048][8];
+  int           stream_length [2048];
+  int           last_selection [2048];
+  int           segment_position [2048];
+  bit           segment_open [4];
+  int           segment_flow [4];
+  bit           rule_broken [4];
+
+  logic [63:0]  expected [2048][$];
+  int           expected_total;
+  logic [63:0]  model_records [$];
+  logic [63:0]  received_records [$];
+  bit           keep_lists;
+
+  logic [63:0]  slice_table [4][4096];
+  logic [63:0]  scratch_value;
+  longint       candidates [4];
+  longint       beats_since_reset;
+  longint       records_since_reset;
+  longint       bytes_taken [4];
+  longint       records_received;
+
+  function automatic void restart_stream(int flow);
+    stream_length[flow]  = 0;
+    last_selection[flow] = -1;
+  endfunction
+
+  function automatic void model_core_reset();
+    int dropped;
+    dropped = 0;
+    for (int flow = 0; flow < 2048; flow++) begin
+      dropped += expected[flow].size();
+      expected[flow].delete();
+      restart_stream(flow);
+      segment_position[flow] = 0;
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      segment_open[slice] = 1'b0;
+      rule_broken[slice]  = 1'b0;
+      candidates[slice]   = 0;
+    end
+    expected_total      = 0;
+    beats_since_reset   = 0;
+    records_since_reset = 0;
+    if (dropped != 0) begin
+      $display("%s cycle %0d: core reset drops %0d expected records", test, cycle, dropped);
+    end
+  endfunction
+
+  initial begin
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int address = 0; address < 4096; address++) begin
+        slice_table[slice][address] = 64'b0;
+      end
+    end
+    scratch_value  = 64'b0;
+    keep_lists     = 1'b0;
+    records_received = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      bytes_taken[slice] = 0;
+    end
+    model_core_reset();
+  end
+
+  function automatic logic [26:0] rotate27(logic [26:0] value, int amount);
+    if (amount == 0) begin
+      return value;
+    end
+    return (value << amount) | (value >> (27 - amount));
+  endfunction
+
+  function automatic void model_lookup(int flow, int slice, int block_end, int length);
+    logic [26:0] print;
+    logic [26:0] spread;
+    logic [26:0] byte_value;
+    logic [63:0] row;
+    logic [31:0] entry;
+    print = 27'(27'h13A5C7 * length);
+    for (int j = 0; j < length; j++) begin
+      byte_value = 27'(history[flow][(block_end - j) & 63]);
+      spread     = byte_value ^ (byte_value << 9) ^ (byte_value << 19);
+      print      = print ^ rotate27(spread, (7 * j) % 27);
+    end
+    row   = slice_table[slice][{2'b00, print[2:0], print[9:3]}];
+    entry = print[10] ? row[63:32] : row[31:0];
+    if (entry[31] && entry[30:15] == print[26:11]) begin
+      candidates[slice]++;
+    end
+  endfunction
+
+  function automatic void model_byte(int flow, int slice, byte unsigned value);
+    int           index;
+    int           position;
+    int           selection;
+    int           length;
+    logic [11:0]  previous_byte;
+    logic [11:0]  current_byte;
+    logic [11:0]  hash;
+    logic [12:0]  lowest;
+    logic [11:0]  window_hash;
+    bit           same;
+
+    index    = stream_length[flow];
+    position = segment_position[flow];
+
+    // pair hash
+    previous_byte = 12'((index > 0) ? history[flow][(index - 1) & 63] : 8'd0);
+    current_byte  = 12'(value);
+    hash = ((previous_byte << 4) ^ current_byte ^ (current_byte << 8) ^ (previous_byte >> 2) ^ (current_byte << 5)) & 12'hFFF;
+    history[flow][index & 63]  = value;
+    hash_ring[flow][index & 7] = hash;
+    stream_length[flow]        = index + 1;
+    segment_position[flow]     = position + 1;
+
+    // winnowing, rightmost minimum
+    lowest    = 13'h1000;
+    selection = index;
+    for (int j = index - 7; j <= index; j++) begin
+      window_hash = (j < 0) ? 12'd0 : hash_ring[flow][j & 7];
+      if ({1'b0, window_hash} <= lowest) begin
+        lowest    = {1'b0, window_hash};
+        selection = j;
+      end
+    end
+    if (selection != last_selection[flow]) begin
+      model_lookup(flow, slice, selection, selection - last_selection[flow]);
+      last_selection[flow] = selection;
+    end
+
+    // naive pattern search
+    foreach (pattern_by_last_byte[value][k]) begin
+      int p;
+      p      = pattern_by_last_byte[value][k];
+      length = pattern_length[p];
+      if (index + 1 >= length) begin
+        same = 1'b1;
+        for (int m = 0; m < length && same; m++) begin
+          if (history[flow][(index - length + 1 + m) & 63] != pattern_bytes[p][8 * m +: 8]) begin
+            same = 1'b0;
+          end
+        end
+        if (same) begin
+          logic [63:0] record;
+          record = {1'b0, 22'b0, 2'(slice), 16'(position), pattern_rule[p], 11'(flow)};
+          expected[flow].push_back(record);
+          expected_total++;
+          if (keep_lists) begin
+            model_records.push_back(record);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void model_beat(logic [10:0] flow, bit sof, bit eof, bit is_new,
+                                     logic [4:0] last_bytes, logic [255:0] data);
+    int slice;
+    int count;
+    slice = slice_of(flow);
+    beats_since_reset++;
+
+    // sender rules
+    if (sof) begin
+      if (segment_open[slice]) begin
+        rule_broken[slice] = 1'b1;
+      end
+      segment_open[slice]    = 1'b1;
+      segment_flow[slice]    = int'(flow);
+      segment_position[flow] = 0;
+      if (is_new) begin
+        restart_stream(int'(flow));
+      end
+    end else if (!segment_open[slice] || segment_flow[slice] != int'(flow)) begin
+      rule_broken[slice] = 1'b1;
+      return;
+    end
+
+    count = eof ? int'(last_bytes) + 1 : 32;
+    bytes_taken[slice] += count;
+    for (int k = 0; k < count; k++) begin
+      model_byte(int'(flow), slice, data[8 * k +: 8]);
+    end
+    if (eof) begin
+      segment_open[slice] = 1'b0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Record check
+  // ==========================================================================
+
+  function automatic string record_text(logic [63:0] record);
+    return $sformatf("%h (flow %0d rule %0d end %0d slice %0d)", record, record[10:0],
+                     record[22:11], record[38:23], record[40:39]);
+  endfunction
+
+  function automatic void check_record(logic [63:0] record);
+    int flow;
+    int found;
+    flow = int'(record[10:0]);
+    records_since_reset++;
+    records_received++;
+    if (keep_lists) begin
+      received_records.push_back(record);
+    end
+
+    if (int'(record[40:39]) != slice_of(record[10:0])) begin
+      fail($sformatf("record %s: slice field is not the slice of its flow", record_text(record)));
+    end
+    if (record[63:41] != 23'b0) begin
+      fail($sformatf("record %s: reserved bits set", record_text(record)));
+    end
+
+    // in order within a flow; a skipped record is reported as missing
+    found = -1;
+    foreach (expected[flow][k]) begin
+      if (found < 0 && expected[flow][k] == record) begin
+        found = k;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("unexpected record %s", record_text(record)));
+      return;
+    end
+    for (int k = 0; k < found; k++) begin
+      fail($sformatf("record %s missing, %s came first", record_text(expected[flow][0]), record_text(record)));
+      void'(expected[flow].pop_front());
+      expected_total--;
+    end
+    void'(expected[flow].pop_front());
+    expected_total--;
+  endfunction
+
+  function automatic void compare_lists(string what, logic [63:0] first[$], logic [63:0] second[$]);
+    int    count [logic [63:0]];
+    int    shown;
+    string where;
+    foreach (first[i]) begin
+      count[first[i]]++;
+    end
+    foreach (second[i]) begin
+      count[second[i]]--;
+    end
+    shown = 0;
+    foreach (count[record]) begin
+      if (count[record] != 0) begin
+        shown++;
+        if (shown <= 10) begin
+          where = (count[record] > 0) ? "is not in the case's expected records" : "is missing";
+          fail($sformatf("%s: record %s %s", what, record_text(record), where));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void compare_with_case();
+    logic [63:0] from_file [$];
+    for (int i = 1; i <= expect_count; i++) begin
+      from_file.push_back(expect_lines[i]);
+    end
+    compare_lists("bench model", model_records, from_file);
+    compare_lists("engine", received_records, from_file);
+    $display("%s: %0d records compared with the case's expected records", test, received_records.size());
+  endfunction
+
+  // ==========================================================================
+  // Beat store and sender
+  // ==========================================================================
+
+  class Segment;
+    int           flow;
+    bit           is_new;
+    int           round;
+    byte unsigned data [$];
+  endclass
+
+  logic [255:0] beat_data [$];
+  logic [18:0]  beat_control [$];   // new, eof, sof, bytes, flow
+  int           slice_queue [4][$];
+  int           ordered_queue [$];
+  Segment       plan [$];
+
+  localparam int SEND_ROUND_ROBIN = 0;
+  localparam int SEND_RANDOM      = 1;
+  localparam int SEND_IN_ORDER    = 2;
+
+  int  send_mode;
+  int  idle_percent;
+  bit  sender_on;
+  int  offer;
+  bit  offer_taken;
+  int  round_robin;
+
+  initial begin
+    send_mode    = SEND_ROUND_ROBIN;
+    idle_percent = 0;
+    sender_on    = 1'b0;
+    offer        = -1;
+    offer_taken  = 1'b0;
+    round_robin  = 0;
+    pl_valid     = 1'b0;
+    pl_data      = '0;
+    pl_flow      = '0;
+    pl_sof       = 1'b0;
+    pl_eof       = 1'b0;
+    pl_new       = 1'b0;
+    pl_bytes     = '0;
+  end
+
+  function automatic int add_beat(int flow, bit sof, bit eof, bit is_new, int last_bytes, logic [255:0] data);
+    beat_data.push_back(data);
+    beat_control.push_back({is_new, eof, sof, 5'(last_bytes), 11'(flow)});
+    return beat_data.size() - 1;
+  endfunction
+
+  function automatic void queue_segment(Segment segment, bit in_order);
+    int length;
+    int beats;
+    int index;
+    logic [255:0] data;
+    length = segment.data.size();
+    beats  = (length + 31) / 32;
+    for (int b = 0; b < beats; b++) begin
+      for (int k = 0; k < 32; k++) begin
+        data[8 * k +: 8] = (32 * b + k < length) ? segment.data[32 * b + k] : 8'(random_word());
+      end
+      index = add_beat(segment.flow, b == 0, b == beats - 1, segment.is_new && b == 0,
+                       (b == beats - 1) ? length - 1 - 32 * b : 0, data);
+      if (in_order) begin
+        ordered_queue.push_back(index);
+      end else begin
+        slice_queue[slice_of(11'(segment.flow))].push_back(index);
+      end
+    end
+  endfunction
+
+  // Segments go out round by round, so that the segments of different flows
+  // of one slice alternate.
+  function automatic void queue_plan();
+    int last_round;
+    last_round = 0;
+    foreach (plan[i]) begin
+      if (plan[i].round > last_round) begin
+        last_round = plan[i].round;
+      end
+    end
+    for (int round = 0; round <= last_round; round++) begin
+      foreach (plan[i]) begin
+        if (plan[i].round == round) begin
+          queue_segment(plan[i], 1'b0);
+        end
+      end
+    end
+    plan.delete();
+  endfunction
+
+  // Beats of one slice keep their file order.
+  function automatic void queue_case_beats();
+    logic [287:0] line;
+    int           index;
+    int           flow;
+    for (int i = 1; i <= beat_count; i++) begin
+      line  = beat_lines[i];
+      flow  = int'(line[266:256]);
+      index = add_beat(flow, line[280], line[281], line[282], int'(line[276:272]), line[255:0]);
+      slice_queue[slice_of(11'(flow))].push_back(index);
+    end
+  endfunction
+
+  function automatic bit sender_empty();
+    return slice_queue[0].size() == 0 && slice_queue[1].size() == 0 && slice_queue[2].size() == 0 &&
+           slice_queue[3].size() == 0 && ordered_queue.size() == 0 && offer < 0;
+  endfunction
+
+  function automatic int pick_beat();
+    int eligible [$];
+    int slice;
+    case (send_mode)
+      SEND_IN_ORDER: begin
+        if (ordered_queue.size() != 0 && pl_ready[slice_of(beat_control[ordered_queue[0]][10:0])]) begin
+          return ordered_queue.pop_front();
+        end
+      end
+      SEND_ROUND_ROBIN: begin
+        for (int k = 0; k < 4; k++) begin
+          slice = (round_robin + k) % 4;
+          if (slice_queue[slice].size() != 0 && pl_ready[slice]) begin
+            round_robin = (slice + 1) % 4;
+            return slice_queue[slice].pop_front();
+          end
+        end
+      end
+      default: begin
+        if (!chance(idle_percent)) begin
+          for (int k = 0; k < 4; k++) begin
+            if (slice_queue[k].size() != 0 && pl_ready[k]) begin
+              eligible.push_back(k);
+            end
+          end
+          if (eligible.size() != 0) begin
+            slice = eligible[random_word() % eligible.size()];
+            return slice_queue[slice].pop_front();
+          end
+        end
+      end
+    endcase
+    return -1;
+  endfunction
+
+  // The sender looks at pl_ready in the middle of the cycle, offers a beat
+  // only for a ready slice and holds it until it is taken.
+  always @(negedge clk) begin
+    if (offer >= 0 && offer_taken) begin
+      offer = -1;
+    end
+    offer_taken = 1'b0;
+    if (!rst_n) begin
+      offer = -1;
+    end
+    if (offer < 0 && rst_n && sender_on) begin
+      offer = pick_beat();
+    end
+    if (offer >= 0) begin
+      pl_valid = 1'b1;
+      pl_data  = beat_data[offer];
+      pl_flow  = beat_control[offer][10:0];
+      pl_bytes = beat_control[offer][15:11];
+      pl_sof   = beat_control[offer][16];
+      pl_eof   = beat_control[offer][17];
+      pl_new   = beat_control[offer][18];
+    end else begin
+      pl_valid = 1'b0;
+      pl_sof   = 1'b0;
+      pl_eof   = 1'b0;
+      pl_new   = 1'b0;
+    end
+  end
+
+  // After a core reset the rest of an interrupted segment is not sent.
+  function automatic void drop_open_segments();
+    for (int slice = 0; slice < 4; slice++) begin
+      while (slice_queue[slice].size() != 0 && !beat_control[slice_queue[slice][0]][16]) begin
+        void'(slice_queue[slice].pop_front());
+      end
+    end
+    while (ordered_queue.size() != 0 && !beat_control[ordered_queue[0]][16]) begin
+      void'(ordered_queue.pop_front());
+    end
+  endfunction
+
+  // ==========================================================================
+  // Record sink
+  // ==========================================================================
+
+  localparam int SINK_ALWAYS = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_HOLD   = 2;
+
+  int sink_mode;
+  int sink_percent;
+  bit sink_on;
+
+  initial begin
+    sink_on      = 1'b0;
+    sink_mode    = SINK_ALWAYS;
+    sink_percent = 100;
+    rec_ready    = 1'b0;
+  end
+
+  always @(negedge clk) begin
+    if (!sink_on) begin
+      rec_ready = 1'b0;
+    end else begin
+      case (sink_mode)
+        SINK_ALWAYS: rec_ready = 1'b1;
+        SINK_RANDOM: rec_ready = chance(sink_percent);
+        default:     rec_ready = 1'b0;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Port monitor
+  // ==========================================================================
+
+  int  core_reset_cycles;
+  int  taken_slice;
+  bit  window_on;
+  longint window_bytes [4];
+  longint window_cycles;
+  longint window_ready [4];
+  longint window_waiting [4];
+  longint last_activity;
+
+  initial begin
+    core_reset_cycles = 0;
+    window_on         = 1'b0;
+    window_cycles     = 0;
+    last_activity     = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      window_bytes[slice] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (!rst_n) begin
+      core_reset_cycles++;
+      if (core_reset_cycles == protocol.RESET_REACH) begin
+        model_core_reset();
+        drop_open_segments();
+      end
+    end else begin
+      core_reset_cycles = 0;
+    end
+
+    if (window_on) begin
+      window_cycles++;
+      for (int slice = 0; slice < 4; slice++) begin
+        window_ready[slice]   += longint'(pl_ready[slice]);
+        window_waiting[slice] += longint'(slice_queue[slice].size() != 0);
+      end
+    end
+
+    if (pl_valid && pl_ready[slice_of(pl_flow)] && core_reset_cycles < 3) begin
+      offer_taken = 1'b1;
+      last_activity = cycle;
+      if (window_on) begin
+        taken_slice = slice_of(pl_flow);
+        window_bytes[taken_slice] += pl_eof ? longint'(pl_bytes) + 1 : 32;
+      end
+      model_beat(pl_flow, pl_sof, pl_eof, pl_new, pl_bytes, pl_data);
+    end
+
+    if (rec_valid && rec_ready && core_reset_cycles < protocol.RESET_REACH) begin
+      last_activity = cycle;
+      check_record(rec_data);
+    end
+  end
+
+  function automatic void clear_window();
+    window_cycles = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      window_bytes[slice]   = 0;
+      window_ready[slice]   = 0;
+      window_waiting[slice] = 0;
+    end
+  endfunction
+
+  function automatic void show_window();
+    for (int slice = 0; slice < 4; slice++) begin
+      $display("%s: slice %0d took %0.2f bytes/cycle, ready %0.1f%% of %0d cycles", test, slice,
+               real'(window_bytes[slice]) / real'(window_cycles),
+               100.0 * real'(window_ready[slice]) / real'(window_cycles), window_cycles);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  localparam int REG_TIMEOUT = 4000;
+
+  initial begin
+    reg_req   = 1'b0;
+    reg_write = 1'b0;
+    reg_addr  = '0;
+    reg_wdata = '0;
+  end
+
+  // One four-phase access. It gives up when reg_rst_n falls, because the
+  // requester shares that reset.
+  task automatic register_access(bit write, logic [15:0] address, logic [63:0] wdata,
+                                 output logic [63:0] rdata, output bit done);
+    int waited;
+    done  = 1'b0;
+    rdata = '0;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = wdata;
+    reg_req   = 1'b1;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!reg_ack && reg_rst_n && waited < REG_TIMEOUT);
+    if (!reg_rst_n) begin
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      return;
+    end
+    if (!reg_ack) begin
+      fail($sformatf("no acknowledge for %s of %h", write ? "write" : "read", address));
+      finish_run();
+    end
+    rdata = reg_rdata;
+
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack && reg_rst_n && waited < REG_TIMEOUT);
+    if (reg_ack && reg_rst_n) begin
+      fail($sformatf("acknowledge of %h never fell", address));
+      finish_run();
+    end
+    done = 1'b1;
+  endtask
+
+  function automatic void mirror_write(logic [15:0] address, logic [63:0] data);
+    logic [11:0] local_address;
+    bit          writable;
+    if (!address[15]) begin
+      if (address == 16'h0004) begin
+        scratch_value = data;
+      end
+      if (address == 16'h0001) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          if (data[slice]) begin
+            rule_broken[slice] = 1'b0;
+          end
+        end
+      end
+      return;
+    end
+    local_address = address[11:0];
+    writable = local_address < 12'h600 || (local_address >= 12'h800 && local_address < 12'h900) ||
+               local_address == 12'hC00;
+    if (!writable) begin
+      return;
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      if (address[14] || int'(address[13:12]) == slice) begin
+        slice_table[slice][local_address] = (local_address == 12'hC00) ? {63'b0, data[0]} : data;
+        row_known[slice][local_address]   = 1'b1;
+      end
+    end
+  endfunction
+
+  task automatic write_register(logic [15:0] address, logic [63:0] data);
+    logic [63:0] unused;
+    bit          done;
+    register_access(1'b1, address, data, unused, done);
+    if (done) begin
+      mirror_write(address, data);
+    end
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [63:0] data);
+    bit done;
+    register_access(1'b0, address, 64'b0, data, done);
+  endtask
+
+  function automatic logic [63:0] status_value();
+    return {55'b0, 1'b1, 4'b0, rule_broken[3], rule_broken[2], rule_broken[1], rule_broken[0]};
+  endfunction
+
+  // Read value that the model gives for an address, once traffic is idle.
+  function automatic logic [63:0] model_read(logic [15:0] address);
+    int          slice;
+    logic [11:0] local_address;
+    if (!address[15]) begin
+      case (address)
+        16'h0000: return ID_VALUE;
+        16'h0001: return status_value();
+        16'h0002: return 64'(beats_since_reset);
+        16'h0003: return 64'(records_since_reset);
+        16'h0004: return scratch_value;
+        default:  return 64'b0;
+      endcase
+    end
+    slice         = int'(address[13:12]);
+    local_address = address[11:0];
+    if (local_address == 12'hC01) begin
+      return 64'(candidates[slice]);
+    end
+    if (local_address < 12'h600 || (local_address >= 12'h800 && local_address < 12'h900) ||
+        local_address == 12'hC00) begin
+      return slice_table[slice][local_address];
+    end
+    return 64'b0;
+  endfunction
+
+  task automatic expect_register(logic [15:0] address, string what);
+    logic [63:0] data;
+    logic [63:0] wanted;
+    read_register(address, data);
+    wanted = model_read(address);
+    if (data !== wanted) begin
+      fail($sformatf("%s (address %h): expected %h, got %h", what, address, wanted, data));
+    end
+  endtask
+
+  function automatic logic [15:0] slice_address(int slice, int local_address);
+    return {1'b1, 1'b0, 2'(slice), 12'(local_address)};
+  endfunction
+
+  function automatic logic [15:0] broadcast_address(int local_address);
+    return {1'b1, 1'b1, 2'b00, 12'(local_address)};
+  endfunction
+
+  // ==========================================================================
+  // Table load
+  // ==========================================================================
+
+  // The tables keep their contents through a reset, so a row is written
+  // unless every slice is known to hold its value already. Rows are known
+  // to start at zero only when the bench's own variables do, because the
+  // macro models start in the same state as the bench.
+  logic [63:0] start_probe;
+  bit          row_known [4][4096];
+
+  initial begin
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int address = 0; address < 4096; address++) begin
+        row_known[slice][address] = (start_probe === 64'b0);
+      end
+    end
+  end
+
+  task automatic load_tables();
+    longint      started;
+    int          written;
+    logic [15:0] address;
+    logic [63:0] data;
+    bit          needed;
+    started = cycle;
+    written = 0;
+    for (int i = 1; i <= table_count; i++) begin
+      address = table_lines[i][79:64];
+      data    = table_lines[i][63:0];
+      needed  = 1'b0;
+      for (int slice = 0; slice < 4; slice++) begin
+        if (address[14] || int'(address[13:12]) == slice) begin
+          if (!row_known[slice][address[11:0]] || slice_table[slice][address[11:0]] !== data) begin
+            needed = 1'b1;
+          end
+        end
+      end
+      if (needed || !address[15]) begin
+        write_register(address, data);
+        written++;
+      end
+    end
+    $display("%s: %0d of %0d table rows written in %0d cycles", test, written, table_count, cycle - started);
+  endtask
+
+  // ==========================================================================
+  // Reset and drain
+  // ==========================================================================
+
+  task automatic pulse_core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    wait_clear(cycle);
+  endtask
+
+  task automatic wait_clear(longint released);
+    int waited;
+    waited = 0;
+    while (pl_ready == 4'b0 && waited < 4 * CLEAR_WORDS) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pl_ready == 4'b0) begin
+      fail("pl_ready never rose after rst_n");
+      finish_run();
+    end
+    if (cycle - released < CLEAR_WORDS) begin
+      fail($sformatf("pl_ready rose %0d cycles after rst_n, before the %0d-word context clear",
+                     cycle - released, CLEAR_WORDS));
+    end
+  endtask
+
+  task automatic start_up();
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+    sink_on = 1'b1;
+    wait_clear(cycle);
+    expect_register(16'h0000, "ID");
+    expect_register(16'h0001, "STATUS after the context clear");
+  endtask
+
+  // Wait until every expected record has come out, then a little longer to
+  // catch late extra ones.
+  longint drained_at;
+
+  task automatic drain(int quiet_cycles);
+    last_activity = cycle;
+    while (!sender_empty() || expected_total != 0) begin
+      @(posedge clk);
+      if (cycle - last_activity > quiet_cycles) begin
+        fail($sformatf("no progress for %0d cycles: %0d beats unsent, %0d records outstanding",
+                       quiet_cycles, slice_queue[0].size() + slice_queue[1].size() + slice_queue[2].size() +
+                       slice_queue[3].size() + ordered_queue.size(), expected_total));
+        report_missing();
+        finish_run();
+      end
+    end
+    drained_at = cycle;
+    repeat (400) @(posedge clk);
+  endtask
+
+  function automatic void report_missing();
+    int shown;
+    shown = 0;
+    for (int flow = 0; flow < 2048; flow++) begin
+      foreach (expected[flow][k]) begin
+        shown++;
+        if (shown <= 10) begin
+          fail($sformatf("record %s never came", record_text(expected[flow][k])));
+        end
+      end
+    end
+  endfunction
+
+  task automatic send_and_drain(int quiet_cycles);
+    sender_on = 1'b1;
+    drain(quiet_cycles);
+    sender_on = 1'b0;
+  endtask
+
+  task automatic check_counters();
+    expect_register(16'h0001, "STATUS");
+    expect_register(16'h0002, "BEATS");
+    expect_register(16'h0003, "RECORDS");
+    for (int slice = 0; slice < 4; slice++) begin
+      expect_register(slice_address(slice, 12'hC01), $sformatf("candidates of slice %0d", slice));
+    end
+  endtask
+
+  // ==========================================================================
+  // Generated traffic
+  // ==========================================================================
+
+  function automatic Segment new_segment(int flow, bit is_new, int round);
+    Segment segment;
+    segment        = new;
+    segment.flow   = flow;
+    segment.is_new = is_new;
+    segment.round  = round;
+    return segment;
+  endfunction
+
+  function automatic void add_random(Segment segment, int count);
+    for (int k = 0; k < count; k++) begin
+      segment.data.push_back(8'(random_word()));
+    end
+  endfunction
+
+  function automatic void add_pattern(Segment segment, int pattern, int first, int last);
+    for (int m = first; m < last; m++) begin
+      segment.data.push_back(pattern_bytes[pattern][8 * m +: 8]);
+    end
+  endfunction
+
+  function automatic int flow_in_slice(int slice, int salt);
+    int flow;
+    flow = (salt * 37 + 11) & 2047;
+    while (slice_of(11'(flow)) != slice) begin
+      flow = (flow + 1) & 2047;
+    end
+    return flow;
+  endfunction
+
+  function automatic int shortest_pattern();
+    int best;
+    best = 0;
+    for (int p = 1; p < pattern_count; p++) begin
+      if (pattern_length[p] < pattern_length[best]) begin
+        best = p;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic int longest_pattern();
+    int best;
+    best = 0;
+    for (int p = 1; p < pattern_count; p++) begin
+      if (pattern_length[p] > pattern_length[best]) begin
+        best = p;
+      end
+    end
+    return best;
+  endfunction
+
+  // Random payload of several flows, cut into segments of random length,
+  // with a loaded pattern planted every few dozen bytes. Patterns cross
+  // segment ends wherever the cuts fall.
+  function automatic void plan_traffic(int flows, int bytes_per_flow, int shortest, int longest,
+                                       int gap_low, int gap_high, int new_percent, int first_flow);
+    int      flow;
+    int      cut;
+    int      round;
+    int      next_plant;
+    byte unsigned stream [$];
+    Segment  segment;
+    for (int f = 0; f < flows; f++) begin
+      flow = (first_flow + f * 389) & 2047;
+      stream.delete();
+      next_plant = random_range(0, gap_high);
+      while (stream.size() < bytes_per_flow) begin
+        if (stream.size() >= next_plant && pattern_count > 0) begin
+          int p;
+          p = random_range(0, pattern_count - 1);
+          for (int m = 0; m < pattern_length[p]; m++) begin
+            stream.push_back(pattern_bytes[p][8 * m +: 8]);
+          end
+          next_plant = stream.size() + random_range(gap_low, gap_high);
+        end else begin
+          stream.push_back(8'(random_word()));
+        end
+      end
+      round = 0;
+      while (stream.size() != 0) begin
+        segment = new_segment(flow, round == 0 ? chance(new_percent) : chance(new_percent / 8), round);
+        cut = random_range(shortest, longest);
+        while (cut > 0 && stream.size() != 0) begin
+          segment.data.push_back(stream.pop_front());
+          cut--;
+        end
+        plan.push_back(segment);
+        round++;
+      end
+    end
+  endfunction
+
+  // Each pattern split at every point across two segments of one flow, with
+  // another flow's segment of the same slice in between.
+  function automatic void plan_splits(int pattern, int salt, bit second_new);
+    int     flow;
+    int     other;
+    Segment segment;
+    for (int split = 1; split < pattern_length[pattern]; split++) begin
+      flow  = flow_in_slice(split % 4, salt + split);
+      other = flow_in_slice(split % 4, salt + split + 700);
+      segment = new_segment(flow, 1'b1, 0);
+      add_random(segment, random_range(0, 40));
+      add_pattern(segment, pattern, 0, split);
+      plan.push_back(segment);
+      segment = new_segment(other, 1'b1, 0);
+      add_random(segment, random_range(1, 70));
+      plan.push_back(segment);
+      segment = new_segment(flow, second_new, 1);
+      add_pattern(segment, pattern, split, pattern_length[pattern]);
+      add_random(segment, random_range(0, 20));
+      plan.push_back(segment);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_case(string name, int quiet_cycles);
+    read_case(name, 1'b1);
+    load_tables();
+    keep_lists = 1'b1;
+    model_records.delete();
+    received_records.delete();
+    queue_case_beats();
+    send_and_drain(quiet_cycles);
+    keep_lists = 1'b0;
+    compare_with_case();
+  endtask
+
+  // Every offset of a pattern in a beat and at a segment start
+  task automatic test_basic();
+    Segment segment;
+    int     pattern;
+    run_case("basic", 5000);
+    for (int pick = 0; pick < 3 && pattern_count > 0; pick++) begin
+      pattern = (pick == 0) ? shortest_pattern() : (pick == 1) ? longest_pattern() : random_range(0, pattern_count - 1);
+      for (int offset = 0; offset < 40; offset++) begin
+        segment = new_segment(flow_in_slice(offset % 4, pick * 64 + offset), 1'b1, 0);
+        add_random(segment, offset);
+        add_pattern(segment, pattern, 0, pattern_length[pattern]);
+        add_random(segment, random_range(0, 40));
+        plan.push_back(segment);
+      end
+    end
+    queue_plan();
+    send_and_drain(5000);
+    check_counters();
+  endtask
+
+  // Matches across segment ends
+  task automatic test_span();
+    int pattern;
+    run_case("span", 5000);
+    plan_splits(shortest_pattern(), 1, 1'b0);
+    plan_splits(longest_pattern(), 3, 1'b0);
+    queue_plan();
+    send_and_drain(5000);
+    pattern = longest_pattern();
+    for (int split = 1; split + 3 < pattern_length[pattern]; split += 5) begin
+      Segment segment;
+      int     flow;
+      flow    = flow_in_slice(split % 4, 900 + split);
+      segment = new_segment(flow, 1'b1, 0);
+      add_random(segment, random_range(0, 30));
+      add_pattern(segment, pattern, 0, split);
+      plan.push_back(segment);
+      segment = new_segment(flow, 1'b0, 1);
+      add_pattern(segment, pattern, split, split + 3);
+      plan.push_back(segment);
+      segment = new_segment(flow, 1'b0, 2);
+      add_pattern(segment, pattern, split + 3, pattern_length[pattern]);
+      add_random(segment, random_range(0, 30));
+      plan.push_back(segment);
+    end
+    queue_plan();
+    send_and_drain(5000);
+    check_counters();
+  endtask
+
+  // Back-to-back short segments, then one slow slice beside three busy ones
+  task automatic test_stream();
+    real    alone_rate;
+    real    beside_rate;
+    read_case("basic", 1'b0);
+    load_tables();
+    for (int slice = 0; slice < 4; slice++) begin
+      plan_traffic(3, 1200, 1, 96, 30, 120, 50, flow_in_slice(slice, slice));
+    end
+    queue_plan();
+    send_and_drain(5000);
+
+    // three slices alone, then beside slice 0 on a run of zero bytes, which
+    // takes eight cycles a slice beat
+    measure_slices(1'b0, alone_rate);
+    measure_slices(1'b1, beside_rate);
+    if (alone_rate < 15.0) begin
+      fail($sformatf("three busy slices take only %0.2f bytes/cycle", alone_rate));
+    end
+    if (beside_rate < 0.9 * alone_rate) begin
+      fail($sformatf("a slow slice cuts the other three from %0.2f to %0.2f bytes/cycle", alone_rate, beside_rate));
+    end
+    check_counters();
+  endtask
+
+  task automatic measure_slices(bit with_slow, output real rate);
+    Segment segment;
+    for (int k = 0; k < (with_slow ? 6 : 0); k++) begin
+      segment = new_segment(flow_in_slice(0, 40 + k), 1'b1, k);
+      repeat (1024) segment.data.push_back(8'h00);
+      plan.push_back(segment);
+    end
+    for (int slice = 1; slice < 4; slice++) begin
+      for (int k = 0; k < 16; k++) begin
+        segment = new_segment(flow_in_slice(slice, 50 + 20 * with_slow + k), 1'b1, k);
+        add_random(segment, 512);
+        plan.push_back(segment);
+      end
+    end
+    queue_plan();
+    clear_window();
+    sender_on = 1'b1;
+    repeat (100) @(posedge clk);
+    window_on = 1'b1;
+    while (slice_queue[1].size() != 0 && slice_queue[2].size() != 0 && slice_queue[3].size() != 0) begin
+      @(posedge clk);
+    end
+    window_on = 1'b0;
+    show_window();
+    rate = real'(window_bytes[1] + window_bytes[2] + window_bytes[3]) / real'(window_cycles);
+    $display("%s: slices 1 to 3 took %0.2f bytes/cycle %s", test, rate,
+             with_slow ? "beside a slow slice 0" : "with slice 0 idle");
+    drain(20000);
+    sender_on = 1'b0;
+  endtask
+
+  task automatic test_random();
+    send_mode    = SEND_RANDOM;
+    idle_percent = 10;
+    sink_mode    = SINK_RANDOM;
+    sink_percent = 70;
+    run_case("random", 8000);
+    plan_traffic(24, 900, 1, 300, 20, 200, 60, random_range(0, 2047));
+    queue_plan();
+    send_and_drain(8000);
+    check_counters();
+  endtask
+
+  // Sustained throughput over the part of the run where every slice still
+  // has beats waiting
+  task automatic test_workload();
+    longint started;
+    longint window_start;
+    real    rate;
+    read_case("workload", 1'b1);
+    load_tables();
+    keep_lists = 1'b1;
+    model_records.delete();
+    received_records.delete();
+    queue_case_beats();
+    clear_window();
+    started = cycle;
+    sender_on = 1'b1;
+    repeat (200) @(posedge clk);
+    window_on    = 1'b1;
+    window_start = cycle;
+    $display("FIGURE steady_from_ns %0d", longint'($realtime));
+    while (slice_queue[0].size() != 0 && slice_queue[1].size() != 0 && slice_queue[2].size() != 0 &&
+           slice_queue[3].size() != 0) begin
+      @(posedge clk);
+    end
+    window_on = 1'b0;
+    $display("FIGURE steady_to_ns %0d", longint'($realtime));
+    drain(8000);
+    sender_on  = 1'b0;
+    keep_lists = 1'b0;
+    show_window();
+    rate = real'(window_bytes[0] + window_bytes[1] + window_bytes[2] + window_bytes[3]) / real'(window_cycles);
+    $display("%s: %0d bytes in %0d steady cycles", test,
+             window_bytes[0] + window_bytes[1] + window_bytes[2] + window_bytes[3], window_cycles);
+    $display("FIGURE bytes_per_cycle %0.2f", rate);
+    $display("FIGURE cycles %0d", drained_at - started);
+    if (rate < 24.0) begin
+      fail($sformatf("sustained rate %0.2f bytes/cycle is below 24", rate));
+    end
+    compare_with_case();
+    check_counters();
+  endtask
+
+  // pl_new, reuse of a flow ID, and no context surviving a core reset
+  task automatic test_reuse();
+    Segment segment;
+    int     pattern;
+    int     flow;
+    run_case("reuse", 5000);
+    pattern = longest_pattern();
+
+    // a reused flow ID must not finish the old connection's pattern
+    for (int k = 0; k < 8; k++) begin
+      flow    = flow_in_slice(k % 4, 300 + k);
+      segment = new_segment(flow, 1'b1, 0);
+      add_random(segment, random_range(0, 30));
+      add_pattern(segment, pattern, 0, 5 + 7 * k);
+      plan.push_back(segment);
+      segment = new_segment(flow, k % 2 == 0, 1);
+      add_pattern(segment, pattern, 5 + 7 * k, pattern_length[pattern]);
+      add_random(segment, 10);
+      plan.push_back(segment);
+    end
+    queue_plan();
+    send_and_drain(5000);
+
+    // contexts written back before the reset, and some still pending
+    for (int k = 0; k < 8; k++) begin
+      flow    = flow_in_slice(k % 4, 400 + k);
+      segment = new_segment(flow, 1'b1, 0);
+      add_random(segment, random_range(0, 30));
+      add_pattern(segment, pattern, 0, pattern_length[pattern] - 2 - k);
+      plan.push_back(segment);
+    end
+    queue_plan();
+    send_and_drain(5000);
+    for (int k = 0; k < 8; k++) begin
+      flow    = flow_in_slice(k % 4, 500 + k);
+      segment = new_segment(flow, 1'b1, 0);
+      add_random(segment, random_range(0, 30));
+      add_pattern(segment, pattern, 0, pattern_length[pattern] - 2 - k);
+      plan.push_back(segment);
+    end
+    queue_plan();
+    sender_on = 1'b1;
+    while (!sender_empty()) begin
+      @(posedge clk);
+    end
+    repeat (3) @(posedge clk);
+    sender_on = 1'b0;
+    pulse_core_reset(20);
+    expect_register(16'h0001, "STATUS after a core reset");
+
+    for (int k = 0; k < 8; k++) begin
+      for (int group = 0; group < 2; group++) begin
+        flow    = flow_in_slice(k % 4, 400 + 100 * group + k);
+        segment = new_segment(flow, 1'b0, 0);
+        add_pattern(segment, pattern, pattern_length[pattern] - 2 - k, pattern_length[pattern]);
+        add_random(segment, 20);
+        plan.push_back(segment);
+      end
+    end
+    queue_plan();
+    send_and_drain(5000);
+    check_counters();
+  endtask
+
+  // A run of one byte value that fills the candidate queue, then candidates
+  // further apart than the history ring
+  task automatic test_flood();
+    run_case("flood", 20000);
+    run_case("gap", 20000);
+    check_counters();
+  endtask
+
+  // Records held back for a long time, then released
+  task automatic test_hold();
+    longint held_from;
+    read_case("basic", 1'b0);
+    load_tables();
+    plan_traffic(16, 1500, 40, 400, 10, 40, 50, 5);
+    queue_plan();
+    sink_mode = SINK_HOLD;
+    sender_on = 1'b1;
+    held_from = cycle;
+    repeat (12000) @(posedge clk);
+    $display("%s: %0d records waiting, %0d beats unsent after %0d cycles held", test, expected_total,
+             slice_queue[0].size() + slice_queue[1].size() + slice_queue[2].size() + slice_queue[3].size(),
+             cycle - held_from);
+    if (records_received != 0) begin
+      fail("records moved while rec_ready was low");
+    end
+    sink_mode = SINK_RANDOM;
+    sink_percent = 50;
+    drain(8000);
+    sender_on = 1'b0;
+    sink_mode = SINK_ALWAYS;
+    check_counters();
+  endtask
+
+  // Each reset alone in mid-traffic, with a register access at its end
+  task automatic test_resets();
+    logic [63:0] data;
+    logic [63:0] value;
+    bit          done;
+    int          row;
+    read_case("basic", 1'b0);
+    load_tables();
+
+    // a signature row without valid entries can take any test value
+    row = 0;
+    for (int address = 0; address < 12'h400; address++) begin
+      if (slice_table[0][address][31] == 1'b0 && slice_table[0][address][63] == 1'b0 &&
+          slice_table[1][address][31] == 1'b0 && slice_table[1][address][63] == 1'b0 &&
+          slice_table[2][address][31] == 1'b0 && slice_table[2][address][63] == 1'b0 &&
+          slice_table[3][address][31] == 1'b0 && slice_table[3][address][63] == 1'b0) begin
+        row = address;
+      end
+    end
+
+    // core reset with an access open (early and late in the access), then
+    // with an access in the first register cycle after the reset ends
+    for (int trial = 0; trial < 4; trial++) begin
+      plan_traffic(12, 2000, 20, 300, 30, 120, 50, random_range(0, 2047));
+      queue_plan();
+      sender_on = 1'b1;
+      repeat (random_range(300, 1500)) @(posedge clk);
+      value = {32'h1234_0000 + 32'(trial), 32'(random_word())} & 64'h7FFF_FFFF_7FFF_FFFF;
+      fork
+        begin
+          if (trial < 2) begin
+            wait (reg_req);
+            repeat ((trial == 0) ? random_range(0, 3) : random_range(30, 45)) @(posedge clk);
+          end
+          pulse_core_reset(20);
+        end
+        begin
+          case (trial)
+            0: write_register(slice_address(0, row), value);
+            1: expect_register(slice_address(0, row), "read open at a core reset");
+            2: begin
+              @(posedge rst_n);
+              expect_register(16'h0001, "STATUS read as a core reset ends");
+            end
+            default: begin
+              @(posedge rst_n);
+              write_register(slice_address(3, row), value);
+            end
+          endcase
+        end
+      join
+      expect_register(slice_address(0, row), "row after a core reset");
+      expect_register(slice_address(3, row), "row after a core reset");
+      send_and_drain(8000);
+      check_counters();
+    end
+
+    for (int trial = 0; trial < 6; trial++) begin
+      plan_traffic(8, 1500, 20, 300, 30, 120, 50, random_range(0, 2047));
+      queue_plan();
+      sender_on = 1'b1;
+      repeat (random_range(100, 400)) @(posedge clk);
+
+      // register reset while an access is open
+      value = 64'(random_word()) & 64'h7FFF_FFFF_7FFF_FFFF;
+      fork
+        register_access(trial % 2 == 0, slice_address(trial % 4, row), value, data, done);
+        begin
+          @(posedge reg_clk);
+          repeat (random_range(0, 6)) @(posedge reg_clk);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b0;
+        end
+      join
+      if (done && trial % 2 == 0) begin
+        mirror_write(slice_address(trial % 4, row), value);
+      end
+      repeat (3) @(posedge reg_clk);
+      #0.1;
+      reg_rst_n = 1'b1;
+
+      // an access in the first cycle after the register reset ends
+      if (trial % 2 == 0) begin
+        read_register(slice_address(trial % 4, row), data);
+        if (data !== value && data !== slice_table[trial % 4][row]) begin
+          fail($sformatf("read after a register reset: expected %h or %h, got %h", slice_table[trial % 4][row],
+                         value, data));
+        end
+        slice_table[trial % 4][row] = data;
+      end else begin
+        expect_register(16'h0000, "ID read after a register reset");
+      end
+      value = 64'(random_word()) & 64'h7FFF_FFFF_7FFF_FFFF;
+      write_register(slice_address(trial % 4, row), value);
+      expect_register(slice_address(trial % 4, row), "write after a register reset");
+      drain(8000);
+      sender_on = 1'b0;
+    end
+    check_counters();
+  endtask
+
+  // Register map, table read-back and the slice control registers
+  task automatic test_registers();
+    logic [63:0] data;
+    int          row;
+    int          address;
+    read_case("basic", 1'b0);
+
+    // top registers
+    expect_register(16'h0002, "BEATS after reset");
+    expect_register(16'h0003, "RECORDS after reset");
+    for (int bit_index = 0; bit_index < 64; bit_index += 7) begin
+      write_register(16'h0004, 64'b1 << bit_index);
+      expect_register(16'h0004, "SCRATCH");
+    end
+    write_register(16'h0004, 64'hA5A5_5A5A_0F0F_F0F0);
+    write_register(16'h0005, 64'hFFFF_FFFF_FFFF_FFFF);
+    write_register(16'h7FFF, 64'hFFFF_FFFF_FFFF_FFFF);
+    write_register(16'h0000, 64'hFFFF_FFFF_FFFF_FFFF);
+    write_register(16'h0002, 64'hFFFF_FFFF_FFFF_FFFF);
+    expect_register(16'h0005, "unmapped top address");
+    expect_register(16'h7FFF, "unmapped top address");
+    expect_register(16'h0000, "ID after a write");
+    expect_register(16'h0002, "BEATS after a write");
+    expect_register(16'h0004, "SCRATCH");
+    write_register(16'h0001, 64'h0000_0000_0000_000F);
+    expect_register(16'h0001, "STATUS after a clearing write");
+
+    // tables, then a sample of every table read back from every slice
+    load_tables();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int k = 0; k < 24; k++) begin
+        address = random_range(0, 12'h3FF);
+        expect_register(slice_address(slice, address), "signature row");
+        address = random_range(12'h400, 12'h5FF);
+        expect_register(slice_address(slice, address), "transition row");
+        address = random_range(12'h800, 12'h8FF);
+        expect_register(slice_address(slice, address), "rule row");
+      end
+    end
+    for (int i = 1; i <= table_count; i += 1 + table_count / 64) begin
+      expect_register(slice_address(i % 4, int'(table_lines[i][75:64])), "loaded row");
+    end
+
+    // single-slice writes against broadcast, on one row of each table
+    for (int t = 0; t < 3; t++) begin
+      int          base;
+      logic [63:0] saved [4];
+      base = (t == 0) ? 12'h000 : (t == 1) ? 12'h400 : 12'h800;
+      row  = base + random_range(0, 255);
+      for (int slice = 0; slice < 4; slice++) begin
+        saved[slice] = slice_table[slice][row];
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        write_register(slice_address(slice, row), {16'hC0DE, 8'(slice), 8'(t), 32'(random_word())} &
+                       64'h7FFF_FFFF_7FFF_FFFF);
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        expect_register(slice_address(slice, row), "single-slice write");
+      end
+      write_register(broadcast_address(row), 64'h1357_9BDF_0246_8ACE);
+      for (int slice = 0; slice < 4; slice++) begin
+        expect_register(slice_address(slice, row), "broadcast write");
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        write_register(slice_address(slice, row), saved[slice]);
+      end
+      expect_register(slice_address(t, row), "restored row");
+    end
+
+    // control bit, the read-only candidate counter and unused slice addresses
+    for (int slice = 0; slice < 4; slice++) begin
+      write_register(slice_address(slice, 12'hC00), 64'(slice % 2));
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      read_register(slice_address(slice, 12'hC00), data);
+      if (data[0] !== 1'(slice % 2)) begin
+        fail($sformatf("control bit of slice %0d: expected %0d, got %h", slice, slice % 2, data));
+      end
+      write_register(slice_address(slice, 12'hC01), 64'h0000_0000_0000_FFFF);
+      expect_register(slice_address(slice, 12'hC01), "candidate counter after a write");
+      expect_register(slice_address(slice, 12'h600), "unused slice address");
+      expect_register(slice_address(slice, 12'h900), "unused slice address");
+      expect_register(slice_address(slice, 12'hC02), "unused slice address");
+    end
+    write_register(broadcast_address(12'hC00), 64'h1);
+    for (int slice = 0; slice < 4; slice++) begin
+      read_register(slice_address(slice, 12'hC00), data);
+      if (data[0] !== 1'b1) begin
+        fail($sformatf("control bit of slice %0d after a broadcast: got %h", slice, data));
+      end
+    end
+
+    // the reserved bit changes nothing in the base stepping
+    plan_traffic(12, 1500, 10, 400, 20, 100, 50, 77);
+    queue_plan();
+    send_and_drain(5000);
+    check_counters();
+    write_register(broadcast_address(12'hC00), 64'h0);
+  endtask
+
+  // Broken sender rules: a stray beat is dropped, a first beat closes the
+  // open segment, and STATUS shows the slice
+  task automatic test_sender();
+    Segment segment;
+    int     pattern;
+    int     flow_a;
+    int     flow_b;
+    int     flow_c;
+    int     split;
+    logic [255:0] data;
+    read_case("basic", 1'b0);
+    load_tables();
+    pattern   = longest_pattern();
+    split     = (pattern_length[pattern] > 20) ? 20 : pattern_length[pattern] - 1;
+    send_mode = SEND_IN_ORDER;
+
+    for (int slice = 1; slice < 4; slice += 2) begin
+      flow_a = flow_in_slice(slice, 10);
+      flow_b = flow_in_slice(slice, 20);
+      flow_c = flow_in_slice(slice, 30);
+
+      // a stray beat of flow B inside flow A's segment
+      segment = new_segment(flow_a, 1'b1, 0);
+      add_random(segment, 32);
+      add_pattern(segment, pattern, 0, pattern_length[pattern]);
+      add_random(segment, 72 - pattern_length[pattern]);
+      data = pack_segment(segment, 1);
+      for (int b = 0; b < 4; b++) begin
+        ordered_queue.push_back(add_beat(flow_a, b == 0, b == 3, b == 0, (b == 3) ? 7 : 0, pack_segment(segment, b)));
+        if (b == 1) begin
+          ordered_queue.push_back(add_beat(flow_b, 1'b0, 1'b0, 1'b0, 0, data));
+        end
+      end
+
+      // a stray last beat with no segment open
+      ordered_queue.push_back(add_beat(flow_b, 1'b0, 1'b1, 1'b0, 31, data));
+
+      // flow C's first beat closes A's next segment after its second beat,
+      // so the stray tail beat is dropped and A resumes from byte 63
+      segment = new_segment(flow_a, 1'b0, 0);
+      add_random(segment, 64 - split);
+      add_pattern(segment, pattern, 0, split);
+      ordered_queue.push_back(add_beat(flow_a, 1'b1, 1'b0, 1'b0, 0, pack_segment(segment, 0)));
+      ordered_queue.push_back(add_beat(flow_a, 1'b0, 1'b0, 1'b0, 0, pack_segment(segment, 1)));
+      segment = new_segment(flow_c, 1'b1, 0);
+      add_random(segment, 20);
+      add_pattern(segment, pattern, 0, pattern_length[pattern]);
+      queue_segment(segment, 1'b1);
+      ordered_queue.push_back(add_beat(flow_a, 1'b0, 1'b1, 1'b0, 31, pack_segment(segment, 0)));
+      segment = new_segment(flow_a, 1'b0, 0);
+      add_pattern(segment, pattern, split, pattern_length[pattern]);
+      add_random(segment, 30);
+      queue_segment(segment, 1'b1);
+    end
+    send_and_drain(5000);
+    expect_register(16'h0001, "STATUS after broken sender rules");
+    write_register(16'h0001, 64'h0000_0000_0000_0002);
+    expect_register(16'h0001, "STATUS after clearing one flag");
+    write_register(16'h0001, 64'h0000_0000_0000_000F);
+    expect_register(16'h0001, "STATUS after clearing every flag");
+
+    // the engine still works after the broken rules
+    send_mode = SEND_ROUND_ROBIN;
+    plan_traffic(8, 800, 10, 200, 20, 100, 50, 123);
+    queue_plan();
+    send_and_drain(5000);
+    check_counters();
+  endtask
+
+  function automatic logic [255:0] pack_segment(Segment segment, int beat);
+    logic [255:0] data;
+    for (int k = 0; k < 32; k++) begin
+      data[8 * k +: 8] = (32 * beat + k < segment.data.size()) ? segment.data[32 * beat + k] : 8'h00;
+    end
+    return data;
+  endfunction
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    test = "basic";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
+    if (rng_state == 0) begin
+      rng_state = 1;
+    end
+    $display("%s: seed %0d, clk period %0.3f ns", test, seed, period_ns);
+
+    start_up();
+    case (test)
+      "basic":     test_basic();
+      "span":      test_span();
+      "stream":    test_stream();
+      "random":    test_random();
+      "workload":  test_workload();
+      "reuse":     test_reuse();
+      "flood":     test_flood();
+      "hold":      test_hold();
+      "resets":    test_resets();
+      "registers": test_registers();
+      "sender":    test_sender();
+      default:     fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
