@@ -74,3 +74,55 @@ DR-12  medium    A pattern longer than the tail walk    The saved state comes fr
                  a fresh 16-byte walk loses the match.  while the state's depth exceeds the
                                                         position (section 5.3).
 =====  ========  =====================================  =====================================  ==========================
+
+3 Review of the specification
+=============================
+
+The specification changed the plan (a 24-position end walk, the resume rule,
+the ring bound, the walk extent in the signature entry, five lanes, a wider
+slice, M7 straps along the strip), so it was reviewed again from the
+requirements, the plan and the specification alone. The findings, with the
+fix or the reason for none, are listed in the following table.
+
+=====  ========  =======================================  =======================================  ==========================
+ID     Severity  Failing case                             Fix or reason                            Covered by
+=====  ========  =======================================  =======================================  ==========================
+R-1    high      Read as 1% of byte positions (0.01       Open. A window hits when its selected    bench ``test=workload``
+                 candidates a byte) with 64-byte          block end hits, and a block end is       (patterns of 17 to 48
+                 patterns, the verifier needs more than   looked up once, so the specification     bytes)
+                 one step a byte and the engine falls to  reads 1% of windows as 1% of lookups.
+                 about 7 bytes a cycle.                   It now states that reading and the
+                                                          pattern mix. Ending a walk once no
+                                                          occurrence can still run would cut the
+                                                          cost of a false hit and is not built.
+R-2    high      Segments A, X, B, Y of flows 0, 5, 0,    The RTL already holds a linked slot      bench ``test=random``
+                 10 in one slice: A's slot is freed at    until the linked segment has taken its
+                 confirmation and taken by Y before B     state. The specification now says so
+                 reads its state from it.                 (section 6.2).
+R-3    medium    Five lanes were chosen by cell count,    Kept. The lane count nearest the         R01
+                 and the documents disagreed on the       estimate of 24,000 cells is the rule
+                 count.                                   of the first synthesis. The documents
+                                                          now agree on five.
+R-4    medium    The loop met with +10 ps before          The plan's rules (one clock buffer for   R06
+                 placement, and the plan's rules on the   the three macros, hold delay outside
+                 loop's clock and hold were dropped.      the loop) are restored. The routed
+                                                          slice meets with +41 ps.
+R-5    low       The end walk covers 24 positions where   None. One step a segment.                --
+                 23 suffice.
+R-6    low       'a' x 40 + 'Z' and a segment ending in   The bound is now stated in cycles, at    --
+                 23 'a' and 'b': the end walk takes 47    most 47.
+                 cycles, not 24.
+R-7    low       Two slices' write-backs queued behind    The interface now states one cycle more  --
+                 reads: the second waits seven cycles.    for each write queued ahead.
+R-8    low       Records at end 1,400 of one segment and  Order is now stated as segment order,    bench (every run)
+                 end 3 of the next.                       then end position.
+R-9    low       Two of 30 key blocks share f[10:0] in    None yet. Comparing both entries of a    model (compiler)
+                 about 19% of sets, so one pattern is     row would need an RTL change after the
+                 rejected.                                first synthesis.
+=====  ========  =======================================  =======================================  ==========================
+
+The review also found that the specification had dropped the plan's fixes
+for DR-7 (held flops without reset, the idle level's reset value), DR-8
+(one uninspected record a segment, the spare cells) and DR-10 (feeding the
+top across each bump's width). They are restored in sections 10, 13 and
+11.3.

@@ -118,7 +118,8 @@ cycle for a slice. A flow is bound to one slice, so one flow alone runs at
 that rate.
 
 Short segments cost throughput. Each costs a context read (unless it has
-``pl_new``), a write-back and a walk of up to 24 verifier steps at its end,
+``pl_new``), a write-back and a walk of up to 24 bytes at its end (plus one cycle for each failure link,
+at most 47 cycles),
 and a slice stops taking beats while four of its segments wait for their
 write-backs to be confirmed. The throughput model of the reference model
 (four lanes, random payload, 1% of lookups hitting) gives the following
@@ -346,7 +347,8 @@ Context read against write-back  The slice's own pending copy wins. Reads and wr
                                  previous segment of its flow, or from zero with ``pl_new``.
 Store read and write together    The read goes first. A write that has waited four cycles holds all
                                  four ``pl_ready`` bits low for one cycle, which frees the store two
-                                 cycles later, so a write waits at most six cycles.
+                                 cycles later. A lone write waits at most six cycles, and each write
+                                 queued ahead of it adds one, so the last of eight waits about 13.
 Write-backs of several slices    Served round-robin. Each slice's writes keep their order.
 Records of several slices        Merged round-robin into the record queue, one a cycle. The order
                                  across slices is free.
@@ -369,7 +371,7 @@ Broadcast write                  Written to all four slices and acknowledged whe
 ---------
 
 Each slice (``cdpi_slice``) runs on ``clk`` alone. Its parameter ``LANES``
-sets the lookup lanes, planned 4. Every slice port is registered on both sides of the boundary, and 40%
+sets the lookup lanes, 3 to 6, set to 5 by the first synthesis. Every slice port is registered on both sides of the boundary, and 40%
 of the period (0.36 ns) is given to the corridor outside the slice. The ports
 are listed in the following table.
 

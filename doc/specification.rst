@@ -25,8 +25,13 @@ and drives out on the east edge. A four-phase register port on its own clock
 loads all tables.
 
 The engine sustains 24 payload bytes a cycle (26.4 GB/s) over the four slices
-when 1% of the block lookups hit and the sender keeps to the rules of
-section 9.
+when 1% of the windows hit and the sender keeps to the rules of section 9.
+A window hits when the block end that it selects hits. Consecutive windows
+often select the same block end, and a block end is looked up once, so 1%
+of the windows hitting is 1% of the block lookups hitting (about 0.0023
+candidates a byte), not 1% of the byte positions. The figure holds for
+patterns of 17 to 48 bytes, the mix of the sustained workload. Longer
+patterns lengthen every walk (section 5.3).
 
 2 Terms
 =======
@@ -225,7 +230,8 @@ walk) and one state S:
    a new walk starts at the root at E - 23 (from the segment-start state at
    position 0 if E < 23) and runs to E. Reports are suppressed at positions
    that this segment has walked before. A segment without candidates near
-   its end therefore costs at most 24 walk steps, whatever its length.
+   its end therefore costs at most 24 consumed bytes, whatever its length,
+   plus one cycle for each failure link (at most 47 cycles).
 4. The state after E is written back with the walk flag set.
 
 Each position of a segment reports at most once, so each occurrence of a
@@ -259,7 +265,8 @@ Bits       Field         Meaning
                          candidate)
 =========  ============  ======================================================
 
-Records of one flow leave in the order of their end positions. Records of
+Records of one flow leave in segment order, and within a segment in the
+order of their end positions. Records of
 different slices interleave in any order.
 
 6 Slice
@@ -281,7 +288,7 @@ every byte before the bound is written.
 
 The hash and winnow stage takes one slice beat a cycle. Each beat has eight
 window ends and so up to eight block ends. The lookup serves up to ``LANES``
-block ends a cycle (planned 4) in offset order. A block end that would meet
+block ends a cycle (5, section 11.1) in offset order. A block end that would meet
 a bank already taken in that cycle waits, with all later block ends, for the
 next cycle. A beat therefore takes one cycle unless it has more block ends
 than lanes or two of them meet in one bank. Hits enter an eight-entry
@@ -295,7 +302,10 @@ top confirms the write-back of its context. A new segment whose flow holds
 a pending slot takes its context from that slot (the carry and offset when
 the prefilter reaches it, the state when the verifier reaches it), never
 from the copy that came from the store. A segment with ``pl_new`` takes a
-zero context. The slice stops taking beats while all four slots are held.
+zero context. A new segment links to the youngest slot of its flow. A slot
+is freed only when its write-back is confirmed and the segment linked to it,
+if any, has taken its state, so the link never reads a slot that another
+segment holds. The slice stops taking beats while all four slots are held.
 
 6.3 Control registers
 ---------------------
@@ -409,7 +419,9 @@ again after the clear and acknowledged once. Every register access is
 idempotent, so the repeat is harmless. A register reset (``reg_rst_n``) alone ends the register
 side's handshake. A late acknowledge of the old access never completes a
 new request, because the register side takes a request only while the
-core reports idle through its synchronizer.
+core reports idle through its synchronizer. The held address, data and read
+data flops of the crossing have no reset, and the synchronized core-idle
+level resets to busy on both sides.
 
 11 Size and floorplan
 =====================
@@ -461,7 +473,9 @@ The slices route M2 to M6 and carry their own grid on M1 to M6 with pins on
 M6. The top routes up to M7 and has M8 and M9 straps. M7 straps run along
 the whole strip, because M6 and M8 both run east to west and the top's own
 rows reach M8 only through M7. The static drop is shared as 2.5% at the top
-and 0.5% in each slice.
+and 0.5% in each slice, because the drops add. The top is fed at the bump
+positions of the chip, with feed points spread across each bump's width on
+M9, not at a single point a bump.
 
 12 Timing budgets
 =================
@@ -483,7 +497,12 @@ left for the ten cells of the loop                  about 497
 ==================================================  ==========
 
 Ten cells take about 600 ps in RVT, 460 ps in LVT and 380 ps in SLVT, so the
-loop is built from LVT and SLVT cells. Synthesized alone with all three
+loop is built from LVT and SLVT cells. The three macros of the loop share one
+clock buffer, so skew between them stays within a few picoseconds (0.2 ps in
+the first routed slice). Hold delay for their address pins belongs on the
+byte and start-state branches before they join the loop, never inside it.
+The first routed slice has not yet been checked for buffers inside the
+loop. Synthesized alone with all three
 flavours, the verifier met the loop with +10 ps before placement, with
 6% SLVT cells.
 
@@ -492,3 +511,20 @@ constraints give each port 40% of the period outside the slice and load
 each output with 15 fF, the top wire from a slice pin into the corridor. At
 the top the ports follow the external delays of the requirements, counted
 from the mean clock arrival at the port registers.
+
+13 Late changes
+===============
+
+Both changes of the B0 stepping are provided for in the base layout. Each
+slice keeps spare cells and spare scan flops on existing clock leaves and
+chains, and free rows next to the lookup arbiter and the candidate queue.
+The top keeps a smaller set next to the record merge. The slice control
+register has bit 0 for the drop mode, reached over the table-load bus, so no
+pin changes, and the match record has the uninspected bit, which is zero in
+the base stepping.
+
+ECO 1 lets lanes that read the same bank row share one read. ECO 2 drops a
+candidate when the candidate queue is full and the drop mode is set. The
+first drop in a segment sets a flag that travels with the segment, and the
+verifier emits one record with the uninspected bit set at the segment end,
+so a flood of drops never floods the record path.
