@@ -62,3 +62,11 @@ $(BUILD)/bench/four_state.pass: $(STAMPS)/bench.sha
 	done < <($(BENCH_RUNS)); \
 	exit $$failed
 	@touch $@
+
+# ------------------------------------------------------------------------------
+# Simulation of the project's own checks
+# ------------------------------------------------------------------------------
+
+# file list, top module, threads
+simulation_command         = $(SIMULATOR) sim -f $(1) --top $(2) --threads $(3)
+SIMULATION_NETLIST_OPTIONS = -nospecify
