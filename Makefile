@@ -31,6 +31,7 @@ SLICE_PLACED_NETLIST ?= $(BUILD)/slice/layout/placed.v
 SLICE_LIB            ?= $(wildcard $(BUILD)/slice/views/cdpi_slice_SS.lib)
 
 include tools/tools.mk
+include checks/checks.mk
 
 .PHONY: all rtl-lint bench bench-four-state synth-slice synth-top eq-slice eq-top eq-slice-placed \
         signoff-bench signoff-early signoff-early-slice signoff-early-top signoff ci clean FORCE
@@ -133,9 +134,13 @@ signoff-early-top: $(BUILD)/top/synth/synth.v
 
 # Every level from the sources to GDS, then the whole sign-off of each, the
 # slice first because the top reads its report.
+# Every part runs even when an earlier one fails, so one run shows every miss.
 signoff: $(SLICE_FINAL_TARGET) $(TOP_FINAL_TARGET)
-	signoff run signoff/slice.toml
-	signoff run signoff/top.toml
+	@status=0; \
+	signoff run signoff/slice.toml || status=1; \
+	signoff run signoff/top.toml || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
