@@ -40,10 +40,8 @@ module cdpi_prefetch (
   assign offset = position[2:0];
   assign parity = base[0] ^ word[0];
 
-  always_comb begin
-    wanted[parity]  = word;
-    wanted[!parity] = word + 13'd1;
-  end
+  assign wanted[0] = parity ? word + 13'd1 : word;
+  assign wanted[1] = parity ? word : word + 13'd1;
 
   // --------------------------------------------------------------------------
   // Slots and fetches
