@@ -60,6 +60,16 @@ model = ["tb/models/fakeram_256x64.sv"]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# The slice is tested inside the top's bench, which also holds the context store.
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_ctx[77]"]
+reason = "bit 77 of the context is the spare bit, always zero and read by nothing"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------

@@ -127,7 +127,9 @@ tapcell \
 # banks, where the candidate queue sits.
 set bank_top [expr {$y0 + 4 * $bank_height + 3 * $slice_macro_gap + $slice_halo}]
 set arbiter_x [expr {$x0 + $bank_width + ($slice_crossbar_width - $slice_spare_width) / 2}]
-set queue_x [expr {$bank_east_x + $bank_width + $slice_halo}]
+# The queue area starts clear of the end caps at the row ends beside the banks,
+# which a blockage over them makes illegal.
+set queue_x [expr {$bank_east_x + $bank_width + $slice_halo + $slice_spare_inset}]
 set queue_y [expr {$y0 + 2 * $bank_height}]
 foreach {x y} [list $arbiter_x $bank_top $queue_x $queue_y] {
   set blockage [odb::dbBlockage_create $block \

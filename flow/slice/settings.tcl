@@ -35,6 +35,7 @@ set slice_rule_pattern      *rule*
 set slice_spare_width       10.8
 set slice_spare_height      2.16
 set slice_spare_density     30
+set slice_spare_inset       2.16
 
 # ------------------------------------------------------------------------------
 # Pins and layers
