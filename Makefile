@@ -119,7 +119,7 @@ eq-slice-placed: $(BUILD)/slice/eq/placed.pass
 # ------------------------------------------------------------------------------
 
 # Add ",mutants" once the testbench passes, and ",coverage" from RTL freeze on.
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 signoff-bench:
 	signoff run signoff/top.toml --only $(CI_SIGNOFF_CHECKS)

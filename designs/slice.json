@@ -58,6 +58,10 @@
     {
       "name": "fakeram_256x64",
       "model": "tb/models/fakeram_256x64.sv"
+    },
+    {
+      "name": "fakeram7_2048x39",
+      "model": "tb/models/fakeram7_2048x39.sv"
     }
   ],
   "platform": "asap7",
