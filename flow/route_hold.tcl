@@ -1,5 +1,5 @@
 # ==============================================================================
-# route_hold.tcl -- hold repair at the fast corner on routed wires
+# route_hold.tcl -- two-corner hold and setup repair on routed wires
 # ==============================================================================
 
 source flow/kit.tcl
@@ -7,40 +7,76 @@ source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(LAYOUT_THREADS)
 set layout_dir $::env(LAYOUT_DIR)
 
-# The fast corner alone, as in the repair behind the tree
-read_kit_liberty FF
-if {[info exists ::env(LAYOUT_BLOCK_FAST_LIB)]} {
-  read_liberty $::env(LAYOUT_BLOCK_FAST_LIB)
+# ------------------------------------------------------------------------------
+# Both corners
+# ------------------------------------------------------------------------------
+
+# The setup repair on extracted wires runs at SS and takes back hold delay
+# that only FF needs, and a hold repair at FF alone then broke setup at SS
+# on the record port. Both corners are therefore loaded here, each with its
+# own slice view, so that every buffer is judged at both. No clock at the
+# top is generated, so the corners' latencies cannot mix.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro $kit_macros {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+  read_liberty -corner $corner $::env(LAYOUT_BLOCK_VIEWS)/cdpi_slice_$corner.lib
 }
+
 read_db $layout_dir/routed.odb
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 read_kit_parasitics
 set_kit_dont_use
+
+# One set of extraction rules serves both corners.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/routed.spef
 read_spef $layout_dir/routed.spef
 
-report_worst_slack -min -digits 1 > $layout_dir/route_hold.rpt
-report_tns -min -digits 1 >> $layout_dir/route_hold.rpt
+# Setup is worst at SS and hold at FF, so the design's worst figures stand
+# for the two corners.
+set report $layout_dir/route_hold.rpt
+report_timing_summary $report
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-# The setup repair on extracted wires runs at the slow corner and can take
-# back hold delay that only this corner needs. Setup at this corner keeps
-# over 200 ps, so the repair here only pads hold.
-layout_repair_routed_hold 5 $platform_dir/rcx_patterns.rules
+# Sign-off read the record port's input paths of the first routed top about
+# 18 ps worse than this session did, through its own extraction and its own
+# choice of reference register, so setup keeps 20 ps in hand here.
+set setup_margin 20
+set hold_margin  5
+layout_repair_routed $setup_margin $hold_margin $platform_dir/rcx_patterns.rules
 set violations [layout_route_violations $layout_dir/route_hold_drc.rpt]
 puts "route: $violations violations after hold repair"
 
 write_stage $layout_dir held
 
-report_worst_slack -min -digits 1 >> $layout_dir/route_hold.rpt
-report_tns -min -digits 1 >> $layout_dir/route_hold.rpt
-report_worst_slack -max -digits 1 >> $layout_dir/route_hold.rpt
+# The repair leaves its own working parasitics, which price most nets only
+# roughly, so the closing figures come from a full extraction.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/held.spef
+read_spef $layout_dir/held.spef
+
+set channel [open $report a]
+puts $channel "after repair"
+close $channel
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_checks -path_delay max -scenes SS -group_path_count 3 -digits 1 >> $report
+report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1 >> $report
 
 if {$violations != 0} {
   error "$violations routing violations remain after hold repair"

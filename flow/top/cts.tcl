@@ -15,6 +15,8 @@ set layout_dir $::env(LAYOUT_DIR)
 read_kit_liberty
 read_liberty $::env(LAYOUT_BLOCK_LIB)
 read_db $layout_dir/placed.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 read_sdc $::env(LAYOUT_SDC)
 read_kit_parasitics
 set_kit_dont_use
@@ -23,23 +25,6 @@ set_routing_layers -signal $top_min_layer-$top_max_layer -clock M4-$top_max_laye
 # The platform estimates every clock wire at the resistance of the lowest
 # layers, about 2.7 times that of M5, where the trees are routed.
 set_wire_rc -clock -layer M5
-
-# ------------------------------------------------------------------------------
-# Context return stages
-# ------------------------------------------------------------------------------
-
-# The westbound context and read-data stages of all slices east of a region
-# aim at the same slice pins, so they stand stacked about 3 um wide and 10 um
-# deep, and the rows there ran a track short at global routing. Padding
-# spreads each stack along its rows before the tree is built on it.
-set return_stages [get_cells -quiet g_corridor*u_west_*]
-if {[llength $return_stages] == 0} {
-  error "no westbound stage found in the corridor"
-}
-set_placement_padding -instances $return_stages -left 16 -right 16
-detailed_placement
-set_placement_padding -instances $return_stages -left 0 -right 0
-puts "clock: [llength $return_stages] westbound corridor stages spread"
 
 # ------------------------------------------------------------------------------
 # Memory clock pins off the trees
@@ -79,8 +64,109 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Port registers at the mean arrival
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival at the registers, and
+# the tree builder ignores set_clock_latency on pins. The port registers of
+# a leaf that arrive more than top_port_skew early therefore get one buffer
+# in front of their clock pins, one level a round. Late ones are only
+# reported.
+proc port_clock_pin {iterm} {
+  foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+    if {[get_property $pin lib_pin_name] eq [[$iterm getMTerm] getName]} {
+      return $pin
+    }
+  }
+  error "no timing pin for [clock_pin_name $iterm]"
+}
+
+proc port_arrival {iterm} {
+  with_output_to_variable text [list report_arrival -digits 3 [port_clock_pin $iterm]]
+  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    return [list $clock [expr {($early + $late) / 2.0}]]
+  }
+  return {}
+}
+
+set port_cells [dict create]
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ne "scan_en"} {
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+      dict set port_cells [get_full_name $cell] 1
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+    dict set port_cells [get_full_name $cell] 1
+  }
+}
+set port_clock_pins {}
+foreach name [dict keys $port_cells] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential]} {
+    lappend port_clock_pins [$inst findITerm CLK]
+  }
+}
+puts "clock: [llength $port_clock_pins] registers on port paths"
+
+set added 0
+for {set round 0} {$round <= $top_port_rounds} {incr round} {
+  set means [dict create]
+  foreach clock {clk reg_clk} {
+    dict set means $clock [mean_clock_arrival $clock]
+  }
+  set early [dict create]
+  set offsets {}
+  foreach iterm $port_clock_pins {
+    set arrival [port_arrival $iterm]
+    if {[llength $arrival] == 0} {
+      continue
+    }
+    lassign $arrival clock time
+    set offset [expr {$time - [dict get $means $clock]}]
+    lappend offsets $offset
+    if {$offset < -$top_port_skew} {
+      dict lappend early [[$iterm getNet] getName] $iterm
+    }
+  }
+  set offsets [lsort -real $offsets]
+  puts [format "clock: round %d, port registers %.1f to %.1f ps from the mean, %d leaves with early ones" \
+    $round [lindex $offsets 0] [lindex $offsets end] [dict size $early]]
+  if {[dict size $early] == 0 || $round == $top_port_rounds} {
+    break
+  }
+  dict for {net iterms} $early {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [clock_point $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [port_clock_pin $iterm]
+    }
+    set count [llength $iterms]
+    set name port_clock_$added
+    insert_buffer -buffer_cell $top_port_buffer -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr added
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+connect_supplies
+puts "clock: $added buffers put the port registers at the mean"
+
 set report $layout_dir/cts_timing.rpt
 report_clock_skew -digits 1 > $report
+set channel [open $report a]
+puts $channel [format "port registers %.1f to %.1f ps from the mean arrival, %d buffers" \
+  [lindex $offsets 0] [lindex $offsets end] $added]
+close $channel
 clock_report_pins $report [concat \
   [lmap entry $detached {clock_pin_name [lindex $entry 0]}] \
   [lmap slice [macros_of cdpi_slice] {string cat [$slice getName] /clk}]]

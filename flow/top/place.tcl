@@ -31,12 +31,20 @@ estimate_parasitics -placement
 
 # The corridor registers were fixed above their slices for placement. Repair
 # may now size them, and legalization moves them into free sites.
-foreach inst [[ord::get_db_block] getInsts] {
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
   if {[string match g_corridor* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
 }
+# The scan enable tree was held through the first placement, and its root
+# runs from the port to buffers along the whole strip. That net is freed for
+# repeaters, and its case analysis is lifted for the design repair, which
+# otherwise sees no slew on a constant net that sign-off still checks.
+[[$block findBTerm scan_en] getNet] setDoNotTouch 0
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
 connect_supplies

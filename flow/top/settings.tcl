@@ -22,6 +22,7 @@ set top_channel_limit       12.0
 set top_merge_width         30.0
 set top_halo                1.08
 set top_corridor_height     50.0
+set top_corridor_fill       0.12
 
 # ------------------------------------------------------------------------------
 # Pins and layers
@@ -32,6 +33,14 @@ set top_pin_layer_v         M5
 set top_register_pins_end   120.0
 set top_min_layer           M2
 set top_max_layer           M7
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set top_port_skew           10.0
+set top_port_rounds         4
+set top_port_buffer         BUFx4_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Power grid
