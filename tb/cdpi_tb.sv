@@ -490,6 +490,9 @@ module cdpi_tb;
     if (keep_lists) begin
       received_records.push_back(record);
     end
+    if (order_check) begin
+      check_merge_order(int'(record[40:39]));
+    end
 
     if (int'(record[40:39]) != slice_of(record[10:0])) begin
       fail($sformatf("record %s: slice field is not the slice of its flow", record_text(record)));
@@ -516,6 +519,65 @@ module cdpi_tb;
     end
     void'(expected[flow].pop_front());
     expected_total--;
+  endfunction
+
+  // While every slice has records waiting, the round-robin merge gives each
+  // slice one of every four records. The check allows a window of eight,
+  // and it starts only once the record queue holds records that were picked
+  // while it was full.
+  bit order_check;
+  int order_first;
+  int order_index;
+  int order_checked;
+  int order_planned [4];
+  int order_taken [4];
+  int order_recent [$];
+
+  initial begin
+    order_check = 1'b0;
+  end
+
+  function automatic void start_merge_order(int first, int planned [4]);
+    order_first   = first;
+    order_index   = 0;
+    order_checked = 0;
+    order_recent.delete();
+    for (int slice = 0; slice < 4; slice++) begin
+      order_planned[slice] = planned[slice];
+      order_taken[slice]   = 0;
+    end
+    order_check = 1'b1;
+  endfunction
+
+  function automatic void check_merge_order(int slice);
+    bit seen [4];
+    bit waiting;
+    order_index++;
+    order_taken[slice]++;
+    order_recent.push_back(slice);
+    if (order_recent.size() > 8) begin
+      void'(order_recent.pop_front());
+    end
+
+    waiting = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      if (order_planned[k] - order_taken[k] < 48) begin
+        waiting = 1'b0;
+      end
+    end
+    if (order_index < order_first || !waiting) begin
+      return;
+    end
+
+    order_checked++;
+    foreach (order_recent[i]) begin
+      seen[order_recent[i]] = 1'b1;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!seen[k]) begin
+        fail($sformatf("record merge: no record of slice %0d among the last eight, with every slice waiting", k));
+      end
+    end
   endfunction
 
   function automatic void compare_lists(string what, logic [63:0] first[$], logic [63:0] second[$]);
@@ -1311,7 +1373,59 @@ module cdpi_tb;
     end
     queue_plan();
     send_and_drain(5000);
+    run_aliases(shortest_pattern());
     check_counters();
+  endtask
+
+  // Flows A and B differ in one flow ID bit, and each has a pattern split
+  // over two segments. B's first segment is written back after A's, so a
+  // context store that loses that address bit gives A the carry and state of
+  // B. The drains let every write-back finish before the next read.
+  task automatic run_aliases(int pattern);
+    Segment rounds [3][$];
+    bit     used [2048];
+    int     length;
+    int     flow;
+    int     partner;
+    Segment segment;
+    length = pattern_length[pattern];
+    for (int bit_index = 0; bit_index < 11; bit_index++) begin
+      for (int split = 1; split < length; split++) begin
+        do begin
+          flow    = int'(random_word() % 2048) & ~(1 << bit_index);
+          partner = flow | (1 << bit_index);
+        end while (used[flow] || used[partner]);
+        used[flow]    = 1'b1;
+        used[partner] = 1'b1;
+
+        segment = new_segment(flow, 1'b1, 0);
+        add_random(segment, random_range(0, 30));
+        add_pattern(segment, pattern, 0, split);
+        rounds[0].push_back(segment);
+
+        segment = new_segment(partner, 1'b1, 1);
+        add_random(segment, random_range(8, 40));
+        add_pattern(segment, pattern, 0, length - split);
+        rounds[1].push_back(segment);
+
+        segment = new_segment(flow, 1'b0, 2);
+        add_pattern(segment, pattern, split, length);
+        add_random(segment, random_range(0, 20));
+        rounds[2].push_back(segment);
+
+        segment = new_segment(partner, 1'b0, 2);
+        add_pattern(segment, pattern, length - split, length);
+        add_random(segment, random_range(0, 20));
+        rounds[2].push_back(segment);
+      end
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      foreach (rounds[round][i]) begin
+        queue_segment(rounds[round][i], 1'b0);
+      end
+      send_and_drain(5000);
+    end
   endtask
 
   // Back-to-back short segments, then one slow slice beside three busy ones
@@ -1498,6 +1612,9 @@ module cdpi_tb;
   // Records held back for a long time, then released
   task automatic test_hold();
     longint held_from;
+    Segment segment;
+    int     pattern;
+    int     planned [4];
     read_case("basic", 1'b0);
     load_tables();
     plan_traffic(16, 1500, 40, 400, 10, 40, 50, 5);
@@ -1516,6 +1633,30 @@ module cdpi_tb;
     sink_percent = 50;
     drain(8000);
     sender_on = 1'b0;
+
+    // Back-to-back copies of the shortest pattern give every slice more
+    // records than a port that takes one in ten cycles, so the record queue
+    // stays full and the merge order shows.
+    pattern = shortest_pattern();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int k = 0; k < 3; k++) begin
+        segment = new_segment(flow_in_slice(slice, 600 + slice), k == 0, k);
+        repeat (60) begin
+          add_pattern(segment, pattern, 0, pattern_length[pattern]);
+        end
+        plan.push_back(segment);
+      end
+      planned[slice] = 180;
+    end
+    queue_plan();
+    sink_percent = 10;
+    start_merge_order(300, planned);
+    send_and_drain(8000);
+    order_check = 1'b0;
+    $display("%s: merge order checked on %0d of %0d records", test, order_checked, order_index);
+    if (order_checked < 100) begin
+      fail($sformatf("merge order checked on only %0d records", order_checked));
+    end
     sink_mode = SINK_ALWAYS;
     check_counters();
   endtask
