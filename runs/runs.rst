@@ -33,4 +33,5 @@ R06    tree, route, GDS          slice  +35.3        0         +6.2       0     
 R06    sign-off slack            slice  +41.4        0         +5.65      0         0      core 23,730      ``r06_first_route.rst``
 R06    tree, route, GDS          top    -25.1        -50.5     +6.5       0         0      die 183,750      ``r06_first_route.rst``
 R07    tree, route, GDS          top    +21.6        0         +5.3       0         0      die 183,750      ``r07_top_closure.rst``
+R08    whole sign-off            slice  +29.8        0         +1.5       0         0      core 23,730      ``r08_slice_signoff.rst``
 =====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================
