@@ -150,9 +150,10 @@ block (e1, e2] is always formed. The first block depends on the byte before
 the pattern and is never used.
 
 The compiler accepts patterns of 17 to 64 bytes. A pattern of 17 bytes has
-two disjoint windows of its own and so always two distinct selections. The
-compiler rejects a pattern that is a substring of another loaded pattern, a
-pattern whose entry is taken by a different tag, and a pattern set that
+two disjoint windows of its own and so always two distinct selections. A
+pattern may be a substring of another. The compiler rejects a pattern equal
+to a loaded one, a pattern whose entry is taken by a different tag, and a
+pattern set that
 needs more than 512 states or cannot place a transition (section 5.2). For
 a pattern of length L the entry's ahead field is at least L - 1 - e2.
 
@@ -170,10 +171,20 @@ current byte c:
 * otherwise, at the root, the automaton stays at the root and consumes c,
 * otherwise it moves to fail(S) and does not consume c (one more cycle).
 
-When a step consumes the byte at position t and enters a state with its
-output flag set, the verifier reports the state's rule ID with end offset t.
-Because no pattern is a substring of another, a state reports at most one
-rule.
+When a step consumes the byte at position t and enters a state S, the
+verifier reports, with end offset t, the rule of S if S has its output flag
+set, and then the rule of every other reporting state on the failure chain
+of S, in order of decreasing depth. Every state on that chain stands for a
+suffix of the string of S, so a pattern that lies inside another is found
+at its own last byte while the walk follows the longer one. The next step
+waits for these reports.
+
+The chain is walked by output links, so that no more than one state
+without a rule is visited between two reports. From a state P whose chain flag is set, the walk goes to fail(P) if
+P reports, and to its output link otherwise. The output link is the deepest
+reporting state on the failure chain of P, and it is stored in place of the
+rule ID of a state that does not report. The chain holds the next step for
+one cycle and one more for each state visited.
 
 5.2 Transition store and rule table
 -----------------------------------
@@ -192,7 +203,8 @@ Bits          Field     Meaning
 30:22         state     from-state S
 21:14         byte      input byte c
 13:5          next      next state
-4:0           --        zero
+4             chain     the next state's chain flag
+3:0           --        zero
 ============  ========  ========================================================
 
 The rule table has 256 rows of 64 bits. Row r holds state 2r in bits 31:0
@@ -203,9 +215,11 @@ Bits          Field     Meaning
 ============  ========  ========================================================
 8:0           fail      failure link
 9             out       the state reports a rule
-21:10         rule      rule ID
+21:10         rule      rule ID, or the output link in bits 18:10 when out
+                        is zero
 27:22         depth     length of the state's string, held at 63 above
-31:28         --        zero
+28            chain     another reporting state lies on the failure chain
+31:29         --        zero
 ============  ========  ========================================================
 
 5.3 Walks
@@ -231,7 +245,8 @@ walk) and one state S:
    position 0 if E < 23) and runs to E. Reports are suppressed at positions
    that this segment has walked before. A segment without candidates near
    its end therefore costs at most 24 consumed bytes, whatever its length,
-   plus one cycle for each failure link (at most 47 cycles).
+   plus one cycle for each failure link (at most 47 cycles) and the cycles
+   of the output chains met (section 5.1).
 4. The state after E is written back with the walk flag set.
 
 Each position of a segment reports at most once, so each occurrence of a
@@ -265,8 +280,9 @@ Bits       Field         Meaning
                          candidate)
 =========  ============  ======================================================
 
-Records of one flow leave in segment order, and within a segment in the
-order of their end positions. Records of
+Records of one flow leave in segment order, within a segment in the order
+of their end positions, and at one end position in order of decreasing
+pattern length. Records of
 different slices interleave in any order.
 
 6 Slice

@@ -7,15 +7,16 @@ import argparse
 import os
 import random
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cdpi_model.compiler import Compiler, image_from_writes
 from cdpi_model.matcher import (Engine, Segment, golden_matches,
-                                occurrence_classes, record_word)
+                                occurrence_classes, record_word, window_hits)
 from cdpi_model.traffic import (by_slice, cut, embed, flows_of_slice,
                                 interleave, place, random_bytes)
-from cdpi_model.winnow import segment_block_ends
+from cdpi_model.winnow import pattern_key, segment_block_ends
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COMMAND    = 'python3 model/gen_cases.py'
@@ -340,13 +341,207 @@ def build_gap(rng):
     return compiler, [segment, Segment(other, True, random_bytes(rng, 500))], None
 
 
+# ----------------------------------------------------------------------------
+# Directed occurrences
+# ----------------------------------------------------------------------------
+
+class Phases(list):
+    """Slice lists that are offered one after the other."""
+
+
+def load_exact(pairs):
+    compiler = Compiler()
+    for pattern, rule in pairs:
+        if compiler.add(pattern, rule) is not None:
+            return None
+    return compiler
+
+
+def occurrence_stream(rng, items, gap=(4, 30)):
+    """Random payload with each (pattern, cuts) item placed after a random
+    gap. Return the stream and the cut positions, where a cut k inside an
+    item falls after byte k - 1 of its pattern."""
+    stream = bytearray()
+    cuts = []
+    for pattern, offsets in items:
+        stream += random_bytes(rng, rng.randint(*gap))
+        cuts += [len(stream) + k for k in offsets]
+        stream += pattern
+    stream += random_bytes(rng, rng.randint(*gap))
+    return stream, cuts
+
+
+def flow_segments(flow, stream, cuts, new=True):
+    return [Segment(flow, new and j == 0, piece) for j, piece in enumerate(cut(stream, cuts))]
+
+
+def crossing_cuts(rng, stream, occurrences, low, high):
+    """Segment lengths of low to high bytes, with a cut inside every
+    occurrence that no length cut crosses."""
+    cuts = []
+    position = 0
+    while position < len(stream):
+        position += rng.randint(low, high)
+        cuts.append(position)
+    for start, pattern in occurrences:
+        if not any(start < c <= start + len(pattern) - 1 for c in cuts):
+            cuts.append(rng.randint(start + 1, start + len(pattern) - 1))
+    return cuts
+
+
+def spaced_occurrences(rng, patterns, size, gap=(3, 25)):
+    """A stream of size bytes with whole occurrences that do not overlap."""
+    stream = random_bytes(rng, size)
+    occurrences = []
+    position = rng.randint(*gap)
+    while True:
+        pattern = rng.choice(patterns)
+        if position + len(pattern) > size:
+            return stream, occurrences
+        place(stream, position, pattern)
+        occurrences.append((position, pattern))
+        position += len(pattern) + rng.randint(*gap)
+
+
+# ----------------------------------------------------------------------------
+# nested
+# ----------------------------------------------------------------------------
+
+def build_nested(rng):
+    # Load the shortest first, so that the longer patterns extend its states.
+    # The extended pattern puts a state that does not report between the
+    # outer pattern and its suffix on the output chain.
+    while True:
+        outer = bytes(random_bytes(rng, 40))
+        suffix = outer[10:]
+        inner = outer[20:]
+        infix = outer[5:27]
+        prefix = outer[:24]
+        extended = outer[5:] + bytes(random_bytes(rng, 6))
+        compiler = load_exact([(inner, 0x304), (outer, 0x300), (suffix, 0x301),
+                               (infix, 0x302), (prefix, 0x303), (extended, 0x305)])
+        if compiler is not None:
+            break
+    shorts = [suffix, inner, infix, prefix, extended]
+
+    # the resumed walk of the next segment reaches the end of the outer one
+    flows = [flow for k in range(4) for flow in flows_of_slice(k, 3, first=0x300)]
+    stream, cuts = occurrence_stream(rng, [(outer, [36])])
+    segments = flow_segments(flows[0], stream, cuts)
+
+    # the outer pattern cut after every byte, and after two bytes at random
+    items = [(outer, [k]) for k in range(1, 40)]
+    items += [(outer, sorted(rng.sample(range(1, 40), 2))) for _ in range(8)]
+    items.append((outer, []))
+    rng.shuffle(items)
+    for j, flow in enumerate(flows[1:7]):
+        stream, cuts = occurrence_stream(rng, items[8 * j:8 * j + 8])
+        segments += flow_segments(flow, stream, cuts)
+
+    # the short patterns alone, whole and cut
+    items = []
+    for pattern in shorts:
+        items.append((pattern, []))
+        items += [(pattern, [rng.randint(1, len(pattern) - 1)]) for _ in range(5)]
+    rng.shuffle(items)
+    for j, flow in enumerate(flows[7:]):
+        stream, cuts = occurrence_stream(rng, items[6 * j:6 * j + 6])
+        segments += flow_segments(flow, stream, cuts)
+    return compiler, segments, None
+
+
+# ----------------------------------------------------------------------------
+# short
+# ----------------------------------------------------------------------------
+
+SHORT_BORDER = 6
+
+
+def build_short(rng):
+    # The key block of the 24-byte pattern ends at byte 16, in its third
+    # segment, so the candidate walk starts inside the segment-start state.
+    while True:
+        early = bytes(random_bytes(rng, 24))
+        if pattern_key(early)[1] == 16:
+            break
+
+    # The 40-byte pattern starts and ends with the same six bytes, so a
+    # second occurrence starts in the 9-byte tail of the first.
+    while True:
+        border = bytes(random_bytes(rng, SHORT_BORDER))
+        late = border + bytes(random_bytes(rng, 40 - 2 * SHORT_BORDER)) + border
+        others = [bytes(random_bytes(rng, rng.randint(17, 30))) for _ in range(2)]
+        compiler = load_exact([(early, 0x380), (late, 0x381),
+                               (others[0], 0x382), (others[1], 0x383)])
+        if compiler is not None:
+            break
+    patterns = [early, late] + others
+    flows = [flow for k in range(4) for flow in flows_of_slice(k, 2, first=0x380)]
+
+    segments = [Segment(flows[0], True, early[:8]),
+                Segment(flows[0], False, early[8:12]),
+                Segment(flows[0], False, early[12:]),
+                Segment(flows[0], False, random_bytes(rng, 20))]
+    head = random_bytes(rng, 37)
+    segments += [Segment(flows[1], True, head),
+                 Segment(flows[1], False, early[:8]),
+                 Segment(flows[1], False, early[8:12]),
+                 Segment(flows[1], False, early[12:] + random_bytes(rng, 5))]
+
+    overlap = late + late[SHORT_BORDER:]
+    segments += [Segment(flows[2], True, random_bytes(rng, 12)),
+                 Segment(flows[2], False, overlap[:31]),
+                 Segment(flows[2], False, overlap[31:40]),
+                 Segment(flows[2], False, overlap[40:] + random_bytes(rng, 9))]
+
+    # random splits into segments of 1 to 12 bytes
+    for flow in flows[3:]:
+        stream, occurrences = spaced_occurrences(rng, patterns, 300)
+        segments += flow_segments(flow, stream, crossing_cuts(rng, stream, occurrences, 1, 12))
+    return compiler, segments, None
+
+
+# ----------------------------------------------------------------------------
+# backtoback
+# ----------------------------------------------------------------------------
+
+def back_to_back(rng, flows, patterns, size):
+    pieces = {}
+    for flow in flows:
+        stream, occurrences = spaced_occurrences(rng, patterns, size)
+        pieces[flow] = flow_segments(flow, stream, crossing_cuts(rng, stream, occurrences, 1, 40))
+    order = []
+    while any(pieces.values()):
+        for flow in flows:
+            if pieces[flow]:
+                order.append(pieces[flow].pop(0))
+    return order
+
+
+def build_backtoback(rng):
+    compiler = load_patterns(rng, [17, 21, 26, 33, 40])
+    patterns = loaded(compiler)
+    three = flows_of_slice(3, 3, first=0x3C0)
+
+    # one flow, then two flows of slice 3, then two flows on every slice
+    phases = Phases()
+    phases.append([[], [], [], back_to_back(rng, three[:1], patterns, 500)])
+    phases.append([[], [], [], back_to_back(rng, three[1:], patterns, 300)])
+    phases.append([back_to_back(rng, flows_of_slice(k, 2, first=0x3E0), patterns, 240)
+                   for k in range(4)])
+    return compiler, None, phases
+
+
 CASES = [('basic', build_basic, 101),
          ('span', build_span, 102),
          ('random', build_random, 103),
          ('workload', build_workload, 104),
          ('flood', build_flood, 105),
          ('reuse', build_reuse, 106),
-         ('gap', build_gap, 107)]
+         ('gap', build_gap, 107),
+         ('nested', build_nested, 108),
+         ('short', build_short, 109),
+         ('backtoback', build_backtoback, 110)]
 
 
 # ----------------------------------------------------------------------------
@@ -368,7 +563,8 @@ def check_case(name, compiler, segments):
                              'missing %s extra %s' % (name, tail_rule, missing[:5], extra[:5]))
     block_ends = sum(len(t.block_ends) for t in traces)
     candidates = sum(len(t.candidates) for t in traces)
-    return writes, golden, block_ends, candidates
+    hit_windows, windows = window_hits(segments, traces)
+    return writes, golden, block_ends, candidates, hit_windows / max(windows, 1)
 
 
 def write_lines(path, lines):
@@ -396,6 +592,13 @@ def build(name, builder, seed):
         raise SystemExit('%s: patterns rejected: %s' % (name, compiler.rejected))
     if slices is None:
         slices = by_slice(segments)
+    if isinstance(slices, Phases):
+        beats, order = [], []
+        for phase in slices:
+            phase_beats, phase_order = interleave(phase)
+            beats += phase_beats
+            order += phase_order
+        return compiler, beats, order
     beats, order = interleave(slices, random.Random(seed + 1000) if name == 'random' else None)
     return compiler, beats, order
 
@@ -456,25 +659,43 @@ CASE_NOTES = {
             'with the first block before it (design review DR-1)',
     'random': 'random and text payload, 24 flows, interleaved segments',
     'workload': 'sustained traffic under the sender rules, about 1% of '
-                'lookups hit, for the bytes-a-cycle figure',
+                'windows hit, for the bytes-a-cycle figure',
     'flood': 'a run of 0x90 on which every block end hits and fills the '
              'candidate queue (DR-4)',
     'reuse': 'pl_new on a pending flow, flow ID reuse and a flow never '
              'seen since reset (DR-3)',
     'gap': 'one segment with 2.9 KB between two candidates, more than the '
            'history ring holds',
+    'nested': 'a 40-byte pattern with a suffix, a suffix of that suffix, an '
+              'infix, a prefix and an extension of a suffix, cut after every '
+              'byte, and each short pattern alone',
+    'short': 'a 24-byte pattern (e1 = 8, e2 = 16) in segments of 8, 4 and 12 '
+             'bytes, a 40-byte pattern in segments of 31 and 9 bytes with a '
+             'second occurrence starting in the 9 bytes, segments of 1 to 12 '
+             'bytes',
+    'backtoback': 'segments of 1 to 40 bytes of one flow of slice 3, then of '
+                  'two flows of slice 3, then of two flows on every slice, '
+                  'every occurrence across a segment end',
 }
 
 
 def write_readme(directory, rows):
-    lines = [README_HEAD % COMMAND, '',
-             '==========  ========  ========  =======  ========  ==========  ==========',
-             'Case        Patterns  Segments  Beats    Records   Lookups     Hits',
-             '==========  ========  ========  =======  ========  ==========  ==========']
-    for name, patterns, segments, beats, records, lookups, hits in rows:
-        lines.append('%-10s  %8d  %8d  %7d  %8d  %10d  %10d' % (
-            name, patterns, segments, beats, records, lookups, hits))
-    lines.append(lines[2])
+    rule = '==========  ========  ========  =======  ========  ==========  ==========  ========'
+    lines = [README_HEAD % COMMAND, '', rule,
+             'Case        Patterns  Segments  Beats    Records   Lookups     Hits        Windows',
+             rule]
+    for name, patterns, segments, beats, records, lookups, hits, share, _ in rows:
+        lines.append('%-10s  %8d  %8d  %7d  %8d  %10d  %10d  %7.2f%%' % (
+            name, patterns, segments, beats, records, lookups, hits, 100 * share))
+    lines.append(rule)
+    lines.append('')
+    text = ('A window hits when the block end that it selects is a candidate. The '
+            'last column gives the share of all windows that hit.')
+    for name, _, _, _, _, _, _, share, per_byte in rows:
+        if name == 'workload':
+            text += (' The workload case has %.2f%% of its windows hitting and %.4f '
+                     'candidates a payload byte.' % (100 * share, per_byte))
+    lines += textwrap.wrap(text, 76)
     lines.append('')
     lines.append('The cases cover the following situations.')
     lines.append('')
@@ -499,16 +720,18 @@ def main():
         if args.only and name not in args.only:
             continue
         compiler, beats, order = build(name, builder, seed)
-        writes, golden, block_ends, candidates = check_case(name, compiler, order)
+        writes, golden, block_ends, candidates, window_share = check_case(name, compiler, order)
         counts = occurrence_classes(order, compiler.patterns, compiler.key_info)
         write_case(args.out, name, compiler, beats, writes, golden)
+        size = sum(len(segment.data) for segment in order)
         rows.append((name, len(compiler.patterns), len(order), len(beats), len(golden),
-                     block_ends, candidates))
-        print('%-9s patterns %3d segments %4d beats %5d records %4d lookups %6d hits %5d '
-              '(%.2f%%) %s' % (name, len(compiler.patterns), len(order), len(beats),
-                               len(golden), block_ends, candidates,
-                               100.0 * candidates / max(block_ends, 1),
-                               ' '.join('%s=%d' % item for item in counts.items())))
+                     block_ends, candidates, window_share, candidates / size))
+        print('%-10s patterns %3d segments %4d beats %5d records %4d lookups %6d hits %5d '
+              '(%.2f%%) windows %.2f%% hits a byte %.5f %s' % (
+                  name, len(compiler.patterns), len(order), len(beats), len(golden),
+                  block_ends, candidates, 100.0 * candidates / max(block_ends, 1),
+                  100.0 * window_share, candidates / size,
+                  ' '.join('%s=%d' % item for item in counts.items())))
     if not args.only:
         write_readme(args.out, rows)
 

@@ -54,16 +54,17 @@ def signature_entry(tag, ahead):
     return (1 << 31) | (tag << 15) | (ahead << 9)
 
 
-def transition_entry(state, byte, target):
-    return (1 << 31) | (state << 22) | (byte << 14) | (target << 5)
+def transition_entry(state, byte, target, chain=0):
+    return (1 << 31) | (state << 22) | (byte << 14) | (target << 5) | (chain << 4)
 
 
-def rule_entry(fail, out, rule, depth):
+def rule_entry(fail, out, rule, depth, chain=0):
     # A 64-byte pattern ends in a state of depth 64, which the 6-bit field
     # cannot hold. It is written as 63, which keeps the walk-on test at the
     # segment start exact because no other running occurrence can then start
     # before the segment.
-    return fail | (out << 9) | (rule << 10) | (min(depth, DEPTH_MAX) << 22)
+    return (fail | (out << 9) | (rule << 10) | (min(depth, DEPTH_MAX) << 22)
+            | (chain << 28))
 
 
 # ----------------------------------------------------------------------------
@@ -197,10 +198,8 @@ class Compiler:
         if not 0 <= rule < 4096:
             return 'rule ID out of range'
         for other, other_rule in self.patterns:
-            if pattern in other:
-                return 'substring of the pattern of rule 0x%03x' % other_rule
-            if other in pattern:
-                return 'contains the pattern of rule 0x%03x' % other_rule
+            if pattern == other:
+                return 'equal to the pattern of rule 0x%03x' % other_rule
 
         # signature entry
         e1, e2, value = pattern_key(pattern)
@@ -266,16 +265,35 @@ class Compiler:
                 queue.append(target)
         return fail
 
+    def output_links(self, fail):
+        """Chain flag and output link of every state. The link is the
+        deepest reporting state on the failure chain, or 0 without one."""
+        chain = [0] * len(self.children)
+        link = [0] * len(self.children)
+        for state in sorted(range(1, len(self.children)), key=lambda s: self.depth[s]):
+            parent = fail[state]
+            if parent == 0:
+                continue
+            if self.out_rule[parent] is not None:
+                chain[state], link[state] = 1, parent
+            elif chain[parent]:
+                chain[state], link[state] = 1, link[parent]
+        return chain, link
+
     def tables(self):
         result = Tables()
         for (bank, row, entry), (tag, ahead) in self.signature.items():
             result.signature[bank][row] |= signature_entry(tag, ahead) << (32 * entry)
-        for (way, row, entry), (state, byte, target) in self.slots.items():
-            result.transition[way][row] |= transition_entry(state, byte, target) << (32 * entry)
         fail = self.failure_links()
+        chain, link = self.output_links(fail)
+        for (way, row, entry), (state, byte, target) in self.slots.items():
+            word = transition_entry(state, byte, target, chain[target])
+            result.transition[way][row] |= word << (32 * entry)
         for state in range(len(self.children)):
             rule = self.out_rule[state]
-            word = rule_entry(fail[state], int(rule is not None), rule or 0, self.depth[state])
+            field = rule if rule is not None else link[state]
+            word = rule_entry(fail[state], int(rule is not None), field, self.depth[state],
+                              chain[state])
             result.rule[state >> 1] |= word << (32 * (state & 1))
         return result
 

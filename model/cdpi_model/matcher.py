@@ -7,8 +7,9 @@ from .compiler import (SIG_BASE, TRANS_BASE, RULE_BASE, TRANS_WAYS,
 from .winnow import (CARRY_BYTES, pack_context, unpack_context,
                      segment_block_ends, split_fingerprint)
 
-WALK_BACK = 16
-TAIL_BACK = 23
+WALK_BACK   = 16
+TAIL_BACK   = 23
+CHAIN_LIMIT = 64
 
 REC_RULE_LSB  = 11
 REC_END_LSB   = 23
@@ -39,13 +40,14 @@ class Segment:
 
 
 class Match:
-    __slots__ = ('flow', 'rule', 'segment', 'end')
+    __slots__ = ('flow', 'rule', 'segment', 'end', 'length')
 
-    def __init__(self, flow, rule, segment, end):
+    def __init__(self, flow, rule, segment, end, length=None):
         self.flow = flow
         self.rule = rule
         self.segment = segment
         self.end = end
+        self.length = length
 
     def key(self):
         return (self.flow, self.rule, self.segment, self.end)
@@ -55,8 +57,10 @@ class Match:
 
 
 def sort_matches(matches):
-    """Order by flow, then by segment order, then by end position."""
-    return sorted(matches, key=lambda m: (m.flow, m.segment, m.end))
+    """Order by flow, segment order, end position and decreasing length. The
+    engine model leaves the length unset, so its records at one end keep
+    the order of its output chain."""
+    return sorted(matches, key=lambda m: (m.flow, m.segment, m.end, -(m.length or 0)))
 
 
 # ----------------------------------------------------------------------------
@@ -95,7 +99,7 @@ def golden_matches(segments, patterns):
                 k = len(starts) - 1
                 while starts[k] > end:
                     k -= 1
-                matches.append(Match(flow, rule, group[k], end - starts[k]))
+                matches.append(Match(flow, rule, group[k], end - starts[k], len(pattern)))
                 found = stream.find(pattern, found + 1)
     return sort_matches(matches)
 
@@ -120,14 +124,19 @@ class TableView:
         word = self.image.get(RULE_BASE | (state >> 1), 0)
         return (word >> (32 * (state & 1))) & 0xFFFFFFFF
 
-    def next_state(self, state, byte):
+    def transition(self, state, byte):
+        """Next state and its chain flag, or None without a stored transition."""
         for way in range(TRANS_WAYS):
             word = self.image.get(TRANS_BASE | (way << 8) | way_row(way, state, byte), 0)
             for entry in range(2):
                 half = (word >> (32 * entry)) & 0xFFFFFFFF
                 if half >> 31 and (half >> 22) & 0x1FF == state and (half >> 14) & 0xFF == byte:
-                    return (half >> 5) & 0x1FF
+                    return (half >> 5) & 0x1FF, (half >> 4) & 1
         return None
+
+    def next_state(self, state, byte):
+        found = self.transition(state, byte)
+        return None if found is None else found[0]
 
 
 class SegmentTrace:
@@ -135,12 +144,14 @@ class SegmentTrace:
 
     def __init__(self):
         self.block_ends = []
+        self.hits = []
         self.candidates = []
         self.candidate_windows = []
         self.start_steps = []
         self.candidate_steps = []
         self.tail_steps = []
         self.reports = []
+        self.chain_visits = 0
         self.tail_restart = None
 
 
@@ -166,7 +177,8 @@ class Engine:
         fields = self.state_cache.get(state)
         if fields is None:
             word = self.tables.state_word(state)
-            fields = (word & 0x1FF, (word >> 9) & 1, (word >> 10) & 0xFFF, (word >> 22) & 0x3F)
+            fields = (word & 0x1FF, (word >> 9) & 1, (word >> 10) & 0xFFF, (word >> 22) & 0x3F,
+                      (word >> 28) & 1)
             self.state_cache[state] = fields
         return fields
 
@@ -194,6 +206,7 @@ class Engine:
         candidates = []
         for end in ends:
             ahead = self.tables.lookup(end.value)
+            trace.hits.append(ahead is not None)
             if ahead is not None:
                 candidates.append((end.position, ahead))
                 trace.candidate_windows.append(end.window)
@@ -217,17 +230,34 @@ class Engine:
         def step(count):
             nonlocal position, state
             byte = data[position]
-            target = self.tables.next_state(state, byte)
-            if target is None and state != 0:
+            found = self.tables.transition(state, byte)
+            if found is None and state != 0:
                 state = self.state_fields(state)[0]
                 return count + 1
-            state = target if target is not None else 0
-            _, out, rule, _ = self.state_fields(state)
-            if out and not walked[position]:
+            state, chain = found if found is not None else (0, 0)
+            count += 1
+
+            # output chain
+            report = not walked[position]
+            visit = state
+            out, rule = self.state_fields(visit)[1:3]
+            if out and report:
                 reports.append((rule, position))
+            visits = 0
+            while chain:
+                # A broken link can close a loop, which the depth bound catches.
+                visits += 1
+                if visits > CHAIN_LIMIT:
+                    raise RuntimeError('output chain of state %d does not end' % state)
+                visit = self.state_fields(visit)[0] if out else rule & 0x1FF
+                out, rule, _, chain = self.state_fields(visit)[1:5]
+                if out and report:
+                    reports.append((rule, position))
+                trace.chain_visits += 1
+                count += 1
             walked[position] = 1
             position += 1
-            return count + 1
+            return count
 
         # resume an occurrence that began before the segment
         steps = 0
@@ -269,6 +299,38 @@ class Engine:
 
 def engine_matches(writes_image, segments, tail_rule='short'):
     return Engine(writes_image, tail_rule).run(segments)
+
+
+# ----------------------------------------------------------------------------
+# Window hit share
+# ----------------------------------------------------------------------------
+
+def segment_window_hits(size, trace, previous):
+    """Windows of one segment whose selected block end hit, and whether the
+    selection left at the segment end hit. Windows before the first new
+    block end keep the selection of the previous segment."""
+    count = 0
+    window = 0
+    current = previous
+    for end, hit in zip(trace.block_ends, trace.hits):
+        count += current * (end.window - window)
+        window = end.window
+        current = hit
+    count += current * (size - window)
+    return count, current
+
+
+def window_hits(segments, traces):
+    """Hit windows and all windows of a run of segments."""
+    last = {}
+    count = 0
+    total = 0
+    for segment, trace in zip(segments, traces):
+        previous = False if segment.new else last.get(segment.flow, False)
+        hits, last[segment.flow] = segment_window_hits(len(segment.data), trace, previous)
+        count += hits
+        total += len(segment.data)
+    return count, total
 
 
 # ----------------------------------------------------------------------------

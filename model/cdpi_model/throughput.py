@@ -7,7 +7,7 @@ import random
 from collections import deque
 
 from .compiler import Compiler, image_from_writes
-from .matcher import Engine, Segment
+from .matcher import Engine, Segment, segment_window_hits
 from .traffic import BEAT_BYTES, cut, embed, flows_of_slice, random_bytes
 
 SLICES       = 4
@@ -47,7 +47,8 @@ def lane_cycles(banks, lanes):
 class Work:
     """Prefilter and verifier work of one segment, from the engine model."""
 
-    def __init__(self, segment, trace, lanes):
+    def __init__(self, segment, trace, lanes, hit_windows):
+        self.hit_windows = hit_windows
         self.flow = segment.flow
         self.new = segment.new
         self.size = len(segment.data)
@@ -110,9 +111,15 @@ def make_segments(rng, average, total, patterns, hit_bytes, flows_per_slice=16):
 
 def prepare(slices, image, window, lanes):
     engine = Engine(image, window=window)
+    last = {}
     works = []
     for order in slices:
-        works.append([Work(s, engine.segment(s, 0, []), lanes) for s in order])
+        works.append([])
+        for segment in order:
+            trace = engine.segment(segment, 0, [])
+            previous = False if segment.new else last.get(segment.flow, False)
+            hits, last[segment.flow] = segment_window_hits(len(segment.data), trace, previous)
+            works[-1].append(Work(segment, trace, lanes, hits))
     return works
 
 
@@ -380,23 +387,48 @@ def beat_figures(rng, window, lanes, size=200000):
     return sum(len(b) for b in banks) / words, cycles / words
 
 
-def sustained(average, total, window, lanes, hits, seed, protection='bounded', overhead=0):
+class Load:
+    def __init__(self, works, simulation):
+        size = sum(w.size for ws in works for w in ws)
+        ends = sum(w.block_ends for ws in works for w in ws)
+        candidates = sum(w.candidates for ws in works for w in ws)
+        self.lookup_share = candidates / max(ends, 1)
+        self.window_share = sum(w.hit_windows for ws in works for w in ws) / max(size, 1)
+        self.per_byte = candidates / max(size, 1)
+        self.busy = max(s.busy for s in simulation.slices) / max(simulation.cycle, 1)
+
+
+def sustained(average, total, window, lanes, hit_bytes, seed, protection='bounded',
+              overhead=0):
     rng = random.Random(seed)
-    if hits:
+    if hit_bytes:
         compiler = workload_patterns(rng)
         image = image_from_writes(compiler.tables().writes())
         patterns = [p for p, _ in compiler.patterns]
-        hit_bytes = 470
     else:
-        image, patterns, hit_bytes = {}, [], 0
+        image, patterns = {}, []
     slices = make_segments(rng, average, total, patterns, hit_bytes)
     works = prepare(slices, image, window, lanes)
     simulation = Simulation(works, protection, overhead)
     rate = simulation.run()
-    ends = sum(w.block_ends for ws in works for w in ws)
-    candidates = sum(w.candidates for ws in works for w in ws)
-    busy = max(s.busy for s in simulation.slices) / max(simulation.cycle, 1)
-    return rate, candidates / max(ends, 1), busy, simulation
+    return rate, Load(works, simulation), simulation
+
+
+def load_table(title, lengths, args, hit_bytes):
+    print(title)
+    print('  %-8s  %-14s  %-8s  %-8s  %-8s  %-9s  %s' % (
+        'segment', 'bytes a cycle', 'lookups', 'windows', 'a byte', 'verifier',
+        'context steals'))
+    results = []
+    for average in lengths:
+        rate, load, simulation = sustained(average, args.bytes, 8, args.lanes, hit_bytes,
+                                           args.seed, overhead=args.overhead)
+        results.append((average, rate))
+        print('  %-8d  %-14.1f  %-8s  %-8s  %-8.4f  %-9s  %d' % (
+            average, rate, '%.2f%%' % (100 * load.lookup_share),
+            '%.2f%%' % (100 * load.window_share), load.per_byte,
+            '%.0f%%' % (100 * load.busy), simulation.steals))
+    return results
 
 
 def main():
@@ -407,6 +439,11 @@ def main():
     parser.add_argument('--overhead', type=int, default=0,
                         help='extra verifier cycles for every candidate and segment end')
     parser.add_argument('--lengths', default='64,128,192,256,320,384,512,768,1024,1460,4096')
+    parser.add_argument('--hit-bytes', type=int, default=470,
+                        help='payload bytes for each placed occurrence')
+    parser.add_argument('--stress-bytes', type=int, default=80,
+                        help='payload bytes for each placed occurrence in the stress run')
+    parser.add_argument('--stress-lengths', default='512,1024,1460,4096')
     args = parser.parse_args()
 
     print('Slice beat on random payload, %d lanes, %d banks' % (args.lanes, BANKS))
@@ -420,22 +457,14 @@ def main():
     print('Engine at no hits, 1460-byte segments, context reads and writes included')
     print('  %-8s  %s' % ('window', 'bytes a cycle'))
     for window in (8, 4):
-        rate, _, _, _ = sustained(1460, args.bytes, window, args.lanes, False, args.seed)
+        rate, _, _ = sustained(1460, args.bytes, window, args.lanes, 0, args.seed)
         print('  %-8d  %.1f' % (window, rate))
 
     print()
-    print('Engine with about 1%% of lookups hitting, w = 8, %d lanes, '
-          '%d cycles of walk overhead' % (args.lanes, args.overhead))
-    print('  %-8s  %-14s  %-10s  %-10s  %s' % ('segment', 'bytes a cycle', 'hits',
-                                              'verifier', 'context steals'))
-    results = []
-    for average in [int(x) for x in args.lengths.split(',')]:
-        rate, hit_rate, busy, simulation = sustained(average, args.bytes, 8, args.lanes,
-                                                     True, args.seed, overhead=args.overhead)
-        results.append((average, rate))
-        print('  %-8d  %-14.1f  %-10s  %-10s  %d' % (
-            average, rate, '%.2f%%' % (100 * hit_rate), '%.0f%%' % (100 * busy),
-            simulation.steals))
+    title = ('Engine with one occurrence every %d bytes, w = 8, %d lanes, '
+             '%d cycles of walk overhead' % (args.hit_bytes, args.lanes, args.overhead))
+    results = load_table(title, [int(x) for x in args.lengths.split(',')], args,
+                         args.hit_bytes)
 
     shortest = None
     for (short, short_rate), (long, long_rate) in zip(results, results[1:]):
@@ -449,6 +478,13 @@ def main():
         print('24 bytes a cycle is not reached at any listed length')
     else:
         print('24 bytes a cycle holds from an average segment of about %d bytes' % round(shortest))
+
+    if args.stress_bytes:
+        print()
+        title = ('Stress with one occurrence every %d bytes, w = 8, %d lanes, '
+                 '%d cycles of walk overhead' % (args.stress_bytes, args.lanes, args.overhead))
+        load_table(title, [int(x) for x in args.stress_lengths.split(',')], args,
+                   args.stress_bytes)
 
 
 if __name__ == '__main__':

@@ -12,8 +12,9 @@ sys.path.insert(0, MODEL)
 
 from cdpi_model.compiler import (Compiler, RULE_BASE, compile_patterns,
                                  image_from_writes, way0_row, way1_row)
-from cdpi_model.matcher import (Engine, Segment, TableView, flow_slice,
-                                golden_matches, record_word)
+from cdpi_model.matcher import (Engine, Segment, TableView, connections,
+                                flow_slice, golden_matches, record_word,
+                                window_hits)
 from cdpi_model.traffic import cut, place, random_bytes
 from cdpi_model.winnow import (fingerprint, pair_hash, pattern_key,
                                pattern_selections, segment_block_ends,
@@ -101,9 +102,10 @@ class CompilerTest(unittest.TestCase):
         self.assertIsNone(compiler.add(base, 1))
         self.assertIn('length', compiler.add(base[:16], 2))
         self.assertIn('length', compiler.add(base + base + base, 3))
-        self.assertIn('substring', compiler.add(base[2:25], 4))
-        self.assertIn('contains', compiler.add(b'x' + base, 5))
-        self.assertIn('substring', compiler.add(base, 6))
+        self.assertIsNone(compiler.add(base[2:25], 4))
+        self.assertIsNone(compiler.add(b'x' + base, 5))
+        self.assertIn('equal', compiler.add(base, 6))
+        self.assertIn('equal', compiler.add(base[2:25], 8))
 
         # a different tag on the same entry
         _, _, value = pattern_key(base)
@@ -173,6 +175,115 @@ class CompilerTest(unittest.TestCase):
         self.assertEqual(len(writes), 1024 + 512 + 256)
         self.assertTrue(all(address & 0xC000 == 0xC000 for address, _ in writes))
         self.assertEqual(writes[-1][0], 0xC8FF)
+
+
+# ----------------------------------------------------------------------------
+# Nested patterns
+# ----------------------------------------------------------------------------
+
+def nested_set(rng, alphabet=None):
+    """A 40-byte pattern with a suffix, a suffix of the suffix, an infix, a
+    prefix and a pattern that extends one of its suffixes."""
+    while True:
+        outer = bytes(random_bytes(rng, 40, alphabet))
+        pairs = [(outer[20:], 5), (outer, 1), (outer[10:], 2), (outer[5:27], 3),
+                 (outer[:24], 4), (outer[5:] + bytes(random_bytes(rng, 6, alphabet)), 6)]
+        compiler = compile_patterns(pairs)
+        if len(compiler.patterns) == len(pairs):
+            return compiler, outer
+
+
+def state_strings(compiler):
+    strings = {0: b''}
+    for state in sorted(range(len(compiler.children)), key=lambda s: compiler.depth[s]):
+        for byte, target in compiler.children[state].items():
+            strings[target] = strings[state] + bytes([byte])
+    return strings
+
+
+class NestedTest(unittest.TestCase):
+
+    def test_chain_fields(self):
+        rng = random.Random(10)
+        for trial in range(20):
+            alphabet = [1, 2] if trial % 2 else None
+            pairs = []
+            for rule in range(12):
+                pattern = bytes(random_bytes(rng, rng.randint(17, 64), alphabet))
+                if pairs and rng.random() < 0.7:
+                    donor = rng.choice(pairs)[0]
+                    start = rng.randrange(0, len(donor) - 16)
+                    pattern = donor[start:start + rng.randint(17, len(donor) - start)]
+                pairs.append((pattern, rule))
+            compiler = compile_patterns(pairs)
+            chained = 0
+            view = TableView(tables_image(compiler))
+            strings = state_strings(compiler)
+            reporting = {text for text, _ in compiler.patterns}
+            by_string = {text: state for state, text in strings.items()}
+            for state, text in strings.items():
+                word = view.state_word(state)
+                below = [text[k:] for k in range(1, len(text))
+                         if text[k:] in reporting and text[k:] in by_string]
+                self.assertEqual((word >> 28) & 1, int(bool(below)), text)
+                chained += bool(below)
+                self.assertEqual(word >> 29, 0)
+                if below and text not in reporting:
+                    self.assertEqual((word >> 10) & 0xFFF, by_string[below[0]])
+                for byte, target in compiler.children[state].items():
+                    found = view.transition(state, byte)
+                    self.assertEqual(found, (target, (view.state_word(target) >> 28) & 1))
+            self.assertGreater(chained, 0)
+
+    def test_nested_set_agrees(self):
+        rng = random.Random(11)
+        for trial in range(60):
+            alphabet = rng.choice([None, [0, 1], [5, 6, 7]])
+            compiler, outer = nested_set(rng, alphabet)
+            patterns = [p for p, _ in compiler.patterns] + [outer] * 3
+            segments = random_traffic(rng, patterns, alphabet or list(range(256)))
+            expected = keys(golden_matches(segments, compiler.patterns))
+            image = tables_image(compiler)
+            for tail_rule in ('short', 'spec'):
+                self.assertEqual(keys(Engine(image, tail_rule).run(segments)), expected,
+                                 'trial %d, %s' % (trial, tail_rule))
+
+    def test_suffix_reported(self):
+        # The end of the outer pattern reports it, visits the state of
+        # outer[5:], which does not report, and follows its output link to
+        # the suffix and on to the suffix of the suffix.
+        rng = random.Random(12)
+        compiler, outer = nested_set(rng)
+        stream = bytes(random_bytes(rng, 30)) + outer + bytes(random_bytes(rng, 30))
+        end = 30 + 39
+        image = tables_image(compiler)
+        by_rule = {rule: pattern for pattern, rule in compiler.patterns}
+        strings = state_strings(compiler)
+        hop = {text: state for state, text in strings.items()}[outer[5:]]
+        word = TableView(image).state_word(hop)
+        self.assertEqual((word >> 9) & 1, 0)
+        self.assertEqual((word >> 28) & 1, 1)
+
+        broken = dict(image)
+        shift = 10 + 32 * (hop & 1)
+        broken[RULE_BASE | hop >> 1] &= ~(0x1FF << shift)
+        for point in [0, 40, 60, 66, 69, 70, 71, 90]:
+            segments = [Segment(3, True, stream[:point]), Segment(3, False, stream[point:])]
+            segments = [s for s in segments if s.data]
+            records = Engine(image).run(segments)
+            at_end = [m.rule for m in records if m.end + (point if m.segment else 0) == end]
+            self.assertEqual(at_end, [1, 2, 5], 'cut at %d' % point)
+            self.assertEqual([len(by_rule[r]) for r in at_end], [40, 30, 20])
+            missed = Engine(broken).run(segments)
+            self.assertNotIn(2, [m.rule for m in missed])
+
+    def test_golden_order(self):
+        rng = random.Random(13)
+        compiler, outer = nested_set(rng)
+        segment = Segment(1, True, outer + outer)
+        lengths = [m.length for m in golden_matches([segment], compiler.patterns)
+                   if m.end == 79]
+        self.assertEqual(lengths, [40, 30, 20])
 
 
 # ----------------------------------------------------------------------------
@@ -285,8 +396,7 @@ class CaseTest(unittest.TestCase):
         directory = os.path.join(os.path.dirname(MODEL), 'tests', 'cases')
         for name, builder, seed in gen_cases.CASES:
             path = os.path.join(directory, name + '.expect.hex')
-            if not os.path.exists(path):
-                self.skipTest('cases not generated')
+            self.assertTrue(os.path.exists(path), 'case %s not generated' % name)
             compiler, beats, order = gen_cases.build(name, builder, seed)
             with open(path) as handle:
                 lines = handle.read().split()
@@ -296,6 +406,36 @@ class CaseTest(unittest.TestCase):
                                          for m in golden], name)
             with open(os.path.join(directory, name + '.beats.hex')) as handle:
                 self.assertEqual(handle.read().split()[1:], [b.hex() for b in beats], name)
+            with open(os.path.join(directory, name + '.tables.hex')) as handle:
+                self.assertEqual(handle.read().split()[1:],
+                                 ['%04x%016x' % w for w in compiler.tables().writes()], name)
+
+    def test_window_hits(self):
+        # Recount the selection of every window over each connection's whole
+        # stream, which needs no carry.
+        compiler, _, order = gen_cases.build('nested', gen_cases.build_nested, 108)
+        view = TableView(tables_image(compiler))
+        _, traces = Engine(view.image).run(order, keep_traces=True)
+        count, total = window_hits(order, traces)
+        expected = 0
+        for flow, group in connections(order):
+            stream = b''.join(order[i].data for i in group)
+            buffer = bytes(8) + stream
+            hashes = [0] + [pair_hash(buffer[k - 1], buffer[k]) for k in range(1, len(buffer))]
+            previous = 7
+            hit = False
+            for index in range(8, len(buffer)):
+                chosen = index - 7
+                for k in range(index - 6, index + 1):
+                    if hashes[k] <= hashes[chosen]:
+                        chosen = k
+                if chosen != previous:
+                    hit = view.lookup(fingerprint(buffer[previous + 1:chosen + 1])) is not None
+                    previous = chosen
+                expected += hit
+        self.assertEqual(total, sum(len(s.data) for s in order))
+        self.assertEqual(count, expected)
+        self.assertGreater(count, 0)
 
 
 if __name__ == '__main__':
