@@ -126,3 +126,41 @@ for DR-7 (held flops without reset, the idle level's reset value), DR-8
 (one uninspected record a segment, the spare cells) and DR-10 (feeding the
 top across each bump's width). They are restored in sections 10, 13 and
 11.3.
+
+4 Second review of the plan
+===========================
+
+A second review worked four cases through the plan and the requirements.
+Each case was then run on the design as it stands. The results are listed
+in the following table.
+
+=====  ========  =======================================  =======================================  ==========================
+ID     Severity  Failing case                             Result                                   Covered by
+=====  ========  =======================================  =======================================  ==========================
+P-1    high      Slice 3 sends flow F's write-back, and   Already handled. A slot is held until    bench ``test=backtoback``
+                 F's next segment reads the store before  the store's confirmation returns in the  (case ``backtoback``)
+                 the write lands. If F left the pending   beat pipeline, behind every read that
+                 list when it sent the write, the slice   the store served before the write, so
+                 uses the stale context.                  the slice takes the slot's copy
+                                                          (specification sections 6.2 and 7.2).
+P-2    high      A 24-byte pattern in segments of 8, 4    Already handled. A segment shorter than  bench ``test=short``
+                 and 12 bytes with its second block at    the end walk walks again from its own    (case ``short``)
+                 byte 16. A tail walk from the root over  start state, and a running walk that
+                 the 4-byte segment saves the root and    began early enough is kept over the
+                 loses the match.                         tail walk (section 5.3, step 3).
+P-3    high      Pattern Y is the last 30 bytes of the    Fixed. The compiler accepts a pattern    bench ``test=nested``
+                 40-byte pattern X. A walk resumed at     inside another, and a step reports the   (case ``nested``), model
+                 X's depth 35 reports X, but Y lies only  rules on the failure chain of the state  self-test
+                 on X's failure chain and is never        it enters, longest first, by output
+                 reported.                                links (sections 4.3, 5.1, 5.4).
+P-4    medium    Read as one hit per 100 bytes, 32-byte   Already handled for the stated reading.  bench ``test=workload``
+                 walks need more than the 16.7 cycles a   A window hits when its selected block    (FIGURE window_hit_percent),
+                 hit that 6 bytes a cycle a slice leave,  end hits, and about 4.5 windows select   throughput model
+                 and the engine reaches about 12.5 bytes  one block end, so 1% of windows is
+                 a cycle.                                 about 0.0023 candidates a byte
+                                                          (section 1). The workload measures
+                                                          1.07% of windows and meets 24 bytes a
+                                                          cycle. At one candidate every 80 bytes
+                                                          the model gives 10.3 bytes a cycle,
+                                                          which stays open as R-1.
+=====  ========  =======================================  =======================================  ==========================

@@ -84,6 +84,13 @@ module cdpi_verifier (
   logic [38:0] push_record;
   logic [2:0]  queue_count;
 
+  logic        entered_chain;
+  logic        chain_start;
+  logic        chain_room;
+  logic        chain_more;
+  logic        chain_busy;
+  logic        chain_report;
+
   cdpi_walk_ctrl u_ctrl (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -116,6 +123,12 @@ module cdpi_verifier (
     .state_out     (state_out),
     .state_rule    (state_rule),
     .state_depth   (state_depth),
+    .entered_chain (entered_chain),
+    .chain_start   (chain_start),
+    .chain_room    (chain_room),
+    .chain_more    (chain_more),
+    .chain_busy    (chain_busy),
+    .chain_report  (chain_report),
     .table_busy    (table_busy),
     .flush         (flush),
     .base          (base),
@@ -149,7 +162,13 @@ module cdpi_verifier (
     .consumed    (consumed),
     .state_out   (state_out),
     .state_rule  (state_rule),
-    .state_depth (state_depth),
+    .state_depth   (state_depth),
+    .entered_chain (entered_chain),
+    .chain_start   (chain_start),
+    .chain_room    (chain_room),
+    .chain_more    (chain_more),
+    .chain_busy    (chain_busy),
+    .chain_report  (chain_report),
     .table_busy  (table_busy),
     .tv_valid    (tv_valid),
     .tv_write    (tv_write),

@@ -34,6 +34,12 @@ module cdpi_walk_ctrl (
   input  logic         state_out,
   input  logic [11:0]  state_rule,
   input  logic [5:0]   state_depth,
+  input  logic         entered_chain,
+  output logic         chain_start,
+  output logic         chain_room,
+  input  logic         chain_more,
+  input  logic         chain_busy,
+  input  logic         chain_report,
   input  logic         table_busy,
   output logic         flush,
   output logic [7:0]   base,
@@ -236,7 +242,7 @@ module cdpi_walk_ctrl (
   assign busy     = (phase != IDLE);
   assign walking  = (phase == RESUME_RUN) || (phase == CANDIDATES) || (phase == TAIL);
   assign room     = ({1'b0, queue_count} + {3'd0, entered}) <= 4'd3;
-  assign run      = primed && walking && in_bound && room && !table_busy;
+  assign run      = primed && walking && in_bound && room && !table_busy && !chain_start;
   assign step     = run && consumed;
   assign active   = busy;
 
@@ -270,8 +276,12 @@ module cdpi_walk_ctrl (
   logic [8:0] entry_state;
 
   assign end_pos        = head_pos;
-  assign candidate_here = busy && head_valid && !head_end;
-  assign end_here       = busy && head_valid && head_end;
+  // no walk decision is taken while an output chain is read
+  logic chain_hold;
+
+  assign chain_hold     = chain_start || chain_busy;
+  assign candidate_here = busy && head_valid && !head_end && !chain_hold;
+  assign end_here       = busy && head_valid && head_end && !chain_hold;
   assign resuming       = (phase == RESUME_CHECK) || (phase == RESUME_RUN);
   assign past_end       = end_here && (walk_pos > end_pos);
 
@@ -544,7 +554,7 @@ module cdpi_walk_ctrl (
       entered_pos      <= '0;
       entered_suppress <= 1'b0;
     end else begin
-      if (load || table_busy) begin
+      if (load || table_busy || chain_more) begin
         primed <= 1'b0;
       end else if (run) begin
         primed <= consumed ? ready_next : ready_cur;
@@ -553,12 +563,16 @@ module cdpi_walk_ctrl (
       end
 
       entered          <= step;
-      entered_pos      <= walk_pos[15:0];
+      if (step) begin
+        entered_pos <= walk_pos[15:0];
+      end
       entered_suppress <= tail_suppress && !tail_index[5] && history[tail_index[4:0]];
     end
   end
 
-  assign push        = entered && state_out && !entered_suppress;
+  assign chain_start = entered && entered_chain && !entered_suppress;
+  assign chain_room  = ({1'b0, queue_count} + {3'd0, entered} + {3'd0, chain_report}) <= 4'd3;
+  assign push        = (entered && state_out && !entered_suppress) || (chain_report && state_out);
   assign push_record = {entered_pos, state_rule, flow};
 
   // --------------------------------------------------------------------------

@@ -17,6 +17,12 @@ module cdpi_walk_loop (
   output logic        state_out,
   output logic [11:0] state_rule,
   output logic [5:0]  state_depth,
+  output logic        entered_chain,
+  input  logic        chain_start,
+  input  logic        chain_room,
+  output logic        chain_more,
+  output logic        chain_busy,
+  output logic        chain_report,
   output logic        table_busy,
   input  logic        tv_valid,
   input  logic        tv_write,
@@ -62,7 +68,9 @@ module cdpi_walk_loop (
   logic read_back;
   logic [1:0] readout_target;
 
-  assign access = request_pending && !run;
+  logic chain_active;
+
+  assign access = request_pending && !run && !chain_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,8 +189,6 @@ module cdpi_walk_loop (
 
   assign rule_entry  = state[0] ? rule_rdata[63:32] : rule_rdata[31:0];
   assign fail_link   = rule_entry[8:0];
-  assign state_out   = rule_entry[9];
-  assign state_rule  = rule_entry[21:10];
   assign state_depth = rule_entry[27:22];
   assign state_root  = (state == 9'd0);
 
@@ -193,6 +199,7 @@ module cdpi_walk_loop (
   logic [31:0] entry [4];
   logic [3:0]  hit;
   logic        any_hit;
+  logic        hit_chain;
 
   assign entry[0] = way0_rdata[31:0];
   assign entry[1] = way0_rdata[63:32];
@@ -207,6 +214,59 @@ module cdpi_walk_loop (
 
   assign any_hit  = |hit;
   assign consumed = any_hit || state_root;
+
+  always_comb begin
+    hit_chain = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      hit_chain |= hit[e] && entry[e][4];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output chain
+  // --------------------------------------------------------------------------
+
+  // The chain of a state entered by a step is read row by row while the step
+  // is held, and the last cycle reads the state's own row again, so the step
+  // goes on with its rows ready. A visit waits without room for its record.
+  logic        chain_wait;
+  logic        chain_visit;
+  logic [8:0]  chain_ptr;
+  logic [31:0] chain_entry;
+  logic [31:0] link_entry;
+  logic [8:0]  chain_next;
+  logic        chain_issue;
+
+  assign chain_entry  = chain_ptr[0] ? rule_rdata[63:32] : rule_rdata[31:0];
+  assign link_entry   = chain_visit ? chain_entry : rule_entry;
+  assign chain_next   = link_entry[9] ? link_entry[8:0] : link_entry[18:10];
+  assign chain_more   = chain_start || chain_wait || (chain_visit && chain_entry[28]);
+  assign chain_issue  = chain_more && chain_room;
+  assign chain_active = chain_start || chain_wait || chain_visit;
+  assign chain_busy   = chain_wait || chain_visit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entered_chain <= 1'b0;
+      chain_wait    <= 1'b0;
+      chain_visit   <= 1'b0;
+      chain_report  <= 1'b0;
+    end else begin
+      entered_chain <= run && any_hit && hit_chain;
+      chain_wait    <= (chain_start || chain_wait) && !chain_room;
+      chain_visit   <= chain_more && (chain_room || chain_visit);
+      chain_report  <= chain_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain_issue) begin
+      chain_ptr <= chain_next;
+    end
+  end
+
+  assign state_out  = chain_report ? chain_entry[9] : rule_entry[9];
+  assign state_rule = chain_report ? chain_entry[21:10] : rule_entry[21:10];
 
   // --------------------------------------------------------------------------
   // Next state and addresses
@@ -262,6 +322,14 @@ module cdpi_walk_loop (
       way0_addr = request_row;
       way1_addr = request_row;
       rule_addr = request_row;
+    end else if (chain_issue) begin
+      way0_addr = hash0_state(state) ^ byte_cur;
+      way1_addr = hash1_state(state) ^ hash1_byte(byte_cur);
+      rule_addr = chain_next[8:1];
+    end else if (chain_visit && chain_more) begin
+      way0_addr = hash0_state(state) ^ byte_cur;
+      way1_addr = hash1_state(state) ^ hash1_byte(byte_cur);
+      rule_addr = chain_ptr[8:1];
     end else begin
       way0_addr = hash0_state(state) ^ byte_cur;
       way1_addr = hash1_state(state) ^ hash1_byte(byte_cur);
