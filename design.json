@@ -52,7 +52,10 @@
       "+test=hold",
       "+test=resets",
       "+test=registers",
-      "+test=sender"
+      "+test=sender",
+      "+test=short",
+      "+test=backtoback",
+      "+test=nested"
     ]
   },
   "spec": "doc/specification.rst",

@@ -231,6 +231,20 @@ module cdpi_tb;
     return int'(first);
   endfunction
 
+  // Records at one end position leave longest pattern first, so each list
+  // is kept in order of decreasing length.
+  function automatic void add_by_last_byte(int pattern);
+    int last;
+    int slot;
+    last = int'(pattern_bytes[pattern][8 * (pattern_length[pattern] - 1) +: 8]);
+    slot = 0;
+    while (slot < pattern_by_last_byte[last].size() &&
+           pattern_length[pattern_by_last_byte[last][slot]] >= pattern_length[pattern]) begin
+      slot++;
+    end
+    pattern_by_last_byte[last].insert(slot, pattern);
+  endfunction
+
   task automatic read_case(string name, bit with_beats);
     string base;
     base = {"tests/cases/", name};
@@ -255,7 +269,7 @@ module cdpi_tb;
       if (pattern_length[i] < 1 || pattern_length[i] > 64) begin
         fail($sformatf("case %s: pattern %0d has length %0d", name, i, pattern_length[i]));
       end else begin
-        pattern_by_last_byte[pattern_bytes[i][8 * (pattern_length[i] - 1) +: 8]].push_back(i);
+        add_by_last_byte(i);
       end
     end
 
@@ -288,6 +302,7 @@ module cdpi_tb;
   logic [11:0]  hash_ring [2048][8];
   int           stream_length [2048];
   int           last_selection [2048];
+  bit           selection_hit [2048];
   int           segment_position [2048];
   bit           segment_open [4];
   int           segment_flow [4];
@@ -307,9 +322,15 @@ module cdpi_tb;
   longint       bytes_taken [4];
   longint       records_received;
 
+  // window and lookup counts for the workload figures
+  longint       windows_seen;
+  longint       windows_hit;
+  longint       lookups_hit;
+
   function automatic void restart_stream(int flow);
     stream_length[flow]  = 0;
     last_selection[flow] = -1;
+    selection_hit[flow]  = 1'b0;
   endfunction
 
   function automatic void model_core_reset();
@@ -343,6 +364,7 @@ module cdpi_tb;
     scratch_value  = 64'b0;
     keep_lists     = 1'b0;
     records_received = 0;
+    clear_window_counts();
     for (int slice = 0; slice < 4; slice++) begin
       bytes_taken[slice] = 0;
     end
@@ -356,7 +378,13 @@ module cdpi_tb;
     return (value << amount) | (value >> (27 - amount));
   endfunction
 
-  function automatic void model_lookup(int flow, int slice, int block_end, int length);
+  function automatic void clear_window_counts();
+    windows_seen = 0;
+    windows_hit  = 0;
+    lookups_hit  = 0;
+  endfunction
+
+  function automatic bit model_lookup(int flow, int slice, int block_end, int length);
     logic [26:0] print;
     logic [26:0] spread;
     logic [26:0] byte_value;
@@ -372,7 +400,10 @@ module cdpi_tb;
     entry = print[10] ? row[63:32] : row[31:0];
     if (entry[31] && entry[30:15] == print[26:11]) begin
       candidates[slice]++;
+      lookups_hit++;
+      return 1'b1;
     end
+    return 1'b0;
   endfunction
 
   function automatic void model_byte(int flow, int slice, byte unsigned value);
@@ -410,11 +441,13 @@ module cdpi_tb;
       end
     end
     if (selection != last_selection[flow]) begin
-      model_lookup(flow, slice, selection, selection - last_selection[flow]);
+      selection_hit[flow]  = model_lookup(flow, slice, selection, selection - last_selection[flow]);
       last_selection[flow] = selection;
     end
+    windows_seen++;
+    windows_hit += longint'(selection_hit[flow]);
 
-    // naive pattern search
+    // naive pattern search, every loaded pattern that ends here
     foreach (pattern_by_last_byte[value][k]) begin
       int p;
       p      = pattern_by_last_byte[value][k];
@@ -602,12 +635,53 @@ module cdpi_tb;
     end
   endfunction
 
+  // The case lists the records of each flow in the order in which they must
+  // leave, so the bench's own order is held to it flow by flow.
+  logic [63:0] order_model [2048][$];
+  logic [63:0] order_file  [2048][$];
+
+  function automatic void compare_order(logic [63:0] model[$], logic [63:0] from_file[$]);
+    int shown;
+    int flow;
+    for (flow = 0; flow < 2048; flow++) begin
+      order_model[flow].delete();
+      order_file[flow].delete();
+    end
+    foreach (model[i]) begin
+      order_model[int'(model[i][10:0])].push_back(model[i]);
+    end
+    foreach (from_file[i]) begin
+      order_file[int'(from_file[i][10:0])].push_back(from_file[i]);
+    end
+    shown = 0;
+    for (flow = 0; flow < 2048; flow++) begin
+      if (order_model[flow].size() == order_file[flow].size()) begin
+        foreach (order_model[flow][k]) begin
+          if (order_model[flow][k] != order_file[flow][k]) begin
+            shown++;
+            if (shown <= 5) begin
+              fail($sformatf("bench model: record %0d of flow %0d is %s, the case has %s", k, flow,
+                             record_text(order_model[flow][k]), record_text(order_file[flow][k])));
+            end
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
   function automatic void compare_with_case();
     logic [63:0] from_file [$];
+    int          earlier_errors;
     for (int i = 1; i <= expect_count; i++) begin
       from_file.push_back(expect_lines[i]);
     end
+    earlier_errors = errors;
     compare_lists("bench model", model_records, from_file);
+    compare_order(model_records, from_file);
+    if (errors == earlier_errors) begin
+      $display("%s: the bench model gives the case's %0d records in the case's order", test, expect_count);
+    end
     compare_lists("engine", received_records, from_file);
     $display("%s: %0d records compared with the case's expected records", test, received_records.size());
   endfunction
@@ -620,11 +694,13 @@ module cdpi_tb;
     int           flow;
     bit           is_new;
     int           round;
+    int           pause;
     byte unsigned data [$];
   endclass
 
   logic [255:0] beat_data [$];
   logic [18:0]  beat_control [$];   // new, eof, sof, bytes, flow
+  int           beat_pause [$];     // idle cycles of its slice after the beat
   int           slice_queue [4][$];
   int           ordered_queue [$];
   Segment       plan [$];
@@ -633,12 +709,24 @@ module cdpi_tb;
   localparam int SEND_RANDOM      = 1;
   localparam int SEND_IN_ORDER    = 2;
 
-  int  send_mode;
-  int  idle_percent;
-  bit  sender_on;
-  int  offer;
-  bit  offer_taken;
-  int  round_robin;
+  int     send_mode;
+  int     idle_percent;
+  bit     sender_on;
+  int     offer;
+  bit     offer_taken;
+  int     round_robin;
+  int     segment_gap;
+  longint slice_hold [4];
+
+  // +gap adds idle cycles after every last beat. No run sets it. It shows
+  // that the back-to-back check fails when the sender leaves gaps.
+  initial begin
+    segment_gap = 0;
+    void'($value$plusargs("gap=%d", segment_gap));
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_hold[slice] = 0;
+    end
+  end
 
   initial begin
     send_mode    = SEND_ROUND_ROBIN;
@@ -659,6 +747,7 @@ module cdpi_tb;
   function automatic int add_beat(int flow, bit sof, bit eof, bit is_new, int last_bytes, logic [255:0] data);
     beat_data.push_back(data);
     beat_control.push_back({is_new, eof, sof, 5'(last_bytes), 11'(flow)});
+    beat_pause.push_back(eof ? segment_gap : 0);
     return beat_data.size() - 1;
   endfunction
 
@@ -675,6 +764,9 @@ module cdpi_tb;
       end
       index = add_beat(segment.flow, b == 0, b == beats - 1, segment.is_new && b == 0,
                        (b == beats - 1) ? length - 1 - 32 * b : 0, data);
+      if (b == beats - 1) begin
+        beat_pause[index] += segment.pause;
+      end
       if (in_order) begin
         ordered_queue.push_back(index);
       end else begin
@@ -721,19 +813,23 @@ module cdpi_tb;
            slice_queue[3].size() == 0 && ordered_queue.size() == 0 && offer < 0;
   endfunction
 
+  function automatic bit slice_open(int slice);
+    return pl_ready[slice] && cycle >= slice_hold[slice];
+  endfunction
+
   function automatic int pick_beat();
     int eligible [$];
     int slice;
     case (send_mode)
       SEND_IN_ORDER: begin
-        if (ordered_queue.size() != 0 && pl_ready[slice_of(beat_control[ordered_queue[0]][10:0])]) begin
+        if (ordered_queue.size() != 0 && slice_open(slice_of(beat_control[ordered_queue[0]][10:0]))) begin
           return ordered_queue.pop_front();
         end
       end
       SEND_ROUND_ROBIN: begin
         for (int k = 0; k < 4; k++) begin
           slice = (round_robin + k) % 4;
-          if (slice_queue[slice].size() != 0 && pl_ready[slice]) begin
+          if (slice_queue[slice].size() != 0 && slice_open(slice)) begin
             round_robin = (slice + 1) % 4;
             return slice_queue[slice].pop_front();
           end
@@ -742,7 +838,7 @@ module cdpi_tb;
       default: begin
         if (!chance(idle_percent)) begin
           for (int k = 0; k < 4; k++) begin
-            if (slice_queue[k].size() != 0 && pl_ready[k]) begin
+            if (slice_queue[k].size() != 0 && slice_open(k)) begin
               eligible.push_back(k);
             end
           end
@@ -760,6 +856,7 @@ module cdpi_tb;
   // only for a ready slice and holds it until it is taken.
   always @(negedge clk) begin
     if (offer >= 0 && offer_taken) begin
+      slice_hold[slice_of(beat_control[offer][10:0])] = cycle + beat_pause[offer];
       offer = -1;
     end
     offer_taken = 1'b0;
@@ -832,8 +929,14 @@ module cdpi_tb;
   // Port monitor
   // ==========================================================================
 
+  // A next segment of a flow taken this soon after the flow's last beat
+  // meets the previous segment's context write-back still in flight.
+  localparam int BACK_TO_BACK_CYCLES = 4;
+
   int  core_reset_cycles;
   int  taken_slice;
+  longint last_beat_at [2048];
+  longint back_to_back [4];
   bit  window_on;
   longint window_bytes [4];
   longint window_cycles;
@@ -848,6 +951,10 @@ module cdpi_tb;
     last_activity     = 0;
     for (int slice = 0; slice < 4; slice++) begin
       window_bytes[slice] = 0;
+      back_to_back[slice] = 0;
+    end
+    for (int flow = 0; flow < 2048; flow++) begin
+      last_beat_at[flow] = -1000;
     end
   end
 
@@ -875,9 +982,17 @@ module cdpi_tb;
     if (pl_valid && pl_ready[slice_of(pl_flow)] && core_reset_cycles < 3) begin
       offer_taken = 1'b1;
       last_activity = cycle;
+      taken_slice = slice_of(pl_flow);
       if (window_on) begin
-        taken_slice = slice_of(pl_flow);
         window_bytes[taken_slice] += pl_eof ? longint'(pl_bytes) + 1 : 32;
+      end
+
+      // back-to-back segments of one flow
+      if (pl_sof && !pl_new && cycle - last_beat_at[pl_flow] <= BACK_TO_BACK_CYCLES) begin
+        back_to_back[taken_slice]++;
+      end
+      if (pl_eof) begin
+        last_beat_at[pl_flow] = cycle;
       end
       model_beat(pl_flow, pl_sof, pl_eof, pl_new, pl_bytes, pl_data);
     end
@@ -1155,6 +1270,9 @@ module cdpi_tb;
                        quiet_cycles, slice_queue[0].size() + slice_queue[1].size() + slice_queue[2].size() +
                        slice_queue[3].size() + ordered_queue.size(), expected_total));
         report_missing();
+        if (keep_lists && sender_empty()) begin
+          compare_with_case();
+        end
         finish_run();
       end
     end
@@ -1326,20 +1444,25 @@ module cdpi_tb;
     compare_with_case();
   endtask
 
+  // A pattern at offsets 0 to 39 of a segment, whole
+  function automatic void plan_offsets(int pattern, int salt);
+    Segment segment;
+    for (int offset = 0; offset < 40; offset++) begin
+      segment = new_segment(flow_in_slice(offset % 4, salt + offset), 1'b1, 0);
+      add_random(segment, offset);
+      add_pattern(segment, pattern, 0, pattern_length[pattern]);
+      add_random(segment, random_range(0, 40));
+      plan.push_back(segment);
+    end
+  endfunction
+
   // Every offset of a pattern in a beat and at a segment start
   task automatic test_basic();
-    Segment segment;
-    int     pattern;
+    int pattern;
     run_case("basic", 5000);
     for (int pick = 0; pick < 3 && pattern_count > 0; pick++) begin
       pattern = (pick == 0) ? shortest_pattern() : (pick == 1) ? longest_pattern() : random_range(0, pattern_count - 1);
-      for (int offset = 0; offset < 40; offset++) begin
-        segment = new_segment(flow_in_slice(offset % 4, pick * 64 + offset), 1'b1, 0);
-        add_random(segment, offset);
-        add_pattern(segment, pattern, 0, pattern_length[pattern]);
-        add_random(segment, random_range(0, 40));
-        plan.push_back(segment);
-      end
+      plan_offsets(pattern, pick * 64);
     end
     queue_plan();
     send_and_drain(5000);
@@ -1502,11 +1625,14 @@ module cdpi_tb;
     longint started;
     longint window_start;
     real    rate;
+    real    hit_percent;
+    real    per_kbyte;
     read_case("workload", 1'b1);
     load_tables();
     keep_lists = 1'b1;
     model_records.delete();
     received_records.delete();
+    clear_window_counts();
     queue_case_beats();
     clear_window();
     started = cycle;
@@ -1533,7 +1659,146 @@ module cdpi_tb;
     if (rate < 24.0) begin
       fail($sformatf("sustained rate %0.2f bytes/cycle is below 24", rate));
     end
+
+    // load of the whole case, one window for each payload byte
+    hit_percent = 100.0 * real'(windows_hit) / real'((windows_seen > 0) ? windows_seen : 1);
+    per_kbyte   = 1000.0 * real'(lookups_hit) / real'((windows_seen > 0) ? windows_seen : 1);
+    $display("%s: %0d of %0d windows hit, %0d candidates", test, windows_hit, windows_seen, lookups_hit);
+    $display("FIGURE window_hit_percent %0.2f", hit_percent);
+    $display("FIGURE candidates_per_kbyte %0.2f", per_kbyte);
+    if (hit_percent < 1.0) begin
+      fail($sformatf("only %0.2f%% of the windows hit, so the case is lighter than the 1%% workload", hit_percent));
+    end
     compare_with_case();
+    check_counters();
+  endtask
+
+  // Patterns inside other patterns: every occurrence is reported, and at one
+  // end position the longer pattern first
+  task automatic test_nested();
+    run_case("nested", 5000);
+    for (int pattern = 0; pattern < pattern_count; pattern++) begin
+      plan_offsets(pattern, 100 + 64 * pattern);
+    end
+    queue_plan();
+    send_and_drain(5000);
+    check_counters();
+  endtask
+
+  // A pattern cut into segments of one size, each shorter than the 24
+  // positions of the end-of-segment walk, with another flow of the slice
+  // between every two of them
+  function automatic void plan_pieces(int pattern, int piece, int salt);
+    Segment segment;
+    int     flow;
+    int     other;
+    int     round;
+    int     first;
+    int     last;
+    flow  = flow_in_slice(piece % 4, salt);
+    other = flow_in_slice(piece % 4, salt + 700);
+    segment = new_segment(flow, 1'b1, 0);
+    add_random(segment, random_range(0, 30));
+    plan.push_back(segment);
+    round = 1;
+    for (first = 0; first < pattern_length[pattern]; first += piece) begin
+      last    = (first + piece < pattern_length[pattern]) ? first + piece : pattern_length[pattern];
+      segment = new_segment(flow, 1'b0, round);
+      add_pattern(segment, pattern, first, last);
+      plan.push_back(segment);
+      segment = new_segment(other, round == 1, round);
+      add_random(segment, random_range(1, 12));
+      plan.push_back(segment);
+      round++;
+    end
+    segment = new_segment(flow, 1'b0, round);
+    add_random(segment, random_range(1, 20));
+    plan.push_back(segment);
+  endfunction
+
+  // Segments shorter than the end-of-segment walk
+  task automatic test_short();
+    int shortest;
+    int longest;
+    run_case("short", 5000);
+    shortest = shortest_pattern();
+    longest  = longest_pattern();
+    for (int piece = 1; piece <= 12; piece++) begin
+      plan_pieces(shortest, piece, 40 + piece);
+      plan_pieces(longest, piece, 80 + piece);
+    end
+    queue_plan();
+    send_and_drain(5000);
+    plan_splits(longest, 7, 1'b0);
+    queue_plan();
+    send_and_drain(5000);
+    check_counters();
+  endtask
+
+  function automatic Segment cut_segment(Segment segment);
+    plan.push_back(segment);
+    return new_segment(segment.flow, 1'b0, segment.round + 1);
+  endfunction
+
+  // One flow's stream of every loaded pattern cut after every byte, with
+  // a few random bytes between occurrences, so that every segment end lies
+  // inside an occurrence. A quarter of the occurrences is cut twice.
+  function automatic void plan_crossings(int flow);
+    Segment segment;
+    int     second;
+    segment = new_segment(flow, 1'b1, 0);
+    add_random(segment, random_range(0, 6));
+    for (int pattern = 0; pattern < pattern_count; pattern++) begin
+      for (int split = 1; split < pattern_length[pattern]; split++) begin
+        add_pattern(segment, pattern, 0, split);
+        segment = cut_segment(segment);
+        second  = split;
+        if (chance(25) && split + 1 < pattern_length[pattern]) begin
+          second = random_range(split + 1, pattern_length[pattern] - 1);
+          add_pattern(segment, pattern, split, second);
+          segment = cut_segment(segment);
+        end
+        add_pattern(segment, pattern, second, pattern_length[pattern]);
+        add_random(segment, random_range(0, 6));
+      end
+    end
+    plan.push_back(segment);
+  endfunction
+
+  // The next segment of a slice 3 flow while the write-back of the one
+  // before is in flight
+  task automatic test_backtoback();
+    longint from_case;
+    longint at_once;
+    longint swept;
+    run_case("backtoback", 5000);
+    from_case = back_to_back[3];
+
+    // Bursts of four segments, because the slice takes no first beat while
+    // its four pending slots are held. The rest lets the slots drain.
+    plan_crossings(flow_in_slice(3, 1300));
+    foreach (plan[i]) begin
+      plan[i].pause = (i % 4 == 3) ? 250 : 0;
+    end
+    queue_plan();
+    send_and_drain(5000);
+    at_once = back_to_back[3] - from_case;
+
+    // idle cycles 0 to 95 after a last beat, to move the next first beat
+    // across the write-back
+    plan_crossings(flow_in_slice(3, 1400));
+    foreach (plan[i]) begin
+      plan[i].pause = i % 96;
+    end
+    queue_plan();
+    send_and_drain(5000);
+    swept = back_to_back[3] - from_case - at_once;
+
+    $display("%s: slice 3 took a flow's next first beat within %0d cycles of its last beat %0d times in the case, %0d back to back, %0d in the sweep",
+             test, BACK_TO_BACK_CYCLES, from_case, at_once, swept);
+    if (from_case == 0 || at_once == 0) begin
+      fail($sformatf("no next segment of a slice 3 flow within %0d cycles of the one before", BACK_TO_BACK_CYCLES));
+    end
     check_counters();
   endtask
 
@@ -1967,6 +2232,9 @@ module cdpi_tb;
       "resets":    test_resets();
       "registers": test_registers();
       "sender":    test_sender();
+      "nested":    test_nested();
+      "short":     test_short();
+      "backtoback": test_backtoback();
       default:     fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
