@@ -45,8 +45,17 @@ TOP_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 SLICE_HOLD_MARGIN := 20
 TOP_HOLD_MARGIN   := 10
 
-SLICE_FINAL_ENV = $(SLICE_ENV) LAYOUT_FINAL_VIEWS=$(SLICE_FINAL_VIEWS) LAYOUT_HOLD_MARGIN=$(SLICE_HOLD_MARGIN)
+# Hold margin at the fast corner on routed wires, in ps. Flat timing reads
+# hold inside a block 4 to 6 ps worse than the block's own timing, and the
+# routed slice of R09 missed hold at FF by 1.8 ps with no repair after
+# routing. The top's input ports lost 10 ps between this repair and sign-off.
+SLICE_ROUTED_HOLD_MARGIN := 10
+TOP_ROUTED_HOLD_MARGIN   := 15
+
+SLICE_FINAL_ENV = $(SLICE_ENV) LAYOUT_FINAL_VIEWS=$(SLICE_FINAL_VIEWS) LAYOUT_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
+                  LAYOUT_ROUTED_HOLD_MARGIN=$(SLICE_ROUTED_HOLD_MARGIN)
 TOP_FINAL_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+                  LAYOUT_ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
                   LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_SDC=constraints/top_func.sdc \
                   LAYOUT_BLOCK_VIEWS=$(SLICE_FINAL_VIEWS) LAYOUT_BLOCK_LIB=$(SLICE_FINAL_VIEWS)/cdpi_slice_SS.lib \
                   LAYOUT_BLOCK_FAST_LIB=$(SLICE_FINAL_VIEWS)/cdpi_slice_FF.lib
@@ -139,12 +148,14 @@ slice-final: $(SLICE_LAYOUT)/final.gds
 
 $(STAMPS)/slice-final.sha: $(SLICE_PLACED_DEF) FORCE
 	$(call stamp,$(SLICE_LAYOUT)/placed.odb constraints/slice_func.sdc constraints/views/slice_func.sdc \
-	  $(SLICE_SCRIPTS) $(ROUTE_COMMON) flow/slice/cts.tcl flow/slice/route.tcl flow/slice/finish.tcl,$(SLICE_HOLD_MARGIN))
+	  $(SLICE_SCRIPTS) $(ROUTE_COMMON) flow/route_hold.tcl flow/slice/cts.tcl flow/slice/route.tcl \
+	  flow/slice/finish.tcl,$(SLICE_HOLD_MARGIN) $(SLICE_ROUTED_HOLD_MARGIN))
 
 $(SLICE_LAYOUT)/final.gds: $(STAMPS)/slice-final.sha
 	$(call layout_stage,flow/slice/cts.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV))
 	$(call layout_stage,flow/hold.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV))
 	$(call layout_stage,flow/slice/route.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV))
+	$(call layout_stage,flow/route_hold.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV))
 	$(call layout_stage,flow/slice/finish.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV) LAYOUT_CORNER=SS,finish_SS)
 	$(call layout_stage,flow/slice/finish.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV) LAYOUT_CORNER=TT,finish_TT)
 	$(call layout_stage,flow/slice/finish.tcl,$(SLICE_LAYOUT),$(SLICE_FINAL_ENV) LAYOUT_CORNER=FF,finish_FF)
@@ -193,7 +204,7 @@ top-final: $(TOP_LAYOUT)/final.gds
 $(STAMPS)/top-final.sha: $(TOP_LAYOUT)/placed.def $(SLICE_LAYOUT)/final.gds FORCE
 	$(call stamp,$(TOP_LAYOUT)/placed.odb $(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/cdpi_slice.lef \
 	  $(SLICE_LAYOUT)/final.gds constraints/top_func.sdc $(TOP_SCRIPTS) $(ROUTE_COMMON) \
-	  flow/route_hold.tcl flow/top/cts.tcl flow/top/route.tcl flow/top/finish.tcl,$(TOP_HOLD_MARGIN))
+	  flow/route_hold.tcl flow/top/cts.tcl flow/top/route.tcl flow/top/finish.tcl,$(TOP_HOLD_MARGIN) $(TOP_ROUTED_HOLD_MARGIN))
 
 $(TOP_LAYOUT)/final.gds: $(STAMPS)/top-final.sha
 	$(call layout_stage,flow/top/cts.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV))

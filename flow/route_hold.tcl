@@ -13,9 +13,9 @@ set layout_dir $::env(LAYOUT_DIR)
 
 # The setup repair on extracted wires runs at SS and takes back hold delay
 # that only FF needs, and a hold repair at FF alone then broke setup at SS
-# on the record port. Both corners are therefore loaded here, each with its
-# own slice view, so that every buffer is judged at both. No clock at the
-# top is generated, so the corners' latencies cannot mix.
+# on the record port. Both corners are therefore loaded here, at the top each
+# with its own slice view, so that every buffer is judged at both. No clock
+# of either level is generated, so the corners' latencies cannot mix.
 define_corners SS FF
 foreach corner {SS FF} {
   foreach vt {RVT LVT SLVT} {
@@ -27,7 +27,9 @@ foreach corner {SS FF} {
   foreach macro $kit_macros {
     read_liberty -corner $corner $lib_dir/$macro.lib
   }
-  read_liberty -corner $corner $::env(LAYOUT_BLOCK_VIEWS)/cdpi_slice_$corner.lib
+  if {[info exists ::env(LAYOUT_BLOCK_VIEWS)]} {
+    read_liberty -corner $corner $::env(LAYOUT_BLOCK_VIEWS)/cdpi_slice_$corner.lib
+  }
 }
 
 read_db $layout_dir/routed.odb
@@ -55,7 +57,7 @@ report_timing_summary $report
 # 18 ps worse than this session did, through its own extraction and its own
 # choice of reference register, so setup keeps 20 ps in hand here.
 set setup_margin 20
-set hold_margin  5
+set hold_margin  $::env(LAYOUT_ROUTED_HOLD_MARGIN)
 layout_repair_routed $setup_margin $hold_margin $platform_dir/rcx_patterns.rules
 set violations [layout_route_violations $layout_dir/route_hold_drc.rpt]
 puts "route: $violations violations after hold repair"

@@ -23,7 +23,7 @@ read_kit_liberty $corner
 # routing they can break the spacing to wires. Each threshold voltage has its
 # own implant, so every flavour of filler is offered.
 if {$corner eq "SS"} {
-  read_db $layout_dir/routed.odb
+  read_db $layout_dir/held.odb
   filler_placement -prefix FILLER_ [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
   connect_supplies
   check_supplies

@@ -138,6 +138,15 @@ foreach {x y} [list $arbiter_x $bank_top $queue_x $queue_y] {
   $blockage setMaxDensity $slice_spare_density
 }
 
+# The lane address muxes crowd the pin face of the east bank column, and
+# their select lines run upright there. A strip at half density in front of
+# the face, clear of the end caps and taps, spreads them.
+set face_x [expr {$bank_east_x - $slice_halo - $slice_face_gap - $slice_face_width}]
+set face_blockage [odb::dbBlockage_create $block \
+  [expr {round($face_x * $dbu)}] [expr {round($y0 * $dbu)}] \
+  [expr {round(($face_x + $slice_face_width) * $dbu)}] [expr {round($bank_top * $dbu)}]]
+$face_blockage setMaxDensity $slice_face_density
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------

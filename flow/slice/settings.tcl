@@ -36,6 +36,9 @@ set slice_spare_width       10.8
 set slice_spare_height      2.16
 set slice_spare_density     30
 set slice_spare_inset       2.16
+set slice_face_gap          0.18
+set slice_face_width        2.16
+set slice_face_density      50
 
 # ------------------------------------------------------------------------------
 # Pins and layers
