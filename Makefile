@@ -118,8 +118,8 @@ eq-slice-placed: $(BUILD)/slice/eq/placed.pass
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Add ",mutants" once the testbench passes, and ",coverage" from RTL freeze on.
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+# The bench, its mutants and, from RTL freeze on, its coverage.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-bench:
 	signoff run signoff/top.toml --only $(CI_SIGNOFF_CHECKS)

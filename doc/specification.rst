@@ -544,3 +544,21 @@ candidate when the candidate queue is full and the drop mode is set. The
 first drop in a segment sets a flag that travels with the segment, and the
 verifier emits one record with the uninspected bit set at the segment end,
 so a flood of drops never floods the record path.
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit f6b9084, the commit that made the verifier walk
+the output chain of each state that it enters. The bench covers 99.6% of the
+RTL's lines and 99.2% of its branches in the sign-off command's coverage
+check (1,415 of 1,421 lines and 529 of 533 branches), against a bar of 90%
+for each, and that check runs in CI. The lines and branches left uncovered
+are the dispatcher's beat count at its saturation (a segment longer than
+the longest that the interface allows), the walk controller's wait in its
+finish phase and its default state, and the walk loop's address choice while it visits a chain
+state with another to follow, a branch that no run reaches.
+
+From the freeze on, a change to ``rtl/`` needs a reason from a timing or
+sign-off report, a design review case or a failing test, and its commit
+message names that reason. The B0 stepping's two changes (section 13) are
+such changes, made as ECOs on the frozen design.
