@@ -25,7 +25,7 @@ SLICE_PLACED_NETLIST := $(SLICE_LAYOUT)/placed.v
 SLICE_LIB            := $(SLICE_VIEWS)/cdpi_slice_SS.lib
 
 LAYOUT_COMMON  := flow/kit.tcl flow/scan_chains.tcl
-ROUTE_COMMON    = flow/kit.tcl flow/clock_tree.tcl flow/hold.tcl flow/stream_gds.py flow/picture.tcl $(PLACE_ROUTE_HOOKS)
+ROUTE_COMMON    = flow/kit.tcl flow/global_route.tcl flow/clock_tree.tcl flow/hold.tcl flow/stream_gds.py flow/picture.tcl $(PLACE_ROUTE_HOOKS)
 SLICE_SCRIPTS  := $(LAYOUT_COMMON) flow/slice/settings.tcl
 TOP_SCRIPTS    := $(LAYOUT_COMMON) flow/top/settings.tcl
 

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/kit.tcl
+source flow/global_route.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/slice/settings.tcl
 set_thread_count $::env(LAYOUT_THREADS)
@@ -28,25 +29,10 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$slice_max_layer 0.20
 
-# The router may carry on past gcell edges that exceed their adjusted
-# capacity while real tracks remain. Such edges are written to the
-# congestion report, and any one of them stops the stage before detailed
-# routing.
-file delete -force $layout_dir/congestion.rpt
-global_route \
-  -congestion_report_file $layout_dir/congestion.rpt \
-  -verbose
-
-set overflow 0
-if {[file exists $layout_dir/congestion.rpt]} {
-  set channel [open $layout_dir/congestion.rpt]
-  set overflow [regexp -all -line {^violation type: .*congestion} [read $channel]]
-  close $channel
-}
-puts "route: $overflow gcell edges over capacity after global routing"
-if {$overflow != 0} {
-  error "global routing ends with $overflow gcell edges over capacity"
-}
+# The memory straps of the grid take M5 tracks over the history macros,
+# and the channel east of them can end one track over; its cells are
+# spread (flow/global_route.tcl).
+layout_global_route $layout_dir 3
 
 estimate_parasitics -global_routing
 report_timing_summary $layout_dir/global_route_timing.rpt

@@ -50,6 +50,7 @@ set slice_input_share       0.55
 set slice_min_layer         M2
 set slice_max_layer         M6
 set slice_supply_layer      M6
+set slice_m5_strap_width    0.216
 
 # ------------------------------------------------------------------------------
 # Scan and placement

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/kit.tcl
+source flow/global_route.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/top/settings.tcl
 set_thread_count $::env(LAYOUT_THREADS)
@@ -28,67 +29,9 @@ set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4-$top_max_layer 0.00
 
-# The router may carry on past gcell edges that exceed their adjusted
-# capacity while real tracks remain, and writes such edges to the congestion
-# report. The corridor stages stand packed enough that one or two edges can
-# stay over by a track. The cells around each such edge are spread along
-# their rows and the design is routed again, and an edge still over after
-# the last round stops the stage before detailed routing.
-proc congested_edges {path} {
-  set edges {}
-  if {[file exists $path]} {
-    set channel [open $path]
-    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $channel]] {
-      lappend edges [list $x0 $y0 $x1 $y1]
-    }
-    close $channel
-  }
-  return $edges
-}
-
-proc cells_near {edge reach} {
-  lassign $edge x0 y0 x1 y1
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set found {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[$box xMax] > ($x0 - $reach) * $dbu && [$box xMin] < ($x1 + $reach) * $dbu
-        && [$box yMax] > ($y0 - $reach) * $dbu && [$box yMin] < ($y1 + $reach) * $dbu} {
-      lappend found [$inst getName]
-    }
-  }
-  return $found
-}
-
-set spread_rounds 3
-for {set round 0} {$round <= $spread_rounds} {incr round} {
-  file delete -force $layout_dir/congestion.rpt
-  global_route \
-    -congestion_report_file $layout_dir/congestion.rpt \
-    -congestion_iterations 300 \
-    -verbose
-  set edges [congested_edges $layout_dir/congestion.rpt]
-  puts "route: [llength $edges] gcell edges over capacity after global routing, round $round"
-  if {[llength $edges] == 0 || $round == $spread_rounds} {
-    break
-  }
-  set crowded {}
-  foreach edge $edges {
-    set crowded [concat $crowded [cells_near $edge 3.0]]
-  }
-  set crowded [get_cells [lsort -unique $crowded]]
-  set_placement_padding -instances $crowded -left 4 -right 4
-  detailed_placement
-  set_placement_padding -instances $crowded -left 0 -right 0
-  connect_supplies
-}
-if {[llength $edges] != 0} {
-  error "global routing ends with [llength $edges] gcell edges over capacity"
-}
+# The corridor stages stand packed enough that one or two edges can stay
+# over by a track, and are spread (flow/global_route.tcl).
+layout_global_route $layout_dir 3
 
 estimate_parasitics -global_routing
 report_timing_summary $layout_dir/global_route_timing.rpt
