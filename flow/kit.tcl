@@ -49,6 +49,28 @@ proc read_kit_liberty {{corner SS}} {
   }
 }
 
+# Repair sessions that must judge every buffer at both corners load SS and
+# FF side by side, at the top each with the slice view of its corner. No
+# clock of either level is generated, so the corners' latencies cannot mix.
+proc read_kit_liberty_corners {corners} {
+  global lib_dir kit_macros
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach macro $kit_macros {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    if {[info exists ::env(LAYOUT_BLOCK_VIEWS)]} {
+      read_liberty -corner $corner $::env(LAYOUT_BLOCK_VIEWS)/cdpi_slice_$corner.lib
+    }
+  }
+}
+
 # The platform leaves M8 and M9 without resistance, which stops the power
 # analysis, so they get the values of the extraction rules.
 proc read_kit_parasitics {} {

@@ -57,8 +57,7 @@ SLICE_FINAL_ENV = $(SLICE_ENV) LAYOUT_FINAL_VIEWS=$(SLICE_FINAL_VIEWS) LAYOUT_HO
 TOP_FINAL_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
                   LAYOUT_ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
                   LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_SDC=constraints/top_func.sdc \
-                  LAYOUT_BLOCK_VIEWS=$(SLICE_FINAL_VIEWS) LAYOUT_BLOCK_LIB=$(SLICE_FINAL_VIEWS)/cdpi_slice_SS.lib \
-                  LAYOUT_BLOCK_FAST_LIB=$(SLICE_FINAL_VIEWS)/cdpi_slice_FF.lib
+                  LAYOUT_BLOCK_VIEWS=$(SLICE_FINAL_VIEWS) LAYOUT_BLOCK_LIB=$(SLICE_FINAL_VIEWS)/cdpi_slice_SS.lib
 
 KIT_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -215,6 +214,9 @@ $(TOP_LAYOUT)/final.gds: $(STAMPS)/top-final.sha
 	$(call layout_stage,flow/top/finish.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV) LAYOUT_CORNER=FF,finish_FF)
 	$(call layout_stream,$(TOP_LAYOUT)/final.def,$@,$(SLICE_FINAL_VIEWS)/cdpi_slice.lef,$(SLICE_LAYOUT)/final.gds)
 	$(call layout_picture,$(TOP_LAYOUT)/final.def,$(TOP_LAYOUT)/routed.png,0.2,LAYOUT_BLOCK_LEF=$(SLICE_FINAL_VIEWS)/cdpi_slice.lef)
+	python3 flow/bumps.py --out $(TOP_LAYOUT)/bumps.toml --def $(TOP_LAYOUT)/final.def
+	@cmp -s $(TOP_LAYOUT)/bumps.toml signoff/top_bumps.toml || \
+	  { echo "signoff/top_bumps.toml does not match the grid: run python3 flow/bumps.py --out signoff/top_bumps.toml"; exit 1; }
 	@grep -E "^(worst slack|tns)" $(TOP_LAYOUT)/final_SS.rpt
 
 # ------------------------------------------------------------------------------

@@ -13,24 +13,9 @@ set layout_dir $::env(LAYOUT_DIR)
 
 # The setup repair on extracted wires runs at SS and takes back hold delay
 # that only FF needs, and a hold repair at FF alone then broke setup at SS
-# on the record port. Both corners are therefore loaded here, at the top each
-# with its own slice view, so that every buffer is judged at both. No clock
-# of either level is generated, so the corners' latencies cannot mix.
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  foreach macro $kit_macros {
-    read_liberty -corner $corner $lib_dir/$macro.lib
-  }
-  if {[info exists ::env(LAYOUT_BLOCK_VIEWS)]} {
-    read_liberty -corner $corner $::env(LAYOUT_BLOCK_VIEWS)/cdpi_slice_$corner.lib
-  }
-}
+# on the record port. Both corners are therefore loaded here, so that every
+# buffer is judged at both.
+read_kit_liberty_corners {SS FF}
 
 read_db $layout_dir/routed.odb
 set ::clock_tree_built 1

@@ -184,8 +184,10 @@ for {set region 0} {$region < [llength $slices]} {incr region} {
   }
   set lefts [corridor_spread $items [$slice_box xMin] [$slice_box xMax]]
 
-  # Rows from the slice's north keep-out upwards
-  set first_row [expr {([$slice_box yMax] + round($top_halo * $dbu) - $core_y + $row_height - 1) / $row_height}]
+  # Rows from top_corridor_gap above the slice's north keep-out upwards.
+  # Rows packed against the keep-out left the slice's north pins no room to
+  # leave the block, and the first routed top overflowed along that edge.
+  set first_row [expr {([$slice_box yMax] + round(($top_halo + $top_corridor_gap) * $dbu) - $core_y + $row_height - 1) / $row_height}]
   set row_ends [lrepeat $rows 0]
   set moved 0.0
   set index 0

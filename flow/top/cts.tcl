@@ -27,6 +27,15 @@ set_routing_layers -signal $top_min_layer-$top_max_layer -clock M4-$top_max_laye
 set_wire_rc -clock -layer M5
 
 # ------------------------------------------------------------------------------
+# Input ports
+# ------------------------------------------------------------------------------
+
+# Sign-off wants a buffer between every switching input and the logic that it
+# meets; the first routed top had 84 ports that met logic directly.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Memory clock pins off the trees
 # ------------------------------------------------------------------------------
 

@@ -38,10 +38,22 @@ foreach inst [$block getInsts] {
   }
 }
 # The scan enable tree was held through the first placement, and its root
-# runs from the port to buffers along the whole strip. That net is freed for
-# repeaters, and its case analysis is lifted for the design repair, which
+# runs from the port to buffers along the whole strip. The tree is freed for
+# repeaters and sizing, and its case analysis is lifted for the design repair, which
 # otherwise sees no slew on a constant net that sign-off still checks.
-[[$block findBTerm scan_en] getNet] setDoNotTouch 0
+# Every net and buffer of the tree is freed, since its last buffers drive
+# up to top_scan_fanout scan inputs over long wires and missed the slew
+# limit while they were held.
+foreach net [$block getNets] {
+  if {[regexp {^scan_en(_buffer_[0-9_]+_out)?$} [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

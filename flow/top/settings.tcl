@@ -23,6 +23,7 @@ set top_merge_width         30.0
 set top_halo                1.08
 set top_corridor_height     50.0
 set top_corridor_fill       0.12
+set top_corridor_gap        2.16
 
 # ------------------------------------------------------------------------------
 # Pins and layers
