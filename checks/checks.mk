@@ -14,15 +14,14 @@ CHECK_NETLISTS   := $(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v
 CHECK_SPEFS      := $(foreach corner,SS FF,$(CHECK_SLICE)/final_$(corner).spef $(CHECK_TOP)/final_$(corner).spef)
 CHECK_DATABASES  := $(CHECK_SLICE)/final.odb $(CHECK_TOP)/final.odb
 
-.PHONY: checks check-scan-shift check-reset-x check-flat-timing check-clock-report check-ir-drop
+.PHONY: checks check-scan-shift check-reset-x check-flat-timing check-clock-report
 
-checks: check-scan-shift check-reset-x check-flat-timing check-clock-report check-ir-drop
+checks: check-scan-shift check-reset-x check-flat-timing check-clock-report
 
 check-scan-shift:   $(CHECKS)/scan_shift.pass
 check-reset-x:      $(CHECKS)/reset_x.pass
 check-flat-timing:  $(CHECKS)/flat_timing.pass
 check-clock-report: $(CHECKS)/clock_report.pass
-check-ir-drop:      $(CHECKS)/ir_drop.pass
 
 # ------------------------------------------------------------------------------
 # Stamps
@@ -46,9 +45,6 @@ $(STAMPS)/check-flat-timing.sha: $(CHECK_LAYOUTS) FORCE
 $(STAMPS)/check-clock-report.sha: $(CHECK_LAYOUTS) FORCE
 	$(call stamp,$(CHECK_DATABASES) $(CHECK_SPEFS) $(CHECK_SLICE_VIEW) constraints/slice_func.sdc \
 	  constraints/top_func.sdc flow/kit.tcl checks/clock_report.tcl)
-
-$(STAMPS)/check-ir-drop.sha: $(CHECK_LAYOUTS) FORCE
-	$(call stamp,$(CHECK_DATABASES) flow/kit.tcl checks/ir_drop.tcl)
 
 # ------------------------------------------------------------------------------
 # Runners
@@ -146,17 +142,3 @@ $(CHECKS)/clock_report.pass: $(STAMPS)/check-clock-report.sha
 	@! grep -q FAIL $(@D)/clock_report/slice.txt $(@D)/clock_report/top.txt
 	@touch $@
 
-# ------------------------------------------------------------------------------
-# Static IR drop
-# ------------------------------------------------------------------------------
-
-# The slice goes first, because the top draws each slice's power.
-$(CHECKS)/ir_drop.pass: $(STAMPS)/check-ir-drop.sha
-	@rm -rf $(@D)/ir_drop $@ && mkdir -p $(@D)/ir_drop
-	$(call check_session,$(@D)/ir_drop/slice.log,CHECK_LEVEL=slice CHECK_OUT=$(@D)/ir_drop/slice.txt \
-	  CHECK_DATABASE=$(CHECK_SLICE)/final.odb,checks/ir_drop.tcl)
-	$(call check_session,$(@D)/ir_drop/top.log,CHECK_LEVEL=top CHECK_OUT=$(@D)/ir_drop/top.txt \
-	  CHECK_DATABASE=$(CHECK_TOP)/final.odb CHECK_SLICE_POWER=$(@D)/ir_drop/slice.txt.power,checks/ir_drop.tcl)
-	@cat $(@D)/ir_drop/slice.txt $(@D)/ir_drop/top.txt
-	@! grep -q FAIL $(@D)/ir_drop/slice.txt $(@D)/ir_drop/top.txt
-	@touch $@

@@ -2,7 +2,8 @@
 # top.toml -- sign-off configuration of the engine top level
 # ==============================================================================
 
-include = "signoff/top.limits.toml"
+# The static drop is fed at the bumps, whose feed points flow/bumps.py writes.
+include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
 design  = "design.json"
 
 [files]
