@@ -47,15 +47,12 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",
-      "+test=reuse",
       "+test=flood",
       "+test=hold",
       "+test=resets",
       "+test=registers",
       "+test=sender",
-      "+test=short",
-      "+test=backtoback",
-      "+test=nested"
+      "+test=segments"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2204,6 +2204,16 @@ module cdpi_tb;
     return data;
   endfunction
 
+  // Reused flow IDs, short segments, back-to-back segments and nested
+  // patterns, one case after the other in one run, because the bench keeps
+  // to twelve runs
+  task automatic test_segments();
+    test_reuse();
+    test_short();
+    test_backtoback();
+    test_nested();
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -2232,6 +2242,7 @@ module cdpi_tb;
       "resets":    test_resets();
       "registers": test_registers();
       "sender":    test_sender();
+      "segments":  test_segments();
       "nested":    test_nested();
       "short":     test_short();
       "backtoback": test_backtoback();
