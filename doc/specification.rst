@@ -491,7 +491,10 @@ the whole strip, because M6 and M8 both run east to west and the top's own
 rows reach M8 only through M7. The static drop is shared as 2.5% at the top
 and 0.5% in each slice, because the drops add. The top is fed at the bump
 positions of the chip, with feed points spread across each bump's width on
-M9, not at a single point a bump.
+M9, not at a single point a bump. The bumps are taken as one row along the
+middle of the strip, 70 um wide at 140 um pitch, supply and ground
+alternating. The slice's M5 straps are 0.216 um wide, so that each crossing
+with the memories' M4 rails and with the M6 straps holds more cuts.
 
 12 Timing budgets
 =================

@@ -49,13 +49,20 @@ TOP_HOLD_MARGIN   := 10
 # hold inside a block 4 to 6 ps worse than the block's own timing, and the
 # routed slice of R09 missed hold at FF by 1.8 ps with no repair after
 # routing. The top's input ports lost 10 ps between this repair and sign-off.
+# A 30 ps margin at the top met 5,141 endpoints short of it and left the
+# payload inputs 7.7 ps short in flat timing, so the payload inputs alone get
+# 20 ps more (TOP_PORT_HOLD_EXTRA). The same on rec_ready took the setup of
+# the record merge's counter, which shares its input net, from +20.6 ps to
+# +0.2 ps, so rec_ready is left out.
 SLICE_ROUTED_HOLD_MARGIN := 10
 TOP_ROUTED_HOLD_MARGIN   := 15
+TOP_PORT_HOLD_EXTRA      := 20
 
 SLICE_FINAL_ENV = $(SLICE_ENV) LAYOUT_FINAL_VIEWS=$(SLICE_FINAL_VIEWS) LAYOUT_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
                   LAYOUT_ROUTED_HOLD_MARGIN=$(SLICE_ROUTED_HOLD_MARGIN)
 TOP_FINAL_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
                   LAYOUT_ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
+                  LAYOUT_PORT_HOLD_PORTS='pl_*' LAYOUT_PORT_HOLD_EXTRA=$(TOP_PORT_HOLD_EXTRA) \
                   LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_SDC=constraints/top_func.sdc \
                   LAYOUT_BLOCK_VIEWS=$(SLICE_FINAL_VIEWS) LAYOUT_BLOCK_LIB=$(SLICE_FINAL_VIEWS)/cdpi_slice_SS.lib
 
@@ -203,7 +210,7 @@ top-final: $(TOP_LAYOUT)/final.gds
 $(STAMPS)/top-final.sha: $(TOP_LAYOUT)/placed.def $(SLICE_LAYOUT)/final.gds FORCE
 	$(call stamp,$(TOP_LAYOUT)/placed.odb $(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/cdpi_slice.lef \
 	  $(SLICE_LAYOUT)/final.gds constraints/top_func.sdc $(TOP_SCRIPTS) $(ROUTE_COMMON) \
-	  flow/route_hold.tcl flow/top/cts.tcl flow/top/route.tcl flow/top/finish.tcl,$(TOP_HOLD_MARGIN) $(TOP_ROUTED_HOLD_MARGIN))
+	  flow/route_hold.tcl flow/top/cts.tcl flow/top/route.tcl flow/top/finish.tcl,$(TOP_HOLD_MARGIN) $(TOP_ROUTED_HOLD_MARGIN) $(TOP_PORT_HOLD_EXTRA) pl_*)
 
 $(TOP_LAYOUT)/final.gds: $(STAMPS)/top-final.sha
 	$(call layout_stage,flow/top/cts.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV))
