@@ -34,4 +34,7 @@ R06    sign-off slack            slice  +41.4        0         +5.65      0     
 R06    tree, route, GDS          top    -25.1        -50.5     +6.5       0         0      die 183,750      ``r06_first_route.rst``
 R07    tree, route, GDS          top    +21.6        0         +5.3       0         0      die 183,750      ``r07_top_closure.rst``
 R08    whole sign-off            slice  +29.8        0         +1.5       0         0      core 23,730      ``r08_slice_signoff.rst``
+R09    tree, route, GDS          slice  +27.2        0         +16.9      0         0      core 23,730      ``r09_slice_chains.rst``
+R10    whole sign-off            slice  +33.5        0         +12.8      0         0      core 23,730      ``r10_full_signoff.rst``
+R10    tree, route, GDS          top    +20.6        0         +15.0      0         0      die 183,750      ``r10_full_signoff.rst``
 =====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================

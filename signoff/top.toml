@@ -6,6 +6,9 @@
 include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
 design  = "design.json"
 
+# The top holds four slices and times them flat in its gate-level runs.
+patience = 3
+
 [files]
 synth = "build/top/synth/synth.v"
 def   = "build/top/layout/final.def"
