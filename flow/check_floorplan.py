@@ -377,8 +377,11 @@ def check_slice(report, path, sizes, classes, settings):
             expected[name] = "FN" if re.fullmatch(pattern, name.replace("\\", "")) else "N"
     check_orientations(report, "slice", layout, expected)
 
+    # Two spare areas for the late changes and the half-density strip at the
+    # east bank column's pin face
     partial = [item for item in layout.blockages if "PARTIAL" in item]
-    report.item("slice", "spare rows", len(partial) == 2, f"{len(partial)} partial placement blockages")
+    report.item("slice", "spare rows", len(partial) == 3,
+                f"{len(partial)} partial placement blockages (2 spare areas and 1 face strip expected)")
 
     check_pin_sides(report, "slice", layout, [(r".*", "north", None)])
     check_layers(report, "slice", layout, SLICE_TOP_LAYER, SLICE_TOP_LAYER, settings["slice_max_layer"])
