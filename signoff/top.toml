@@ -70,14 +70,16 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # ------------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_regblock.u_port.req_level*"]
-reason = "the request level enters the core through the two-flop synchronizer u_req_sync"
+scheme   = "synchroniser"
+from     = ["u_regblock.u_port.req_level*"]
+gated_by = ["u_core_reset.stage_n*"]
+reason   = "the request level enters the core through the two-flop synchronizer u_req_sync, whose stages clear on the core's own synchronized reset"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_regblock.ack_level*", "u_regblock.idle_level*"]
-reason = "the acknowledge and core-idle levels enter the register side through two-flop synchronizers"
+scheme   = "synchroniser"
+from     = ["u_regblock.ack_level*", "u_regblock.idle_level*"]
+gated_by = ["u_reg_reset.stage_n*"]
+reason   = "the acknowledge and core-idle levels enter the register side through two-flop synchronizers, whose stages clear on the register side's own synchronized reset"
 
 [[crossing]]
 scheme = "qualified"
