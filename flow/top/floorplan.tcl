@@ -89,10 +89,26 @@ tapcell \
   -halo_width_y $top_halo
 
 # The channels between slices carry supply and a few wires only. They are
-# closed to cells, whose rows there would be too short for taps.
+# closed to cells, and their rows, too short for taps, are removed with the
+# end caps on them, which sign-off's placement check found in blocked rows.
 for {set index 0} {$index < 3} {incr index} {
   set west [[lindex $slices $index] getBBox]
   set east [[lindex $slices [expr {$index + 1}]] getBBox]
+  set channel_top 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [$west xMax] && [$box xMax] <= [$east xMin]} {
+      set channel_top [expr {max($channel_top, [$box yMax])}]
+      odb::dbRow_destroy $row
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $kit_tap && [$box xMin] >= [$west xMax] && [$box xMax] <= [$east xMin]
+        && [$box yMax] <= $channel_top} {
+      odb::dbInst_destroy $inst
+    }
+  }
   odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]
 }
 
