@@ -120,6 +120,9 @@ placement    2,664 end caps on the blocked rows of the three  fixed in the floor
                                                               layout's timer, no overflow, no violation)
 electrical   1 pin over its slew limit, ``u_slice2/scan_en``  open (``top:electrical``)
              0.250 ns against 0.211 ns at SS
+ir           static drop 24.8% (VDD) and 47.3% (VSS)         open (``top:ir``); the bumps of one row feed
+             against 2.5%, 173 mV at slice 0 and 331 mV at    each net every 280 um, and the kit gives M7 to
+             the record queue                                 M9 0.401 ohm a square
 ===========  ===============================================  ==============================================
 
 Some lines of the report:
