@@ -101,7 +101,9 @@ mutants caught (all)        --                25 of 30
 -------
 
 The top's whole run was made on the top of commit ffeae3a (payload hold
-margin, original scan order). Its slack passed at every corner and mode,
+margin, original scan order) and ended SIGNOFF FAIL: 21 checks passed,
+equiv, rtl, crossings, placement, drc and electrical failed, and ir and
+levels stayed open. Its slack passed at every corner and mode,
 with setup +16.6 ps at SS and hold +2.3 ps at FF in the sign-off timer.
 The classes that failed are listed in the following table, with their
 counts and what was done.
@@ -120,6 +122,9 @@ placement    2,664 end caps on the blocked rows of the three  fixed in the floor
                                                               layout's timer, no overflow, no violation)
 electrical   1 pin over its slew limit, ``u_slice2/scan_en``  open (``top:electrical``)
              0.250 ns against 0.211 ns at SS
+drc          1,480 markers of M4.W.3 near (300 to 306, 72.8)  open (``top:drc``); over slice 0's verifier
+             um, on 378 of 1,890 windows                      memories, likely the M4 landings of the vias
+                                                              under the slice's wider M5 straps
 ir           static drop 24.8% (VDD) and 47.3% (VSS)         open (``top:ir``); the bumps of one row feed
              against 2.5%, 173 mV at slice 0 and 331 mV at    each net every 280 um, and the kit gives M7 to
              the record queue                                 M9 0.401 ohm a square
@@ -135,6 +140,9 @@ Some lines of the report:
    PASS  coverage     3 of 3 items passed
    PASS  power        4 of 4 items passed
    PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/M4.W.3: 1480 of 'M4 vertical width may not be an even integer multiple of its minimum width'
    FAIL  placement    3 of 4 items passed
            fail legal: check_placement: placed in rows (2664): PHY_EDGE_ROW_0_2_Left_448, ...
    FAIL  electrical   11 of 13 items passed
