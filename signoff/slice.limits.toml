@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Partition outline at 46% utilization, fixed at RTL freeze (203.7 x 119.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 24430.0

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 24000
 
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -75,3 +75,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 24.0
+
+# Strip outline at RTL freeze (1,050 x 175 um, 6:1)
+[[goal]]
+figure = "die_area_um2"
+max = 183750.0
