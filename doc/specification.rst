@@ -493,8 +493,10 @@ and 0.5% in each slice, because the drops add. The top is fed at the bump
 positions of the chip, with feed points spread across each bump's width on
 M9, not at a single point a bump. The bumps are taken as one row along the
 middle of the strip, 70 um wide at 140 um pitch, supply and ground
-alternating. The slice's M5 straps are 0.216 um wide, so that each crossing
-with the memories' M4 rails and with the M6 straps holds more cuts.
+alternating. The slice's M5 straps are 0.312 um wide, so that each crossing
+with the memories' M4 rails holds a row of five cuts. At 0.216 um the
+kit's wide-strap via fills the rail's whole height on M4, which breaks
+the M4 width rule.
 
 12 Timing budgets
 =================

@@ -178,19 +178,32 @@ pdngen
 set split [expr {round($die_width * $slice_input_share)}]
 set west_pins {}
 set east_pins {}
+set scan_in_pins {}
+set scan_out_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[regexp {^(in_|cfg_valid|cfg_write|cfg_addr|cfg_wdata|clk$|rst_n$|scan_en$|scan_in)} $name]} {
+  if {[regexp {^(in_|cfg_valid|cfg_write|cfg_addr|cfg_wdata|clk$|rst_n$|scan_en$)} $name]} {
     lappend west_pins $name
+  } elseif {[regexp {^scan_in} $name]} {
+    lappend scan_in_pins $name
   } elseif {[regexp {^(rec_|ctx_|cfg_done|cfg_rdata)} $name]} {
     lappend east_pins $name
+  } elseif {[regexp {^scan_out} $name]} {
+    lappend scan_out_pins $name
   }
 }
 set_io_pin_constraint -pin_names $west_pins -region top:0-$split
 set_io_pin_constraint -pin_names $east_pins -region top:$split-[expr {int($die_width)}]
+
+# Scan enters at the west end and leaves at the east end, so that the nets
+# from one slice's scan outputs to the next slice's scan inputs cross only
+# the channel between them.
+set scan_end [expr {$die_width - $slice_scan_pin_span}]
+set_io_pin_constraint -pin_names $scan_in_pins -region top:0-$slice_scan_pin_span
+set_io_pin_constraint -pin_names $scan_out_pins -region top:$scan_end-$die_width
 place_pins \
   -hor_layers $slice_pin_layer_h \
   -ver_layers $slice_pin_layer_v \

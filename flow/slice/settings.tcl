@@ -50,7 +50,11 @@ set slice_input_share       0.55
 set slice_min_layer         M2
 set slice_max_layer         M6
 set slice_supply_layer      M6
-set slice_m5_strap_width    0.216
+
+# At 0.216 um the kit's wide-strap via rule fills each memory pin's 96 nm
+# M4 height, an even multiple of the M4 minimum width that DRC rejects
+# (M4.W.3). At 0.312 um the straps take rows of single cuts, 24 nm high.
+set slice_m5_strap_width    0.312
 
 # ------------------------------------------------------------------------------
 # Scan and placement
@@ -59,4 +63,5 @@ set slice_m5_strap_width    0.216
 set slice_scan_chains       8
 set slice_scan_fanout       24
 set slice_scan_buffer       BUFx4f_ASAP7_75t_R
+set slice_scan_pin_span     6
 set slice_density           0.45
