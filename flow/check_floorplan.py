@@ -20,7 +20,8 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 MACRO_ORIENTATIONS = {"N", "S", "FN", "FS"}
 
 SCAN_CELL = re.compile(r"^SDFH")
-PASS_CELL = re.compile(r"^(BUF|INV|HB)")
+SCAN_END_DISTANCE = 20.0
+PASS_CELL = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 
 
 # ------------------------------------------------------------------------------
@@ -298,7 +299,7 @@ def next_scan_stops(layout, net, stops, depth=0):
     return found
 
 
-def check_scan(report, level, layout, chains, block_master=None):
+def check_scan(report, level, layout, chains, block_master=None, end_distance=None):
     flops = {name for name, component in layout.components.items() if SCAN_CELL.match(component["master"])}
     plain = [name for name, component in layout.components.items()
              if re.match(r"^(DFF|DHL|DLL)", component["master"])]
@@ -310,6 +311,8 @@ def check_scan(report, level, layout, chains, block_master=None):
     seen = set()
     faults = []
     lengths = []
+    ends = []
+    ahead = 0
     for chain in range(chains):
         port_in = ("PIN", f"scan_in[{chain}]")
         port_out = ("PIN", f"scan_out[{chain}]")
@@ -318,6 +321,8 @@ def check_scan(report, level, layout, chains, block_master=None):
             stops.add((block, f"scan_in[{chain}]"))
         net = layout.pin_net.get(port_in)
         length = 0
+        first = last = None
+        blocks_left = len(blocks)
         while True:
             if net is None:
                 faults.append(f"chain {chain} is open after {length} flops")
@@ -330,6 +335,7 @@ def check_scan(report, level, layout, chains, block_master=None):
             if (instance, pin) == port_out:
                 break
             if instance in blocks:
+                blocks_left -= 1
                 net = layout.pin_net.get((instance, f"scan_out[{chain}]"))
                 continue
             if instance in seen:
@@ -337,12 +343,40 @@ def check_scan(report, level, layout, chains, block_master=None):
                 break
             seen.add(instance)
             length += 1
+            if blocks_left:
+                ahead += 1
+            first = first or instance
+            last = instance
             net = layout.pin_net.get((instance, "QN"))
         lengths.append(length)
+        ends.append((chain, first, last))
     missing = flops - seen
     report.item(level, "scan chains", not faults and not missing,
                 f"{chains} chains of {min(lengths)} to {max(lengths)} flops, {len(missing)} flops on no chain"
                 + (f", {faults[0]}" if faults else ""))
+
+    # The slices' scan inputs keep the RTL's nets, so no flop of this level
+    # may stand ahead of the last block on a chain.
+    if blocks:
+        report.item(level, "scan order", ahead == 0,
+                    f"{ahead} flops of this level ahead of the last block on the chains")
+
+    # Each chain starts and ends at a flop next to its pins.
+    if end_distance is not None:
+        far = []
+        for chain, first, last in ends:
+            for instance, port in ((first, f"scan_in[{chain}]"), (last, f"scan_out[{chain}]")):
+                box = layout.components[instance]["box"] if instance else None
+                pin = layout.pins.get(port, {}).get("at")
+                if box is None or pin is None:
+                    far.append(f"{port} has no flop or no place")
+                    continue
+                distance = (abs((box[0] + box[2]) / 2 - pin[0]) + abs((box[1] + box[3]) / 2 - pin[1]))
+                if distance > end_distance:
+                    far.append(f"{instance} {distance:.1f} um from {port}")
+        report.item(level, "scan chain ends", not far,
+                    f"first and last flop of every chain within {end_distance:g} um of its pins"
+                    + (f"; {len(far)} not, such as {far[0]}" if far else ""))
 
     enables = {layout.pin_net.get((name, "SE")) for name in flops}
     root = layout.pin_net.get(("PIN", "scan_en"))
@@ -384,8 +418,17 @@ def check_slice(report, path, sizes, classes, settings):
                 f"{len(partial)} partial placement blockages (2 spare areas and 1 face strip expected)")
 
     check_pin_sides(report, "slice", layout, [(r".*", "north", None)])
+    span = settings["slice_scan_pin_span"]
+    width = layout.die[2] - layout.die[0]
+    scan_pins = [(name, pin["at"]) for name, pin in layout.pins.items() if name.startswith("scan_")]
+    misplaced = [name for name, at in scan_pins if at is None
+                 or (name.startswith("scan_in") and at[0] > layout.die[0] + span)
+                 or (name.startswith("scan_out") and at[0] < layout.die[0] + width - span)]
+    report.item("slice", "scan pins", scan_pins and not misplaced,
+                f"scan_in within {span:g} um of the west end, scan_out within {span:g} um of the east end"
+                + (f"; {len(misplaced)} not, such as {misplaced[0]}" if misplaced else ""))
     check_layers(report, "slice", layout, SLICE_TOP_LAYER, SLICE_TOP_LAYER, settings["slice_max_layer"])
-    check_scan(report, "slice", layout, int(settings["slice_scan_chains"]))
+    check_scan(report, "slice", layout, int(settings["slice_scan_chains"]), end_distance=SCAN_END_DISTANCE)
 
 
 def check_top(report, path, sizes, classes, settings):
@@ -424,11 +467,16 @@ def check_top(report, path, sizes, classes, settings):
     register_end = settings["top_register_pins_end"]
     check_pin_sides(report, "top", layout, [
         (r"^pl_", "west", None),
-        (r"^(clk|rst_n|scan_en)$|^scan_in\[[0-7]\]$", "west", None),
+        (r"^(clk|rst_n|scan_en)$", "west", None),
         (r"^rec_", "east", None),
-        (r"^scan_out\[[0-7]\]$", "east", None),
+        (r"^scan_(in|out)\[[0-7]\]$", "north", settings["top_scan_pins_end"]),
         (r"^(reg_|scan_in\[8\]|scan_out\[8\])", "north", register_end),
     ])
+    scan_west = [name for name, pin in layout.pins.items()
+                 if re.match(r"^scan_(in|out)\[[0-7]\]$", name) and pin["at"] and pin["at"][0] < register_end]
+    report.item("top", "scan pins", not scan_west,
+                f"core scan ports on the north edge from {register_end:g} to {settings['top_scan_pins_end']:g} um"
+                + (f"; {len(scan_west)} west of it, such as {scan_west[0]}" if scan_west else ""))
     check_layers(report, "top", layout, TOP_TOP_LAYER, SUPPLY_TOP_LAYER, settings["top_max_layer"])
     check_scan(report, "top", layout, int(settings["top_scan_chains"]) + 1, "cdpi_slice")
 

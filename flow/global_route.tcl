@@ -64,9 +64,14 @@ proc layout_global_route {layout_dir spread_rounds} {
     if {[llength $edges] == 0 || $round == $spread_rounds} {
       break
     }
+    # An edge in a channel beside a macro may have no cell within the first
+    # reach, so the reach widens with each round.
     set crowded {}
     foreach edge $edges {
-      set crowded [concat $crowded [cells_near $edge 3.0]]
+      set crowded [concat $crowded [cells_near $edge [expr {3.0 * ($round + 1)}]]]
+    }
+    if {[llength $crowded] == 0} {
+      continue
     }
     set crowded [get_cells [lsort -unique $crowded]]
     set_placement_padding -instances $crowded -left 4 -right 4

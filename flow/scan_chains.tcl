@@ -167,6 +167,22 @@ proc scan_bands {flops count} {
   return $bands
 }
 
+# The flop of the list that lies nearest the pin, by Manhattan distance.
+proc scan_nearest_flop {flops pin} {
+  lassign [scan_pin_center $pin] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach inst $flops {
+    lassign [scan_inst_center $inst] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # ------------------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------------------

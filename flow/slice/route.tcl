@@ -27,7 +27,14 @@ set_routing_layers -signal $slice_min_layer-$slice_max_layer -clock M4-$slice_ma
 # keep more room for the detailed router.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$slice_max_layer 0.20
+set_global_routing_layer_adjustment M4-M5 0.20
+
+# Over a bank column, M6 is the only horizontal layer, and its power straps
+# leave six tracks in some gcells. With scan entering and leaving at the
+# corners, one such edge over the west bank column ended one track over in
+# every round of spreading, while M6 as a whole was 21% used, so M6 keeps
+# less in reserve.
+set_global_routing_layer_adjustment M6 0.10
 
 # The memory straps of the grid take M5 tracks over the history macros,
 # and the channel east of them can end one track over; its cells are

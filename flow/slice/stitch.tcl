@@ -39,23 +39,45 @@ foreach inst $flops {
   }
 }
 
-# Bands are handed to the chains in the order of their scan ports along the
-# north edge.
-set chains {}
+# Every chain starts at the flop nearest its scan_in pin and ends at the
+# flop nearest its scan_out pin. Those pins sit at the two ends of the north
+# edge, so the top's direct nets between slices and from its own scan inputs
+# reach a register next to the pin, as every other port does.
+set ends {}
 for {set chain 0} {$chain < $slice_scan_chains} {incr chain} {
+  set head [scan_nearest_flop $flops [$block findBTerm scan_in\[$chain\]]]
+  set flops [lsearch -all -inline -not -exact $flops $head]
+  set tail [scan_nearest_flop $flops [$block findBTerm scan_out\[$chain\]]]
+  set flops [lsearch -all -inline -not -exact $flops $tail]
+  lappend ends [list $head $tail]
+}
+
+# The corners at the two ends of the north edge hold no logic after the
+# first placement, so the nearest flops lay over 35 um from the pins. The
+# end flops are moved under their pins, legalized there and kept in place.
+for {set chain 0} {$chain < $slice_scan_chains} {incr chain} {
+  lassign [lindex $ends $chain] head tail
+  foreach inst [list $head $tail] port [list scan_in\[$chain\] scan_out\[$chain\]] {
+    lassign [scan_pin_center [$block findBTerm $port]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y) - 2000}]
+  }
+}
+detailed_placement
+foreach end $ends {
+  foreach inst $end {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# The other flops are cut into bands, one a chain.
+set bands [scan_bands $flops $slice_scan_chains]
+for {set chain 0} {$chain < $slice_scan_chains} {incr chain} {
+  lassign [lindex $ends $chain] head tail
   set source [scan_port_net scan_in\[$chain\]]
   set sink [$block findBTerm scan_out\[$chain\]]
-  lassign [scan_pin_center [$block findBTerm scan_in\[$chain\]]] source_x
-  lassign [scan_pin_center $sink] sink_x
-  lappend chains [list [expr {($source_x + $sink_x) / 2}] $source $sink]
-}
-set chains [lsort -real -index 0 $chains]
-
-set bands [scan_bands $flops $slice_scan_chains]
-foreach chain $chains band $bands {
-  lassign $chain position source sink
-  scan_stitch_segment $band $source $sink clk
-  puts "scan: [$sink getName] ends a chain of [llength $band] flops"
+  set order [concat [list $head] [lindex $bands $chain] [list $tail]]
+  scan_stitch_segment $order $source $sink clk
+  puts "scan: [$sink getName] ends a chain of [llength $order] flops"
 }
 
 set buffers [scan_buffer_tree scan_en $slice_scan_fanout $slice_scan_buffer]
