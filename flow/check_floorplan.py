@@ -323,6 +323,7 @@ def check_scan(report, level, layout, chains, block_master=None, end_distance=No
         length = 0
         first = last = None
         blocks_left = len(blocks)
+        before_blocks = 0
         while True:
             if net is None:
                 faults.append(f"chain {chain} is open after {length} flops")
@@ -344,12 +345,14 @@ def check_scan(report, level, layout, chains, block_master=None, end_distance=No
             seen.add(instance)
             length += 1
             if blocks_left:
-                ahead += 1
+                before_blocks += 1
             first = first or instance
             last = instance
             net = layout.pin_net.get((instance, "QN"))
         lengths.append(length)
         ends.append((chain, first, last))
+        if blocks_left < len(blocks):
+            ahead += before_blocks
     missing = flops - seen
     report.item(level, "scan chains", not faults and not missing,
                 f"{chains} chains of {min(lengths)} to {max(lengths)} flops, {len(missing)} flops on no chain"

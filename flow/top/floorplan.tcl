@@ -154,20 +154,25 @@ pdngen
 # ------------------------------------------------------------------------------
 
 # Payload on the west edge, records on the east edge, and the register port
-# at the west end of the north edge. Core clock, reset and scan inputs enter
-# with the payload, and the core scan outputs leave with the records.
+# at the west end of the north edge. Core clock and reset enter with the
+# payload. The core scan ports follow the register port on the north edge,
+# above the scan inputs of slice 0, where each chain starts and, after its
+# way back through the top's own flops, ends.
 set west_pins {}
 set east_pins {}
 set north_pins {}
+set scan_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[regexp {^(pl_|clk$|rst_n$|scan_en$|scan_in\[[0-7]\])} $name]} {
+  if {[regexp {^(pl_|clk$|rst_n$|scan_en$)} $name]} {
     lappend west_pins $name
-  } elseif {[regexp {^(rec_|scan_out\[[0-7]\])} $name]} {
+  } elseif {[regexp {^rec_} $name]} {
     lappend east_pins $name
+  } elseif {[regexp {^(scan_in|scan_out)\[[0-7]\]} $name]} {
+    lappend scan_pins $name
   } elseif {[regexp {^(reg_|scan_in\[8\]|scan_out\[8\])} $name]} {
     lappend north_pins $name
   } else {
@@ -177,10 +182,11 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $north_pins -region top:0-$top_register_pins_end
+set_io_pin_constraint -pin_names $scan_pins -region top:$top_register_pins_end-$top_scan_pins_end
 place_pins \
   -hor_layers $top_pin_layer_h \
   -ver_layers $top_pin_layer_v \
   -exclude bottom:* \
-  -exclude top:$top_register_pins_end-[expr {int($top_die_width)}]
+  -exclude top:$top_scan_pins_end-[expr {int($top_die_width)}]
 
 write_stage $layout_dir floorplan

@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 # up to top_scan_fanout scan inputs over long wires and missed the slew
 # limit while they were held.
 foreach net [$block getNets] {
-  if {[regexp {^scan_en(_buffer_[0-9_]+_out)?$} [$net getName]]} {
+  if {[regexp {^scan_en(_buffer_\w+_out)?$} [$net getName]]} {
     $net setDoNotTouch 0
   }
 }

@@ -32,6 +32,7 @@ set top_corridor_gap        2.16
 set top_pin_layer_h         M4
 set top_pin_layer_v         M5
 set top_register_pins_end   120.0
+set top_scan_pins_end       140.0
 set top_min_layer           M2
 set top_max_layer           M7
 
