@@ -26,7 +26,7 @@ DR-2   high      Whole segments sent back to back to    ``pl_ready`` has one reg
                  random slices behind one shared        a slice, and interleaving segments
                  ready run near one slice's rate.       of different slices is the sender's
                                                         rule (specification section 9).
-DR-3   high      Power-up contents of the context       ``pl_new`` starts from a zero          bench ``test=reuse``
+DR-3   high      Power-up contents of the context       ``pl_new`` starts from a zero          bench ``test=segments``
                  store, or a reused flow ID, restore    context, and the top clears all
                  random carry bytes and states.         2,048 words after ``rst_n`` with
                                                         ``pl_ready`` low.
@@ -137,18 +137,18 @@ in the following table.
 =====  ========  =======================================  =======================================  ==========================
 ID     Severity  Failing case                             Result                                   Covered by
 =====  ========  =======================================  =======================================  ==========================
-P-1    high      Slice 3 sends flow F's write-back, and   Already handled. A slot is held until    bench ``test=backtoback``
+P-1    high      Slice 3 sends flow F's write-back, and   Already handled. A slot is held until    bench ``test=segments``
                  F's next segment reads the store before  the store's confirmation returns in the  (case ``backtoback``)
                  the write lands. If F left the pending   beat pipeline, behind every read that
                  list when it sent the write, the slice   the store served before the write, so
                  uses the stale context.                  the slice takes the slot's copy
                                                           (specification sections 6.2 and 7.2).
-P-2    high      A 24-byte pattern in segments of 8, 4    Already handled. A segment shorter than  bench ``test=short``
+P-2    high      A 24-byte pattern in segments of 8, 4    Already handled. A segment shorter than  bench ``test=segments``
                  and 12 bytes with its second block at    the end walk walks again from its own    (case ``short``)
                  byte 16. A tail walk from the root over  start state, and a running walk that
                  the 4-byte segment saves the root and    began early enough is kept over the
                  loses the match.                         tail walk (section 5.3, step 3).
-P-3    high      Pattern Y is the last 30 bytes of the    Fixed. The compiler accepts a pattern    bench ``test=nested``
+P-3    high      Pattern Y is the last 30 bytes of the    Fixed. The compiler accepts a pattern    bench ``test=segments``
                  40-byte pattern X. A walk resumed at     inside another, and a step reports the   (case ``nested``), model
                  X's depth 35 reports X, but Y lies only  rules on the failure chain of the state  self-test
                  on X's failure chain and is never        it enters, longest first, by output
@@ -163,4 +163,47 @@ P-4    medium    Read as one hit per 100 bytes, 32-byte   Already handled for th
                                                           cycle. At one candidate every 80 bytes
                                                           the model gives 10.3 bytes a cycle,
                                                           which stays open as R-1.
+=====  ========  =======================================  =======================================  ==========================
+
+5 Review of the revision
+========================
+
+The revision after the first full pass (sizes, supply feed and scan order
+at the top) was reviewed once, from the requirements and the revised plan,
+against the budgets and the rest of the plan. The findings are listed in
+the following table.
+
+=====  ========  =======================================  =======================================  ==========================
+ID     Severity  Failing case                             Result                                   Covered by
+=====  ========  =======================================  =======================================  ==========================
+RV-1   high      The first top grid, fed at one row of    Fixed. The chip's redistribution layer   top sign-off ``ir``
+                 bumps 280 um apart for each net, dropped lands on every M9 strap that its         (run R11)
+                 24.8% (VDD) and 47.3% (VSS). With the    stripes of the same net cross. The feed
+                 landings taken as ideal, a 20 um stripe  from the bumps to the landings keeps
+                 of one net every 50 um drops about       1.0% (7 mV), the top 1.5% and each
+                 25 mV between bumps 280 um apart, so     slice 0.5%, and the integration notes
+                 the cells could see 3.6% on top of the   state the landing pitch and the 1.0% as
+                 engine's own 3%.                         requirements on the chip.
+RV-2   high      With the top's segments behind slice 3,  Not a fault. The rewired ``scan_out``    top sign-off ``equiv``,
+                 ``scan_out[k]`` comes from the top's     ports are declared with the inserted     scan shift simulation
+                 last flop on chain k, not from slice 3,  scan and not compared. The slices' scan
+                 so its net differs from the RTL at       inputs keep the RTL's nets, and the scan
+                 eight ports.                             shift simulation checks the order.
+RV-3   medium    A slice port budget of 0.36 ns lets the  Fixed. The first and last flop of each   floorplan check
+                 slice spend 0.522 ns inside, so          slice chain sit under their pins, which  (``scan chain ends``),
+                 ``scan_in`` (0.45 ns outside) to a       lie at the two ends of the slice's       flat timing
+                 slice's first scan flop can need 0.972   north edge, and the top's scan ports
+                 ns, and a direct net from one slice's    sit on the north edge above slice 0.
+                 ``scan_out`` to the next ``scan_in``
+                 1.044 ns, against 0.882 ns.
+RV-4   medium    ``LANES`` = 5 was chosen by cell count,  Kept. The requirements allow three to     B0 synthesis estimate
+                 and ECO 1 then compares ten lane pairs   six lanes, and the rule is the count     (``eco/``)
+                 instead of six, so its 120 gates may     nearest the estimate. ECO 1's cells are
+                 become about 200 of the 250 allowed.     estimated from a synthesis of its patch
+                                                          on the base before its layout.
+RV-5   low       The plan's slice of 175 um does not      Fixed. The specification gives the       floorplan check
+                 hold its content, and four slices of     measured outline, 203.7 by 119.9 um,     (``slice channels``),
+                 203.7 um with 12 um channels take 850.8  which leaves 199.2 um at the two ends    sign-off goal
+                 um of the 1,050 um strip.                of the strip for the dispatcher, the     ``die_area_um2``
+                                                          store, the merge and the queue.
 =====  ========  =======================================  =======================================  ==========================

@@ -482,6 +482,33 @@ x = 961 um. The record queue stands east of slice 3 and the output registers
 at the east edge. The 54 um north of the slices is the corridor for the
 east-west buses, with one register stage placed over each slice.
 
+The top synthesizes to 19,188 cells, of which 7,570 are registers and four
+are the slices. The plan's estimate of 12,000 left out the corridor
+registers, which carry every slice port one stage on each side of the
+boundary, and the context and record pipelines that cross the strip. The
+planned top is therefore about 19,000 cells and the engine about 116,000.
+The content is derived by group in the following table, which
+``flow/top_content.py`` writes from the synthesized netlist. A register
+belongs to the group of its instance name, and every other cell to the
+group of the nearest register that it feeds, or to the corridor where it
+feeds a slice input directly. The store and queue macros are counted in
+their pipelines. Synthesis buffers one input. The layout adds a buffer at
+every other input and hold buffers, which are not in this count.
+
+======================  ======  ==========
+Group                   Cells   Registers
+======================  ======  ==========
+input buffers                1           0
+corridor                 6,850       3,360
+payload dispatcher       2,355       1,035
+context store pipeline   2,289         845
+record merge and queue   5,802       1,798
+register block           1,695         509
+reset synchronizers         57          23
+output buffers             135           0
+total                   19,184       7,570
+======================  ======  ==========
+
 11.3 Layers and power
 ---------------------
 
