@@ -9,7 +9,7 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDFH")
-PASS_CELL = re.compile(r"^(BUF|HB|INV)")
+PASS_CELL = re.compile(r"^(BUF|HB|INV|CKBUF|CKINV)")
 PHYSICAL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 CELL_SUFFIX = "_ASAP7_75t_R"
 WINDOW = 256
@@ -105,7 +105,7 @@ class Module:
                 if SCAN_FLOP.match(cell) and pin == "SI":
                     found.append(("flop", instance, inversions))
                 elif PASS_CELL.match(cell) and pin == "A" and "Y" in pins:
-                    queue.append((pins["Y"], inversions + (cell.startswith("INV"))))
+                    queue.append((pins["Y"], inversions + ("INV" in cell)))
                 elif cell in blocks and pin.startswith("scan_in["):
                     found.append(("block", (instance, pin), inversions))
         if len(found) != 1:
