@@ -32,6 +32,7 @@ SLICE_LIB            ?= $(wildcard $(BUILD)/slice/views/cdpi_slice_SS.lib)
 
 include tools/tools.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 .PHONY: all rtl-lint bench bench-four-state synth-slice synth-top eq-slice eq-top eq-slice-placed \
         signoff-bench signoff-early signoff-early-slice signoff-early-top signoff ci clean FORCE
@@ -173,4 +174,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD)/stamps $(BUILD)/lint $(BUILD)/bench $(BUILD)/slice $(BUILD)/top $(BUILD)/ci
+	rm -rf $(BUILD)/stamps $(BUILD)/lint $(BUILD)/bench $(BUILD)/slice $(BUILD)/top $(BUILD)/ci $(BUILD)/handoff
