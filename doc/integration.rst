@@ -1,0 +1,276 @@
+.. ============================================================================
+.. integration.rst -- engine placement, views and timing for the chip
+.. ============================================================================
+
+==========================================
+Conegliano-DPI Engine Integration Notes
+==========================================
+
+1 Design
+========
+
+The engine (``cdpi_top``) is a hardened block of 1,050 by 175 um. It holds
+the dispatcher, the context store, the record merge, the register block and
+four hardened slices (``cdpi_slice``) in a row along its south edge. It is
+placed as a strip between the packet buffer to the north and the crypto
+cluster to the south. Payload enters on the west edge and match records
+leave on the east edge. The chip carries two engines, one for each
+direction, and both are built from the same views. The ports, registers
+and resets are defined in the interface description (Conegliano-DPI Engine
+Interface), cited below by section.
+
+The figures in these notes were read from the layouts built at commit
+336d551 and from the hand-off views of that build. Figures on paths
+through an SRAM rest on the memories' typical-only timing views, which the
+constraints derate by 10%, and are estimates.
+
+2 Hand-off views
+================
+
+``make handoff`` builds the views of each level into
+``build/handoff/top-base/`` and ``build/handoff/slice-base/``, each file
+named after its cell. The target fails when a view is missing, empty or
+unreadable, or when a view's ports differ from those of the netlist. Each
+folder also holds ``MANIFEST``, which lists the SHA-256 digest and size of
+every view and the commit that it was built from.
+
+The views of the engine are listed in the following table.
+
+=================  ===========================  ==================================================
+View               File                         Contents
+=================  ===========================  ==================================================
+Layout             ``cdpi_top.gds``             the engine with the four slices' layout merged in.
+                                                The SRAMs are empty cells, to be replaced by the
+                                                memory layouts.
+Abstract           ``cdpi_top.lef``             outline, signal pins, supply pins with the shapes
+                                                of the grid, and blockages of M1 to M9 over the
+                                                whole outline
+Timing models      ``cdpi_top_SS.lib``,         one cell with port checks, arcs and clock tree
+                   ``_TT.lib``, ``_FF.lib``     paths. Each corner is written in a session of its
+                                                own, with the slice models of that corner.
+Netlist            ``cdpi_top.v``               the routed netlist with scan, fill and tap cells,
+                                                the slices as instances of ``cdpi_slice``
+Parasitics         ``cdpi_top_SS.spef``,        the top's own nets, extracted from the routed
+                   ``_TT.spef``, ``_FF.spef``   layout
+Constraints        ``cdpi_top_func.sdc``,       the engine's constraints of each mode, written
+                   ``cdpi_top_shift.sdc``       from the routed design
+=================  ===========================  ==================================================
+
+The slice folder holds the same views of ``cdpi_slice``. Flat timing of
+the chip reads both netlists, the top's parasitics, and the slice's
+parasitics once for each of ``u_slice0`` to ``u_slice3``. The timing models
+are written from the constraints without port driving cells, because a
+driver on the clock port would add its delay to every arc. In the written
+constraints each port budget names the register clock pin that it counts
+from, so they can be read without the project's scripts.
+
+The corners are listed in the following table.
+
+======  =======  ===========
+Corner  Supply   Temperature
+======  =======  ===========
+SS      0.63 V   100 C
+TT      0.70 V   25 C
+FF      0.77 V   0 C
+======  =======  ===========
+
+3 Outline and layers
+====================
+
+The die is 1,050 by 175 um (6:1) with its origin at the south-west corner.
+The abstract blocks every
+metal layer over the whole outline, so no chip wiring crosses the engine.
+The slices route signals on M2 to M6 and carry their own grid up to M6.
+
+The use of each layer at the top level is given in the following table.
+
+=======  ==========================================================
+Layer    Use
+=======  ==========================================================
+M1       cell rails
+M2       signals, cell rails
+M3       signals
+M4       signals and clock, pins of the west and east edges
+M5       signals and clock, pins of the north edge, supply straps
+M6       signals and clock, supply straps, supply pins of the slices
+M7       signals and clock, supply straps along the whole strip
+M8       supply straps
+M9       supply straps
+=======  ==========================================================
+
+4 Pins
+======
+
+Every signal pin is a 24 by 84 nm shape on the die edge. The pins of the
+west and east edges are on M4 and those of the north edge on M5. The south
+edge has no pins. The floorplan fixes the side and the range of each group.
+The pin placer chooses each position inside its range, so a rebuilt layout
+can move a pin within it, and the abstract of each build gives the
+positions.
+
+The pins are listed in the following table. The range is the one that the
+floorplan allows, and the span is where the pins lie in the build named in
+section 1. Both are given as y on the west and east edges and as x on the
+north edge.
+
+==========================================  =====  =====  ==============  ==============
+Pins                                        Count  Side   Range (um)      Span (um)
+==========================================  =====  =====  ==============  ==============
+``clk``                                     1      west   0 to 175        129.6
+``rst_n``                                   1      west   0 to 175        148.2
+``scan_en``                                 1      west   0 to 175        120.9
+``pl_ready[3:0]``                           4      west   0 to 175        147.3 to 147.6
+``pl_valid``, ``pl_data``, ``pl_flow``,     276    west   0 to 175        147.6 to 174.2
+``pl_sof``, ``pl_eof``, ``pl_new``,
+``pl_bytes``
+``rec_data``                                64     east   0 to 175        86.8 to 105.0
+``rec_valid``                               1      east   0 to 175        110.1
+``rec_ready``                               1      east   0 to 175        111.9
+``reg_clk``, ``reg_rst_n``, ``reg_req``,    149    north  0 to 120        105.7 to 119.9
+``reg_ack``, ``reg_write``, ``reg_addr``,
+``reg_wdata``, ``reg_rdata``
+``scan_in[8]``                              1      north  0 to 120        0.8
+``scan_out[8]``                             1      north  0 to 120        105.6
+``scan_in[7:0]``                            8      north  120 to 140      120.0 to 120.7
+``scan_out[7:0]``                           8      north  120 to 140      139.3 to 140.0
+==========================================  =====  =====  ==============  ==============
+
+5 Clocks and resets
+===================
+
+5.1 Clocks
+----------
+
+The engine has two clocks with no phase relation. Every path between them
+passes through the register block's synchronizers (interface section 6.1).
+The clocks are listed in the following table. The insertion delay is the
+timing models' clock tree path from the pin to the registers for a rising
+edge at the smallest clock transition, from the earliest to the latest
+register.
+
+===========  ===========  ======  ===============  ===============  ===============
+Clock        Frequency    Period  Insertion, SS    Insertion, TT    Insertion, FF
+===========  ===========  ======  ===============  ===============  ===============
+``clk``      1.1 GHz      909 ps  553 to 622 ps    425 to 484 ps    351 to 405 ps
+``reg_clk``  200 MHz      5 ns    50 to 57 ps      38 to 44 ps      32 to 36 ps
+===========  ===========  ======  ===============  ===============  ===============
+
+Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. In the scan
+shift mode both run at 10 ns. The top's own 7,409 registers on ``clk`` are
+reached between 601 and 628 ps at SS, with a mean of 614 ps and 27 ps of
+skew. Its 360 port registers lie within 12 ps of that mean.
+
+5.2 Resets
+----------
+
+Both resets are active low and synchronous to their own clock at the port.
+One cycle low is enough, because each is registered at the port and
+stretched inside. Every flop resets through its data input, so a clock
+must run while its reset is low. What each reset does alone is given in
+interface section 6.1.
+
+The resets are listed in the following table.
+
+=============  ===========  ===============================================
+Reset          Clock        Effect
+=============  ===========  ===============================================
+``rst_n``      ``clk``      clears the core, drops records in flight and
+                            clears the context store, with ``pl_ready`` low
+                            until the clear ends (2,057 cycles after
+                            release in the netlist's reset simulation)
+``reg_rst_n``  ``reg_clk``  ends the register side's handshake
+=============  ===========  ===============================================
+
+6 Scan
+======
+
+The engine is full scan with nine chains. Mode ``shift`` holds ``scan_en``
+at 1 and runs both clocks at 10 ns, with an external delay of 4.0 ns on
+every port. Mode ``func`` holds ``scan_en`` at 0. The behaviour of the
+clock gates, resets and SRAMs during shift is given in interface section
+6.2.
+
+Chains 0 to 7 run on ``clk``. Each enters slice 0 from its ``scan_in`` pin,
+runs through the same chain of slices 0 to 3 in series and comes back west
+through a band of the top's own flops to its ``scan_out`` pin. Chain 8
+holds the 161 flops of the ``reg_clk`` domain alone, so no chain crosses a
+clock domain. The scan flops have an inverted output only, so a chain
+inverts when it passes an odd number of flops and inverters. An inverting
+chain returns each bit complemented at ``scan_out`` after exactly its
+length in shift cycles.
+
+The chains are listed in the following table, as the scan shift check
+traced and simulated them in the routed netlists.
+
+======  ===========  ===============  ======  ========================  =============
+Chain   Clock        Pins             Length  Flops                     Polarity
+======  ===========  ===============  ======  ========================  =============
+0       ``clk``      ``scan_in[0]``,  3,987   4 x 765 in the slices,    inverting
+                     ``scan_out[0]``          927 in the top
+1 to 7  ``clk``      ``scan_in[k]``,  3,990   4 x 766 in the slices,    non-inverting
+                     ``scan_out[k]``          926 in the top
+8       ``reg_clk``  ``scan_in[8]``,  161     161 in the top            inverting
+                     ``scan_out[8]``
+======  ===========  ===============  ======  ========================  =============
+
+7 Port timing
+=============
+
+Every input is captured in a register next to its pin and every output is
+driven from one, except ``rec_ready``, which reaches the record output
+registers through one gate. The external delays count from the mean clock
+arrival at the engine's registers of that clock, which the port registers
+are held close to (section 5.1). The chip's clock tree must therefore
+balance the engine's ``clk`` pin against the registers outside it by the
+engine's insertion delay (section 5.1). Every input is driven by a
+``BUFx4_ASAP7_75t_R`` in the constraints, and the minimum external delay
+is 0 on every port.
+
+The budgets of the functional mode are listed in the following table. The
+slack is that of the engine's own timing, with the slices by their timing
+models, at SS for setup and at FF for hold.
+
+=============================================  ===========  ============  ======  ==========  =========
+Ports                                          Clock        Ext max (ps)  Load    Setup (ps)  Hold (ps)
+=============================================  ===========  ============  ======  ==========  =========
+``pl_valid``, ``pl_data``, ``pl_flow``,        ``clk``      360           --      75.8        35.2
+``pl_sof``, ``pl_eof``, ``pl_new``,
+``pl_bytes``
+``pl_ready``                                   ``clk``      360           5 fF    206.5       57.9
+``rec_ready``                                  ``clk``      450           --      23.5        14.8
+``rec_valid``, ``rec_data``                    ``clk``      450           15 fF   153.0       42.6
+``rst_n``                                      ``clk``      450           --      27.7        40.5
+``scan_in[7:0]``                               ``clk``      450           --      88.5        40.8
+``scan_out[7:0]``                              ``clk``      450           5 fF    163.7       49.5
+``reg_rst_n``, ``reg_req``, ``reg_write``,     ``reg_clk``  2,250         --      2,536.8     21.4
+``reg_addr``, ``reg_wdata``, ``scan_in[8]``
+``reg_ack``, ``reg_rdata``, ``scan_out[8]``    ``reg_clk``  2,250         5 fF    2,506.3     48.2
+=============================================  ===========  ============  ======  ==========  =========
+
+In mode ``shift`` every port keeps the hold slack above and has more than
+5.5 ns of setup slack at SS. ``scan_en`` is held static by case analysis in
+each mode and has no budget.
+
+8 Supply
+========
+
+This section will give the redistribution-layer landings and the feed's
+1.0% share of the static drop.
+
+9 B0 stepping
+=============
+
+This section will give the views of the B0 stepping and what changes in
+them against the base stepping.
+
+10 Open items
+=============
+
+The engine is not signed off. Every open item stands in ``signoff/pending``
+with its figure and cause. The rows that concern the chip are those of the
+top level (``top:``), in particular the static drop (``top:ir``), which
+depends on the supply feed of section 8, and the flat timing across the
+hierarchy (``flat_timing``). In the build named in section 1, the
+project's flat timing check passes in both modes at SS and FF, with 24.1 ps
+of setup slack at SS and 6.7 ps of hold slack at FF. The rows under
+``# Hand-off views`` concern the views of section 2 themselves.
