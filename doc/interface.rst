@@ -310,11 +310,11 @@ every flop resets through its data input.
 
 The top has nine chains. Chain k (0 to 7) runs on ``clk`` through the top's
 own segments and through chain k of slices 0 to 3 in series. Chain 8 holds the
-``reg_clk`` flops alone, so no chain crosses a clock domain. The chains are
-stitched in the layout, where the top's flops are cut by their place along
-the strip into a segment ahead of each slice and one behind the last. In the
-RTL the slices' chains run in series from ``scan_in[7:0]`` to
-``scan_out[7:0]``, and ``scan_out[8]`` reads zero.
+``reg_clk`` flops alone, so no chain crosses a clock domain. In the RTL the
+slices' chains run in series from ``scan_in[7:0]`` to ``scan_out[7:0]``, and
+``scan_out[8]`` reads zero. The layout keeps those nets and stitches the
+top's own flops behind slice 3, in a band for each chain that runs back west
+to its ``scan_out`` pin.
 
 The SRAM write enables are not blocked during shift. After a shift the tables
 must be loaded again and ``rst_n`` applied to clear the context store.
