@@ -62,7 +62,12 @@ parasitics once for each of ``u_slice0`` to ``u_slice3``. The timing models
 are written from the constraints without port driving cells, because a
 driver on the clock port would add its delay to every arc. In the written
 constraints each port budget names the register clock pin that it counts
-from, so they can be read without the project's scripts.
+from, so they can be read without the project's scripts. That pin is the
+one nearest the mean clock arrival at SS. The project's own constraints
+choose it again at each corner, so at FF the written file reads the port
+paths slightly differently. In the build named in section 1 it gives the
+same worst slacks at SS in both modes, and 12.6 ps of worst hold slack at
+FF against 14.8 ps (section 7).
 
 The corners are listed in the following table.
 
