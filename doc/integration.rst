@@ -147,7 +147,7 @@ Pins                                        Count  Side   Range (um)      Span (
 ----------
 
 The engine has two clocks with no phase relation. Every path between them
-passes through the register block's synchronizers (interface section 6.1).
+passes through the register block's synchronizers.
 The clocks are listed in the following table. The insertion delay is the
 timing models' clock tree path from the pin to the registers for a rising
 edge at the smallest clock transition, from the earliest to the latest
@@ -160,10 +160,10 @@ Clock        Frequency    Period  Insertion, SS    Insertion, TT    Insertion, F
 ``reg_clk``  200 MHz      5 ns    50 to 57 ps      38 to 44 ps      32 to 36 ps
 ===========  ===========  ======  ===============  ===============  ===============
 
-Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. In the scan
-shift mode both run at 10 ns. The top's own 7,409 registers on ``clk`` are
-reached between 601 and 628 ps at SS, with a mean of 614 ps and 27 ps of
-skew. Its 360 port registers lie within 12 ps of that mean.
+Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. The top's
+own 7,409 registers on ``clk`` are reached between 601 and 628 ps at SS,
+with a mean of 614 ps and 27 ps of skew. Its 360 port registers lie within
+12 ps of that mean.
 
 5.2 Resets
 ----------
