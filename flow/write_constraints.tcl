@@ -14,7 +14,7 @@ read_db $layout_dir/final.odb
 
 # The port budgets count from the register nearest the mean clock arrival on
 # the routed wires. Written out, they name that register's clock pin, so the
-# file no longer needs the helper that picked it.
+# file no longer needs the procedure that picked it.
 set ::clock_tree_built 1
 read_spef $layout_dir/final_SS.spef
 read_sdc $::env(LAYOUT_SDC)
