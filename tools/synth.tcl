@@ -6,7 +6,7 @@
 # Arguments
 # ------------------------------------------------------------------------------
 
-set options [dict create lanes 4 slice_lib ""]
+set options [dict create lanes 4 slice_lib "" rtl rtl]
 foreach word $argv {
   lassign [split $word =] key value
   dict set options $key $value
@@ -54,7 +54,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDF*}
 # Design
 # ------------------------------------------------------------------------------
 
-set sources [concat rtl/cdpi_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/cdpi_pkg.sv]]]
+# The RTL folder is rtl/ for the base, or a patched copy for a later stepping.
+set rtl [dict get $options rtl]
+set sources [concat $rtl/cdpi_pkg.sv [lsort [lsearch -all -inline -not [glob $rtl/*.sv] $rtl/cdpi_pkg.sv]]]
 if {$level eq "slice"} {
   read_rtl -top cdpi_slice -parameter LANES=[dict get $options lanes] {*}$sources
 } else {
