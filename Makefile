@@ -45,10 +45,12 @@ all: synth-slice synth-top
 
 # A stamp is rewritten only when the digest of its inputs changes, so a stage
 # runs again for a change of content and never for a touched file.
+# The digest goes to a file of the shell's own, because CI builds
+# branches side by side that share stamps.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(STAMPS)/rtl.sha: FORCE
@@ -147,10 +149,13 @@ signoff: $(SLICE_FINAL_TARGET) $(TOP_FINAL_TARGET)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The testbench build takes as long as the slice layout, so it runs beside the
-# other steps, which follow one another.
+# The sign-off command's bench, mutants and coverage take longest, so they run
+# beside the layout steps. Once the slice is placed, its equivalence, its early
+# sign-off and the top's branch (synthesis, early sign-off, placement and the
+# floorplan check) run side by side.
 CI_BESIDE   := signoff-bench
-CI_IN_ORDER := $(SLICE_PLACE_TARGET) eq-slice-placed signoff-early-slice signoff-early-top $(LAYOUT_CHECK_TARGET)
+CI_FIRST    := $(SLICE_PLACE_TARGET)
+CI_BRANCHES := eq-slice-placed signoff-early-slice "signoff-early-top $(LAYOUT_CHECK_TARGET)"
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
@@ -165,7 +170,10 @@ ci:
 	  cat $(BUILD)/ci/$$1.result; \
 	}; \
 	for beside in $(CI_BESIDE); do step $$beside & done; \
-	for ordered in $(CI_IN_ORDER); do step $$ordered; done; \
+	for first in $(CI_FIRST); do step $$first; done; \
+	for branch in $(CI_BRANCHES); do \
+	  ( for ordered in $$branch; do step $$ordered; done ) & \
+	done; \
 	wait; \
 	passed=$$(grep -l '^PASS' $(BUILD)/ci/*.result | wc -l); \
 	failed=$$(grep -l '^FAIL' $(BUILD)/ci/*.result | wc -l); \
