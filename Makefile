@@ -9,7 +9,8 @@ LANES      ?= 5
 PERIOD_NS  := 0.909
 export FLOW_HOME ?= /opt/orfs/flow
 
-RTL         := rtl/cdpi_pkg.sv $(filter-out rtl/cdpi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR     ?= rtl
+RTL         := $(RTL_DIR)/cdpi_pkg.sv $(filter-out $(RTL_DIR)/cdpi_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 MODELS      := $(sort $(wildcard tb/models/*.sv))
 BENCH_TOP   := cdpi_tb
 BENCH_FILES := $(sort $(wildcard tb/*.sv))
@@ -34,6 +35,7 @@ include tools/tools.mk
 include checks/checks.mk
 
 .PHONY: all rtl-lint bench bench-four-state synth-slice synth-top eq-slice eq-top eq-slice-placed \
+        eco1-rtl b0-rtl eco-lint eco1-bench b0-bench \
         signoff-bench signoff-early signoff-early-slice signoff-early-top signoff ci clean FORCE
 
 all: synth-slice synth-top
@@ -102,6 +104,59 @@ $(BUILD)/bench/bench.pass: $(STAMPS)/bench.sha
 	@touch $@
 
 bench-four-state: $(BUILD)/bench/four_state.pass
+
+# ------------------------------------------------------------------------------
+# B0 stepping
+# ------------------------------------------------------------------------------
+
+# The frozen RTL stays as it is, and the ECO patches are applied to copies of
+# it: ECO 1 alone in $(BUILD)/eco1/rtl and both in $(BUILD)/b0/rtl. A patch
+# must apply exactly, without offset or fuzz, so that any change of the base
+# shows here and the patch is made again.
+BASE_RTL     := $(wildcard rtl/*.sv)
+ECO1_PATCHES := eco/eco1.patch
+B0_PATCHES   := eco/eco1.patch eco/eco2.patch
+
+define apply_patches
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp -r rtl $(1)/rtl
+	@for patch_file in $(2); do \
+	  if patch -d $(1) -p1 -F 0 -N --batch --no-backup-if-mismatch -r - < $$patch_file >> $(1)/patch.log 2>&1 \
+	     && ! grep -qiE 'offset|fuzz' $(1)/patch.log; then \
+	    echo "applied $$patch_file to $(1)/rtl"; \
+	  else \
+	    cat $(1)/patch.log; echo "$$patch_file does not apply cleanly"; exit 1; \
+	  fi; \
+	done
+	@touch $(1)/rtl.applied
+endef
+
+eco1-rtl: $(BUILD)/eco1/rtl.applied
+b0-rtl: $(BUILD)/b0/rtl.applied
+
+$(BUILD)/eco1/rtl.applied: $(STAMPS)/eco1-rtl.sha
+	$(call apply_patches,$(BUILD)/eco1,$(ECO1_PATCHES))
+
+$(BUILD)/b0/rtl.applied: $(STAMPS)/b0-rtl.sha
+	$(call apply_patches,$(BUILD)/b0,$(B0_PATCHES))
+
+$(STAMPS)/eco1-rtl.sha: FORCE
+	$(call stamp,$(BASE_RTL) $(ECO1_PATCHES))
+
+$(STAMPS)/b0-rtl.sha: FORCE
+	$(call stamp,$(BASE_RTL) $(B0_PATCHES))
+
+# Each copy is linted and run through the unchanged bench as the base is, in
+# a build folder of its own.
+eco-lint: eco1-rtl b0-rtl
+	$(MAKE) --no-print-directory rtl-lint RTL_DIR=$(BUILD)/eco1/rtl BUILD=$(BUILD)/eco1
+	$(MAKE) --no-print-directory rtl-lint RTL_DIR=$(BUILD)/b0/rtl BUILD=$(BUILD)/b0
+
+eco1-bench: eco1-rtl
+	$(MAKE) --no-print-directory bench RTL_DIR=$(BUILD)/eco1/rtl BUILD=$(BUILD)/eco1
+
+b0-bench: b0-rtl
+	$(MAKE) --no-print-directory bench RTL_DIR=$(BUILD)/b0/rtl BUILD=$(BUILD)/b0
 
 # ------------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -173,4 +228,5 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD)/stamps $(BUILD)/lint $(BUILD)/bench $(BUILD)/slice $(BUILD)/top $(BUILD)/ci
+	rm -rf $(BUILD)/stamps $(BUILD)/lint $(BUILD)/bench $(BUILD)/slice $(BUILD)/top $(BUILD)/ci \
+	  $(BUILD)/eco1 $(BUILD)/b0
