@@ -115,7 +115,8 @@ A slice takes one slice beat (8 bytes) a cycle, unless the beat has more
 block ends than lookup lanes (five) or two block ends meet in one bank. On
 random payload this gives about 1.12 cycles a slice beat, or about 7 bytes a
 cycle for a slice. A flow is bound to one slice, so one flow alone runs at
-that rate.
+that rate. In the B0 stepping block ends that meet in one bank at the same
+row share the read (section 9.1).
 
 Short segments cost throughput. Each costs a context read (unless it has
 ``pl_new``), a write-back and a walk of up to 24 bytes at its end (plus one cycle for each failure link,
@@ -155,13 +156,16 @@ Bits     Field        Meaning
 38:23    end          position of the last byte of the match in its segment
 40:39    slice        slice that found the match
 62:41    spare        zero
-63       uninspected  zero in the base stepping
+63       uninspected  1 only in the uninspected record of the B0 stepping
+                      (section 9.2), else zero
 =======  ===========  ========================================================
 
 Every occurrence of a loaded pattern is reported once, as defined in
-specification section 5.3. Records of one flow leave in the order of their
-end positions. Records of different slices are merged round-robin and
-interleave in any order. No other order is promised.
+specification section 5.3. Records of one flow leave in segment order and,
+within a segment, in the order of their end positions. Records of different
+slices are merged round-robin and interleave in any order. No other order is
+promised. Drop mode in the B0 stepping can leave records out and adds the
+uninspected record (section 9.2).
 
 5 Register port
 ===============
@@ -236,10 +240,10 @@ Slice addr    Table             Access  Reset  Index and contents
 0x400-0x5FF   transition store  RW      none   [8] way, [7:0] row, two entries a row
                                                (specification section 5.2)
 0x800-0x8FF   rule table        RW      none   [7:0] row, states 2r and 2r+1
-0xC00         control           RW      0      [0] drop mode, reserved, no effect in the base
-                                               stepping, other bits read as zero
-0xC01         candidates        RO      0      [31:0] candidates since core reset, wrapping,
-                                               [63:32] zero
+0xC00         control           RW      0      [0] drop mode (section 9.2), no effect in the
+                                               base stepping, other bits read as zero
+0xC01         candidates        RO      0      [31:0] candidates since core reset, dropped
+                                               ones included, wrapping, [63:32] zero
 other                                          read as zero, writes ignored
 ============  ================  ======  =====  ====================================================
 
@@ -355,6 +359,10 @@ Store read and write together    The read goes first. A write that has waited fo
 Write-backs of several slices    Served round-robin. Each slice's writes keep their order.
 Records of several slices        Merged round-robin into the record queue, one a cycle. The order
                                  across slices is free.
+Candidates against a full        The lookup holds until the candidates fit. In drop mode of the B0
+candidate queue                  stepping the candidates that find no entry are dropped instead,
+                                 except in a cycle that also carries a segment end, which holds as in
+                                 the base (section 9.2).
 Request just after a reset       Served once when the logic behind the port leaves its reset, with
                                  the delays of section 6.1.
 Core reset with access open      Performed again after the clear and acknowledged once.
@@ -402,7 +410,8 @@ Port             Dir   Width  Meaning
 ``ctx_data``     out   78     context of the write-back
 ``ctx_credit``   in    1      pulse: the store has taken one write-back from its queue
 ``rec_valid``    out   1      pulse: one match record
-``rec_data``     out   64     match record with bits 40:39 zero, filled in by the top
+``rec_data``     out   64     match record with bits 40:39 zero, filled in by the top,
+                              and bit 63 set only in an uninspected record (B0)
 ``rec_credit``   in    1      pulse: the merge has moved one record into its queue
 ``cfg_valid``    in    1      pulse: one table access
 ``cfg_write``    in    1      with ``cfg_valid``: 1 for a write
@@ -439,3 +448,58 @@ without ``in_new`` that arrives after an ``in_done`` was read after that
 write, and one that arrives before it was read before the write. The two
 never arrive in the same cycle. Confirmations come in the order of the
 slice's ``ctx_*`` writes.
+
+9 B0 stepping
+=============
+
+The B0 stepping has the same ports, registers and record format as the
+base. It differs in the two ways below, which specification section 13
+defines. Everything not named here is as in sections 1 to 8.
+
+9.1 Shared bank rows
+--------------------
+
+Block ends of one slice beat that read the same row of a signature bank
+share the read, so a beat that the base serves in several cycles because
+of that bank can take fewer. Records, their order and the registers are the
+same as in the base. Only the rate at which ``pl_ready`` returns changes. A
+beat whose eight block ends all read one row, as on a run of one byte
+value, takes three cycles instead of eight, so a slice takes such padding
+at about 2.7 bytes a cycle instead of 1. On random payload the rate is that
+of section 3.
+
+9.2 Drop mode
+-------------
+
+Bit 0 of the control register (slice address 0xC00) selects the drop
+mode. It resets to 0 with ``rst_n``. With the bit at 0 the records and
+their order are exactly those of the base. With the bit at 1 a slice whose
+candidate queue is full drops candidates instead of holding its lookup, so
+``pl_ready`` is held back less, and a segment that lost a candidate is
+reported by an uninspected record. Which candidates are dropped depends on
+timing inside the slice and is not specified. Drops occur only while a
+slice's candidates arrive faster than its verifier takes them.
+
+The uninspected record of a segment has the flow ID of the segment, rule
+0, the position E of the segment's last byte as its end, the slice of the
+flow, bits 62:41 at zero and bit 63 at one.
+
+The records of one flow in drop mode keep the following rules.
+
+1. A segment that lost a candidate has exactly one uninspected record, and
+   every other segment has none.
+2. The uninspected record is the last record of its segment. It follows
+   every other record of the segment, those that end at E included, and
+   precedes every record of the flow's next segment.
+3. Every other record is one that the base sends for the same payload, in
+   the base's order. No record is added or repeated.
+4. A record of the base can be missing only if its occurrence overlaps a
+   segment of the same flow that has an uninspected record. An occurrence
+   that begins in such a segment and ends in a later one can be missing
+   from the later segment's records.
+5. RECORDS counts the uninspected records, and the candidates counter
+   counts dropped candidates.
+
+The bit can be changed at any time. A segment in flight loses candidates
+only while the bit is 1, and a segment that lost one before a change to 0
+still ends with its uninspected record.

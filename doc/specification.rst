@@ -33,6 +33,11 @@ candidates a byte), not 1% of the byte positions. The figure holds for
 patterns of 17 to 48 bytes, the mix of the sustained workload. Longer
 patterns lengthen every walk (section 5.3).
 
+The engine is delivered in two steppings. The B0 stepping is the base with
+two late changes (section 13): lanes that read one row of a bank share the
+read, and a drop mode in which a full candidate queue drops candidates
+instead of stalling the slice. Sections 3 to 12 describe the base.
+
 2 Terms
 =======
 
@@ -276,14 +281,13 @@ Bits       Field         Meaning
 38:23      end           position of the last byte of the match
 40:39      slice         slice that found it
 62:41      --            zero
-63         uninspected   zero in the base stepping (reserved for a dropped
-                         candidate)
+63         uninspected   zero in the base stepping, set only in the
+                         uninspected record of the B0 stepping (section 13.3)
 =========  ============  ======================================================
 
 Records of one flow leave in segment order, within a segment in the order
 of their end positions, and at one end position in order of decreasing
-pattern length. Records of
-different slices interleave in any order.
+pattern length. Records of different slices interleave in any order.
 
 6 Slice
 =======
@@ -308,7 +312,10 @@ block ends a cycle (5, section 11.1) in offset order. A block end that would mee
 a bank already taken in that cycle waits, with all later block ends, for the
 next cycle. A beat therefore takes one cycle unless it has more block ends
 than lanes or two of them meet in one bank. Hits enter an eight-entry
-candidate queue in order, followed by a segment-end marker.
+candidate queue in order, followed by a segment-end marker. A compare
+result whose hits and marker do not all fit in the free entries holds the
+lookup until they do. The B0 stepping changes both of these rules (sections
+13.1 and 13.2).
 
 6.2 Pending contexts
 --------------------
@@ -326,9 +333,10 @@ segment holds. The slice stops taking beats while all four slots are held.
 6.3 Control registers
 ---------------------
 
-The slice has a control register whose bit 0 is reserved for the drop mode
-of the B0 stepping and has no effect in the base stepping, and a candidate
-counter.
+The slice has a control register and a candidate counter. Bit 0 of the
+control register selects the drop mode of the B0 stepping (section 13.2).
+It resets to 0 with ``rst_n`` and has no effect in the base stepping. The
+counter counts every candidate, in both steppings and in drop mode too.
 
 7 Top
 =====
@@ -398,7 +406,7 @@ Slice addr    Table                  Index
 0x000-0x3FF   signature banks        [9:7] bank, [6:0] row
 0x400-0x5FF   transition store       [8] way, [7:0] row
 0x800-0x8FF   rule table             [7:0] row
-0xC00         control                [0] drop mode (reserved)
+0xC00         control                [0] drop mode (section 13.2)
 0xC01         candidates             RO, candidates since reset
 ============  =====================  ======================================
 
@@ -531,22 +539,195 @@ each output with 15 fF, the top wire from a slice pin into the corridor. At
 the top the ports follow the external delays of the requirements, counted
 from the mean clock arrival at the port registers.
 
-13 Late changes
-===============
+13 B0 stepping
+==============
 
 Both changes of the B0 stepping are provided for in the base layout. Each
 slice keeps spare cells and spare scan flops on existing clock leaves and
 chains, and free rows next to the lookup arbiter and the candidate queue.
-The top keeps a smaller set next to the record merge. The slice control
-register has bit 0 for the drop mode, reached over the table-load bus, so no
-pin changes, and the match record has the uninspected bit, which is zero in
-the base stepping.
+The top keeps a smaller set next to the record merge. The drop mode bit is
+reached over the table-load bus, so no pin changes, and the match record
+has the uninspected bit. Both changes lie inside the slice, and the top is
+the same in both steppings.
 
-ECO 1 lets lanes that read the same bank row share one read. ECO 2 drops a
-candidate when the candidate queue is full and the drop mode is set. The
-first drop in a segment sets a flag that travels with the segment, and the
-verifier emits one record with the uninspected bit set at the segment end,
-so a flood of drops never floods the record path.
+The base RTL in ``rtl/`` stays as frozen (section 14). Each change is a
+unified patch in ``eco/``, which make applies to a copy of ``rtl/``. A patch
+must apply without offset or fuzz. The patches are listed in the following
+table.
+
+=================  ========================  =================================  ====================
+Patch              Change                    Files                              Applies to
+=================  ========================  =================================  ====================
+``eco1.patch``     shared bank rows (13.1)   ``cdpi_lookup.sv``                 ``rtl/``
+``eco2.patch``     drop mode (13.2, 13.3)    ``cdpi_slice.sv``,                 ``rtl/`` with
+                                             ``cdpi_prefilter.sv``,             ``eco1.patch``
+                                             ``cdpi_candq.sv``,
+                                             ``cdpi_verifier.sv``,
+                                             ``cdpi_walk_ctrl.sv``,
+                                             ``cdpi_record_queue.sv``
+=================  ========================  =================================  ====================
+
+The make targets of the B0 stepping are listed in the following table.
+
+===============  ===============================================================
+Target           Result
+===============  ===============================================================
+``eco1-rtl``     ``build/eco1/rtl``, the base with ECO 1 alone
+``b0-rtl``       ``build/b0/rtl``, the B0 stepping
+``eco-lint``     both copies linted as ``rtl-lint`` lints the base
+``eco1-bench``   the testbench of ``tb/`` on the ECO 1 copy
+``b0-bench``     the testbench of ``tb/`` on the B0 copy
+===============  ===============================================================
+
+13.1 Shared bank rows
+---------------------
+
+ECO 1 changes the lane rule of section 6.1 and nothing else. The remaining
+block ends of a beat are still served in offset order, and lane k takes the
+k-th of them. A lane now waits, with all later lanes, only when an earlier
+lane of the same cycle reads another row of its bank. Lanes that read one
+row of a bank (equal f[9:0]) share the read, and each takes its own entry
+(f[10]) from the row. Every pair of lanes is compared, ten pairs for five
+lanes.
+
+A beat finishes, and the stages before the lookup advance, in a cycle that
+starts with its remaining block ends fitting the lanes in distinct banks,
+as in the base. This test stays off the lane compares, because it drives
+every clock gate of the front end. A beat whose last block ends share a row
+is therefore served completely in one cycle and finishes in the next, in
+which it uses no lane.
+
+A run of one byte value makes every position a block end of one byte with
+one fingerprint, so all eight block ends of a beat read the same row. Such
+a beat takes eight cycles in the base and three in B0 (five lanes, then
+three, then the finishing cycle). The figures of the throughput model
+(``python3 -m cdpi_model.throughput --padding --lanes 5``, random payload
+with runs of zero bytes of 64 to 1,024 bytes) are given in the following
+table, as bytes a cycle over four slices from the slice beat rate alone.
+
+=================  ===========  ===========  ===========  ===========  ===========
+Padding share      0%           10%          25%          50%          90%
+Base               28.4         17.8         11.3         7.0          4.4
+B0                 28.4         24.4         20.1         15.5         11.4
+=================  ===========  ===========  ===========  ===========  ===========
+
+Records, their order and every register are unchanged. At the ports ECO 1
+changes only how soon ``pl_ready`` returns.
+
+13.2 Drop mode
+--------------
+
+Bit 0 of the slice control register (slice address 0xC00) selects the drop
+mode. It resets to 0 with ``rst_n``, reads back as written and is written
+by a single or a broadcast write. With the bit at 0 the slice behaves
+exactly as with ECO 1 alone.
+
+With the bit at 1, a compare result whose hits do not all fit in the free
+entries of the candidate queue no longer holds the lookup. Its hits enter
+the queue in window order while entries are free, and the rest are
+dropped. A result that holds a segment-end marker is not cut. It waits for
+room for all its entries as in the base, so no marker is ever dropped and
+the slice can still stall in the cycles before a segment ends. The bit is
+read in every cycle, so a segment in flight while it changes can lose
+candidates only after the change to 1 and none after the change to 0.
+Dropped candidates are counted in the candidate counter.
+
+A dropped candidate is not walked, and the occurrences that its walk would
+have reported can be missing. Only occurrences that overlap the segment
+that lost the candidate are at risk. This includes an occurrence that
+begins in that segment and ends in a later segment of the flow, because
+the state saved at the segment end comes from the walks that did run. The
+carry and offset of the saved context are as in the base. Drops never add,
+repeat or reorder a record, and an occurrence that does not overlap a
+segment with a drop is reported as in the base.
+
+The first drop in a segment sets a flag in the candidate queue. The
+segment's end marker takes the flag into the queue, in the field that
+holds a candidate's ahead value, and clears it. At that segment's end the
+verifier emits one uninspected record (section 13.3). A flood of drops
+therefore costs one record a segment (review finding DR-8). Drops occur
+when candidates arrive faster than the verifier takes them, as on a run of
+a byte value that is the second block of a loaded pattern (DR-4). The
+throughput model with five lanes and drop mode (``python3 -m
+cdpi_model.throughput --lanes 5 --b0``) drops 2 or 3 candidates in 256 KB
+of the sustained workload at average segments of 256 to 512 bytes and none
+at other lengths. With one occurrence every 80 bytes it drops about 1,600
+of about 2,600 candidates and carries 22.9 bytes a cycle at 1,024-byte
+segments, where the base carries 10.3.
+
+13.3 Uninspected record
+-----------------------
+
+A segment that lost one or more candidates has exactly one uninspected
+record. Its fields are given in the following table.
+
+=========  ============  ======================================================
+Bits       Field         Value
+=========  ============  ======================================================
+10:0       flow          flow ID of the segment
+22:11      rule          zero
+38:23      end           E, the position of the segment's last byte
+40:39      slice         slice of the flow
+62:41      --            zero
+63         uninspected   one
+=========  ============  ======================================================
+
+It is the last record of its segment. It leaves after every other record
+of the segment, those that end at E included, and before every record of
+the flow's next segment. The verifier emits it once the segment's walks,
+its tail walk and its output chains are done and its own record queue is
+empty. The segment's context write-back waits for it. A record with rule 0
+and bit 63 at 0 is an ordinary match of rule 0. The uninspected record is
+counted in RECORDS like any other.
+
+13.4 Size and timing
+--------------------
+
+Each change may add or move at most 250 cells in the slice. The netlist
+ECOs have not been made yet, so the figures below are estimates from
+synthesis before layout, with the libraries and settings of
+``make synth-slice`` and five lanes. Synthesis of the whole slice is given
+in the following table.
+
+=======================  ==========  ==========  ==========
+Slice                    Base        ECO 1       B0
+=======================  ==========  ==========  ==========
+cells                    24,301      24,307      24,440
+registers                6,127       6,127       6,130
+SLVT share               3.3%        3.9%        4.5%
+clock margin estimated   2 ps        2 ps        0 ps
+=======================  ==========  ==========  ==========
+
+Whole syntheses of nearly equal RTL differ by up to about 200 cells in
+one unchanged module, because the tool trades area against timing across
+the slice. Each changed module was therefore also synthesized alone at
+909 ps. The results are given in the following table.
+
+=====================  ==========  ==========  ==========  ==================
+Module                 Base        ECO 1       B0          Change
+=====================  ==========  ==========  ==========  ==================
+``cdpi_lookup``        3,508       3,648       3,648       +140 (ECO 1)
+``cdpi_candq``         1,714       1,714       1,737       +23 (ECO 2)
+``cdpi_walk_ctrl``     2,686       2,686       2,710       +24 (ECO 2)
+``cdpi_record_queue``  343         343         345         +2 (ECO 2)
+=====================  ==========  ==========  ==========  ==================
+
+ECO 1 replaces the offset-order grant chain (about 80 cells) with the ten
+lane compares, the lane prefix and the grant mapping (about 226 cells), so
+it adds about 226 cells against the 250 allowed. ECO 2 adds about 50 cells
+and three flops: the drop flag of the candidate queue, the flag of the
+stream head in the verifier and the flag of the record queue's head. The
+drop mode bit itself is in the base.
+
+The lane compares of ECO 1 follow the lane multiplexers, so they lengthen
+the path from ``block_left`` through the grants back to ``block_left``.
+With the arbiter synthesized alone in RVT cells this path loses about
+180 ps (175 ps of slack to -3 ps), the lane bank registers lose 4 ps and
+the path to the front-end clock gates is unchanged. Synthesis of the whole
+slice meets its estimate with LVT and SLVT cells on that path, where it is
+now the latest path. The base builds the lane multiplexers for the lane
+row registers alone, so the netlist ECO may need faster copies or larger
+cells there, which count against the 250 cells.
 
 14 RTL freeze
 =============
@@ -564,4 +745,6 @@ state with another to follow, a branch that no run reaches.
 From the freeze on, a change to ``rtl/`` needs a reason from a timing or
 sign-off report, a design review case or a failing test, and its commit
 message names that reason. The B0 stepping's two changes (section 13) are
-such changes, made as ECOs on the frozen design.
+the requirements' changes after netlist freeze. They are made as ECOs on
+the frozen design, as patches to a copy, so ``rtl/`` and its scripts still
+build the base.
