@@ -11,9 +11,10 @@ WALK_BACK   = 16
 TAIL_BACK   = 23
 CHAIN_LIMIT = 64
 
-REC_RULE_LSB  = 11
-REC_END_LSB   = 23
-REC_SLICE_LSB = 39
+REC_RULE_LSB    = 11
+REC_END_LSB     = 23
+REC_SLICE_LSB   = 39
+REC_UNINSPECTED = 63
 
 
 def flow_slice(flow):
@@ -23,10 +24,12 @@ def flow_slice(flow):
     return value ^ ((flow >> 10) & 0x1)
 
 
-def record_word(flow, rule, end, with_slice=True):
+def record_word(flow, rule, end, with_slice=True, uninspected=False):
     word = flow | (rule << REC_RULE_LSB) | (end << REC_END_LSB)
     if with_slice:
         word |= flow_slice(flow) << REC_SLICE_LSB
+    if uninspected:
+        word |= 1 << REC_UNINSPECTED
     return word
 
 
@@ -40,20 +43,23 @@ class Segment:
 
 
 class Match:
-    __slots__ = ('flow', 'rule', 'segment', 'end', 'length')
+    __slots__ = ('flow', 'rule', 'segment', 'end', 'length', 'uninspected')
 
-    def __init__(self, flow, rule, segment, end, length=None):
+    def __init__(self, flow, rule, segment, end, length=None, uninspected=False):
         self.flow = flow
         self.rule = rule
         self.segment = segment
         self.end = end
         self.length = length
+        self.uninspected = uninspected
 
     def key(self):
-        return (self.flow, self.rule, self.segment, self.end)
+        return (self.flow, self.rule, self.segment, self.end, self.uninspected)
 
     def __repr__(self):
-        return 'Match(flow=%d, rule=0x%03x, segment=%d, end=%d)' % self.key()
+        return 'Match(flow=%d, rule=0x%03x, segment=%d, end=%d%s)' % (
+            self.flow, self.rule, self.segment, self.end,
+            ', uninspected' if self.uninspected else '')
 
 
 def sort_matches(matches):
@@ -153,6 +159,7 @@ class SegmentTrace:
         self.reports = []
         self.chain_visits = 0
         self.tail_restart = None
+        self.dropped = []
 
 
 # ----------------------------------------------------------------------------
@@ -164,7 +171,12 @@ class Engine:
 
     tail_rule selects the reading of the segment-end rule: 'spec' continues a
     qualifying walk from wherever it stopped, 'short' restarts at E - 23 when
-    the walk stopped at or before E - 23 (same reports, fewer steps)."""
+    the walk stopped at or before E - 23 (same reports, fewer steps).
+
+    For the B0 stepping in drop mode, run() takes the candidates that the
+    candidate queue dropped, as a map from segment index to candidate numbers
+    in window order. Which ones are dropped depends on queue timing that the
+    model does not keep, so the caller chooses them."""
 
     def __init__(self, image, tail_rule='short', window=8):
         self.tables = TableView(image)
@@ -172,6 +184,7 @@ class Engine:
         self.window = window
         self.contexts = {}
         self.state_cache = {}
+        self.dropped = {}
 
     def state_fields(self, state):
         fields = self.state_cache.get(state)
@@ -182,9 +195,10 @@ class Engine:
             self.state_cache[state] = fields
         return fields
 
-    def run(self, segments, keep_traces=False):
+    def run(self, segments, keep_traces=False, dropped=None):
         matches = []
         traces = []
+        self.dropped = dropped or {}
         for index, segment in enumerate(segments):
             trace = self.segment(segment, index, matches)
             if keep_traces:
@@ -211,11 +225,16 @@ class Engine:
                 candidates.append((end.position, ahead))
                 trace.candidate_windows.append(end.window)
         trace.candidates = candidates
+        dropped = self.dropped.get(index, ())
+        trace.dropped = sorted(number for number in set(dropped) if number < len(candidates))
+        walked = [c for number, c in enumerate(candidates) if number not in trace.dropped]
 
         # verifier
-        state = self.verify(segment.data, candidates, state if walk else 0, trace)
+        state = self.verify(segment.data, walked, state if walk else 0, trace)
         for rule, end in trace.reports:
             matches.append(Match(segment.flow, rule, index, end))
+        if trace.dropped:
+            matches.append(Match(segment.flow, 0, index, len(segment.data) - 1, uninspected=True))
         self.contexts[segment.flow] = pack_context(carry, offset, state, 1)
         return trace
 
@@ -299,6 +318,62 @@ class Engine:
 
 def engine_matches(writes_image, segments, tail_rule='short'):
     return Engine(writes_image, tail_rule).run(segments)
+
+
+# ----------------------------------------------------------------------------
+# B0 drop mode
+# ----------------------------------------------------------------------------
+
+def check_drop_records(segments, golden, records):
+    """Problems of a record list under the drop mode of the B0 stepping, an
+    empty list if there are none. A segment that lost a candidate ends with
+    one uninspected record (rule 0, end at its last byte). Every other record
+    is a golden record in golden order, and a golden record may be missing
+    only if its occurrence overlaps a segment with an uninspected record."""
+    problems = []
+    for flow, group in connections(segments):
+        starts = {}
+        total = 0
+        for index in group:
+            starts[index] = total
+            total += len(segments[index].data)
+
+        flagged = []
+        for index in group:
+            mine = [m for m in records if m.segment == index]
+            marks = [m for m in mine if m.uninspected]
+            if not marks:
+                continue
+            flagged.append(index)
+            size = len(segments[index].data)
+            if len(marks) > 1:
+                problems.append('segment %d: %d uninspected records' % (index, len(marks)))
+            if mine[-1] is not marks[-1]:
+                problems.append('segment %d: uninspected record is not the last' % index)
+            if (marks[0].flow, marks[0].rule, marks[0].end) != (flow, 0, size - 1):
+                problems.append('segment %d: uninspected record %r' % (index, marks[0]))
+
+        def excused(match):
+            last = starts[match.segment] + match.end
+            first = last - match.length + 1
+            return any(starts[i] <= last and first < starts[i] + len(segments[i].data)
+                       for i in flagged)
+
+        wanted = [m for m in golden if m.segment in starts]
+        found = [m for m in records if m.segment in starts and not m.uninspected]
+        position = 0
+        for match in found:
+            while position < len(wanted) and wanted[position].key() != match.key():
+                if not excused(wanted[position]):
+                    problems.append('missing %r outside a segment with a drop' % wanted[position])
+                position += 1
+            if position == len(wanted):
+                problems.append('%r is not a golden record or out of order' % match)
+                break
+            position += 1
+        problems += ['missing %r outside a segment with a drop' % m
+                     for m in wanted[position:] if not excused(m)]
+    return problems
 
 
 # ----------------------------------------------------------------------------

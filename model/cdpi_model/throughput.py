@@ -12,6 +12,7 @@ from .traffic import BEAT_BYTES, cut, embed, flows_of_slice, random_bytes
 
 SLICES       = 4
 BANKS        = 8
+SLOT_MASK    = 0x3FF
 WORD_BYTES   = 8
 CREDITS      = 4
 QUEUE        = 8
@@ -25,18 +26,29 @@ TARGET       = 24.0
 STUCK_CYCLES = 20000
 
 
-def lane_cycles(banks, lanes):
-    """Cycles of one slice beat: block ends in offset order, at most one a
-    bank and lanes of them a cycle."""
+def lane_cycles(slots, lanes, share_rows=False):
+    """Cycles of one slice beat. A slot is the bank and row of a block end,
+    f[9:0]. Block ends go in offset order, lanes of them a cycle, and an end
+    that meets a taken bank waits with all later ones.
+
+    With share_rows (B0 stepping) an end that meets its bank taken at the
+    same row shares the read. The beat still finishes only in a cycle that
+    starts with its ends fitting the lanes in distinct banks, so a beat whose
+    last ends share a row takes one more cycle."""
     cycles = 0
     index = 0
     while True:
         cycles += 1
-        taken = set()
-        while index < len(banks) and len(taken) < lanes and banks[index] not in taken:
-            taken.add(banks[index])
+        left = slots[index:]
+        taken = {}
+        for slot in left[:lanes]:
+            bank, row = slot % BANKS, slot // BANKS
+            if bank in taken and (taken[bank] != row or not share_rows):
+                break
+            taken[bank] = row
             index += 1
-        if index == len(banks):
+        banks = [slot % BANKS for slot in left]
+        if len(left) <= lanes and len(set(banks)) == len(banks):
             return cycles
 
 
@@ -47,7 +59,7 @@ def lane_cycles(banks, lanes):
 class Work:
     """Prefilter and verifier work of one segment, from the engine model."""
 
-    def __init__(self, segment, trace, lanes, hit_windows):
+    def __init__(self, segment, trace, lanes, hit_windows, share_rows=False):
         self.hit_windows = hit_windows
         self.flow = segment.flow
         self.new = segment.new
@@ -55,11 +67,11 @@ class Work:
         self.last = self.size - 1
         self.words = (self.size + WORD_BYTES - 1) // WORD_BYTES
         self.beats = (self.size + BEAT_BYTES - 1) // BEAT_BYTES
-        banks = [[] for _ in range(self.words)]
+        slots = [[] for _ in range(self.words)]
         for end in trace.block_ends:
-            banks[end.window // WORD_BYTES].append(end.value & (BANKS - 1))
+            slots[end.window // WORD_BYTES].append(end.value & SLOT_MASK)
         self.block_ends = len(trace.block_ends)
-        self.word_cycles = [lane_cycles(b, lanes) for b in banks]
+        self.word_cycles = [lane_cycles(s, lanes, share_rows) for s in slots]
         self.word_candidates = [[] for _ in range(self.words)]
         for (q, ahead), window, steps in zip(trace.candidates, trace.candidate_windows,
                                              trace.candidate_steps):
@@ -109,7 +121,7 @@ def make_segments(rng, average, total, patterns, hit_bytes, flows_per_slice=16):
     return slices
 
 
-def prepare(slices, image, window, lanes):
+def prepare(slices, image, window, lanes, share_rows=False):
     engine = Engine(image, window=window)
     last = {}
     works = []
@@ -119,7 +131,7 @@ def prepare(slices, image, window, lanes):
             trace = engine.segment(segment, 0, [])
             previous = False if segment.new else last.get(segment.flow, False)
             hits, last[segment.flow] = segment_window_hits(len(segment.data), trace, previous)
-            works[-1].append(Work(segment, trace, lanes, hits))
+            works[-1].append(Work(segment, trace, lanes, hits, share_rows))
     return works
 
 
@@ -162,10 +174,12 @@ class SliceState:
 
 
 class Simulation:
-    def __init__(self, works, protection='bounded', overhead=0):
+    def __init__(self, works, protection='bounded', overhead=0, drop=False):
         self.slices = [SliceState(k, works[k]) for k in range(SLICES)]
         self.protection = protection
         self.overhead = overhead
+        self.drop = drop
+        self.dropped = 0
         self.events = {}
         self.write_queue = deque()
         self.steal = False
@@ -278,10 +292,16 @@ class Simulation:
             state.pf_left -= 1
             return
 
+        # In drop mode the candidates that find no entry are lost, but a word
+        # with the end marker waits as in the base.
         candidates = work.word_candidates[state.pf_word]
         last_word = state.pf_word == work.words - 1
         if len(state.queue) + len(candidates) + last_word > QUEUE:
-            return
+            if not self.drop or last_word:
+                return
+            room = QUEUE - len(state.queue)
+            self.dropped += len(candidates) - room
+            candidates = candidates[:room]
         for q, need, steps in candidates:
             state.queue.append((state.pf_segment, q, need, steps))
         state.pf_active = False
@@ -374,17 +394,25 @@ class Simulation:
 # Reports
 # ----------------------------------------------------------------------------
 
-def beat_figures(rng, window, lanes, size=200000):
-    """Block ends and cycles of a 64-bit slice beat on random payload."""
+def beat_figures(rng, window, lanes, size=200000, padding=0.0, share_rows=False):
+    """Block ends and cycles of a 64-bit slice beat on random payload, with
+    the given share of the bytes in runs of zero bytes."""
+    payload = random_bytes(rng, size)
+    padded = 0
+    while padded < padding * size:
+        length = rng.randint(64, 1024)
+        start = rng.randrange(size)
+        payload[start:start + length] = bytes(len(payload[start:start + length]))
+        padded = payload.count(0)
     engine = Engine({}, window=window)
-    trace = engine.segment(Segment(1, True, random_bytes(rng, size)), 0, [])
+    trace = engine.segment(Segment(1, True, payload), 0, [])
     words = size // WORD_BYTES
-    banks = [[] for _ in range(words)]
+    slots = [[] for _ in range(words)]
     for end in trace.block_ends:
         if end.window // WORD_BYTES < words:
-            banks[end.window // WORD_BYTES].append(end.value & (BANKS - 1))
-    cycles = sum(lane_cycles(b, lanes) for b in banks)
-    return sum(len(b) for b in banks) / words, cycles / words
+            slots[end.window // WORD_BYTES].append(end.value & SLOT_MASK)
+    cycles = sum(lane_cycles(s, lanes, share_rows) for s in slots)
+    return sum(len(s) for s in slots) / words, cycles / words
 
 
 class Load:
@@ -399,7 +427,7 @@ class Load:
 
 
 def sustained(average, total, window, lanes, hit_bytes, seed, protection='bounded',
-              overhead=0):
+              overhead=0, share_rows=False, drop=False):
     rng = random.Random(seed)
     if hit_bytes:
         compiler = workload_patterns(rng)
@@ -408,27 +436,47 @@ def sustained(average, total, window, lanes, hit_bytes, seed, protection='bounde
     else:
         image, patterns = {}, []
     slices = make_segments(rng, average, total, patterns, hit_bytes)
-    works = prepare(slices, image, window, lanes)
-    simulation = Simulation(works, protection, overhead)
+    works = prepare(slices, image, window, lanes, share_rows)
+    simulation = Simulation(works, protection, overhead, drop)
     rate = simulation.run()
     return rate, Load(works, simulation), simulation
 
 
 def load_table(title, lengths, args, hit_bytes):
     print(title)
-    print('  %-8s  %-14s  %-8s  %-8s  %-8s  %-9s  %s' % (
-        'segment', 'bytes a cycle', 'lookups', 'windows', 'a byte', 'verifier',
-        'context steals'))
+    heading = '  %-8s  %-14s  %-8s  %-8s  %-8s  %-9s  ' % (
+        'segment', 'bytes a cycle', 'lookups', 'windows', 'a byte', 'verifier')
+    print(heading + ('%-14s  %s' % ('context steals', 'dropped') if args.b0 else 'context steals'))
     results = []
     for average in lengths:
         rate, load, simulation = sustained(average, args.bytes, 8, args.lanes, hit_bytes,
-                                           args.seed, overhead=args.overhead)
+                                           args.seed, overhead=args.overhead,
+                                           share_rows=args.b0, drop=args.b0)
         results.append((average, rate))
-        print('  %-8d  %-14.1f  %-8s  %-8s  %-8.4f  %-9s  %d' % (
+        line = '  %-8d  %-14.1f  %-8s  %-8s  %-8.4f  %-9s  ' % (
             average, rate, '%.2f%%' % (100 * load.lookup_share),
             '%.2f%%' % (100 * load.window_share), load.per_byte,
-            '%.0f%%' % (100 * load.busy), simulation.steals))
+            '%.0f%%' % (100 * load.busy))
+        if args.b0:
+            print(line + '%-14d  %d' % (simulation.steals, simulation.dropped))
+        else:
+            print(line + '%d' % simulation.steals)
     return results
+
+
+def padding_table(args):
+    """Slice beat cycles of the base and B0 lane rules as padding grows."""
+    print('Slice beat with runs of zero bytes, %d lanes, %d banks, window 8' % (args.lanes, BANKS))
+    print('  %-8s  %-12s  %-14s  %-14s  %-18s  %s' % (
+        'padding', 'ends a beat', 'base cycles', 'B0 cycles', 'base bytes a cycle',
+        'B0 bytes a cycle'))
+    for share in (0.0, 0.1, 0.25, 0.5, 0.9):
+        ends, base = beat_figures(random.Random(args.seed), 8, args.lanes, padding=share)
+        _, b0 = beat_figures(random.Random(args.seed), 8, args.lanes, padding=share,
+                             share_rows=True)
+        print('  %-8s  %-12.2f  %-14.3f  %-14.3f  %-18.1f  %.1f' % (
+            '%d%%' % round(100 * share), ends, base, b0, SLICES * WORD_BYTES / base,
+            SLICES * WORD_BYTES / b0))
 
 
 def main():
@@ -444,7 +492,15 @@ def main():
     parser.add_argument('--stress-bytes', type=int, default=80,
                         help='payload bytes for each placed occurrence in the stress run')
     parser.add_argument('--stress-lengths', default='512,1024,1460,4096')
+    parser.add_argument('--b0', action='store_true',
+                        help='B0 stepping: lanes share a bank row, drop mode on')
+    parser.add_argument('--padding', action='store_true',
+                        help='only the slice beat table with runs of zero bytes')
     args = parser.parse_args()
+
+    if args.padding:
+        padding_table(args)
+        return
 
     print('Slice beat on random payload, %d lanes, %d banks' % (args.lanes, BANKS))
     print('  %-8s  %-16s  %-16s  %s' % ('window', 'ends a beat', 'cycles a beat', 'bytes a cycle'))

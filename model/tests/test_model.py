@@ -12,9 +12,10 @@ sys.path.insert(0, MODEL)
 
 from cdpi_model.compiler import (Compiler, RULE_BASE, compile_patterns,
                                  image_from_writes, way0_row, way1_row)
-from cdpi_model.matcher import (Engine, Segment, TableView, connections,
-                                flow_slice, golden_matches, record_word,
-                                window_hits)
+from cdpi_model.matcher import (Engine, Match, Segment, TableView,
+                                check_drop_records, connections, flow_slice,
+                                golden_matches, record_word, window_hits)
+from cdpi_model.throughput import BANKS, beat_figures, lane_cycles
 from cdpi_model.traffic import cut, place, random_bytes
 from cdpi_model.winnow import (fingerprint, pair_hash, pattern_key,
                                pattern_selections, segment_block_ends,
@@ -367,6 +368,128 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(flow_slice(0x703), 1)
         self.assertEqual(flow_slice(0x400), 1)
         self.assertEqual(record_word(0x703, 0x101, 6), 0x0000_0080_0308_0F03)
+        self.assertEqual(record_word(0x703, 0, 6, uninspected=True), 0x8000_0080_0300_0703)
+
+
+# ----------------------------------------------------------------------------
+# B0 stepping
+# ----------------------------------------------------------------------------
+
+def offset_order_cycles(banks, lanes):
+    """The base lane rule as first written, for comparison."""
+    cycles = 0
+    index = 0
+    while True:
+        cycles += 1
+        taken = set()
+        while index < len(banks) and len(taken) < lanes and banks[index] not in taken:
+            taken.add(banks[index])
+            index += 1
+        if index == len(banks):
+            return cycles
+
+
+def crossing_case(rng):
+    """One 40-byte pattern that starts in the first segment of a flow and
+    ends ten bytes into the second, and the number of its candidate."""
+    while True:
+        pattern = bytes(random_bytes(rng, 40))
+        compiler = compile_patterns([(pattern, 7)])
+        if compiler.patterns:
+            break
+    start = 50
+    stream = random_bytes(rng, 120)
+    place(stream, start, pattern)
+    segments = [Segment(9, True, stream[:start + 30]), Segment(9, False, stream[start + 30:])]
+    image = tables_image(compiler)
+    _, traces = Engine(image).run(segments, keep_traces=True)
+    numbers = [n for n, (q, _) in enumerate(traces[0].candidates) if start <= q < start + 17]
+    return compiler, image, segments, numbers
+
+
+class SteppingTest(unittest.TestCase):
+
+    def test_lane_rule_without_shared_rows(self):
+        rng = random.Random(20)
+        for _ in range(3000):
+            lanes = rng.randint(3, 6)
+            slots = [rng.randrange(1024) for _ in range(rng.randint(0, 8))]
+            banks = [s % BANKS for s in slots]
+            self.assertEqual(lane_cycles(slots, lanes), offset_order_cycles(banks, lanes))
+            if len(set(slots)) == len(slots):
+                self.assertEqual(lane_cycles(slots, lanes, True), lane_cycles(slots, lanes))
+
+    def test_lane_rule_with_shared_rows(self):
+        padding = [0x2A5] * 8
+        self.assertEqual(lane_cycles(padding, 5), 8)
+        self.assertEqual(lane_cycles(padding, 5, True), 3)
+        self.assertEqual(lane_cycles(padding, 4, True), 3)
+        self.assertEqual(lane_cycles(padding[:5], 5, True), 2)
+        self.assertEqual(lane_cycles([0x011, 0x011, 0x019], 5), 3)
+        self.assertEqual(lane_cycles([0x011, 0x011, 0x019], 5, True), 2)
+        self.assertEqual(lane_cycles([0x011, 0x019, 0x011], 5, True), 3)
+        _, base = beat_figures(random.Random(21), 8, 5, size=20000, padding=0.5)
+        _, shared = beat_figures(random.Random(21), 8, 5, size=20000, padding=0.5,
+                                 share_rows=True)
+        self.assertLess(shared, 0.6 * base)
+
+    def test_no_drop_is_the_base(self):
+        rng = random.Random(22)
+        compiler, outer = nested_set(rng)
+        patterns = [p for p, _ in compiler.patterns] + [outer] * 3
+        segments = random_traffic(rng, patterns, list(range(256)))
+        image = tables_image(compiler)
+        self.assertEqual(keys(Engine(image).run(segments, dropped={})),
+                         keys(Engine(image).run(segments)))
+
+    def test_drop_loses_a_crossing_occurrence(self):
+        compiler, image, segments, numbers = crossing_case(random.Random(23))
+        golden = golden_matches(segments, compiler.patterns)
+        self.assertEqual(keys(golden), [(9, 7, 1, 9, False)])
+        self.assertEqual(len(numbers), 1)
+        records = Engine(image).run(segments, dropped={0: numbers})
+        self.assertEqual(keys(records), [(9, 0, 0, len(segments[0].data) - 1, True)])
+        self.assertEqual(check_drop_records(segments, golden, records), [])
+
+    def test_drop_check_fails_on_bad_records(self):
+        compiler, image, segments, numbers = crossing_case(random.Random(23))
+        golden = golden_matches(segments, compiler.patterns)
+        records = Engine(image).run(segments, dropped={0: numbers})
+        mark = records[0]
+        last = len(segments[0].data) - 1
+        stray = Match(9, 3, 1, 4)
+        bad = {'no uninspected record': [],
+               'two uninspected records': [mark, mark],
+               'rule not zero': [Match(9, 1, 0, last, uninspected=True)],
+               'end not the last byte': [Match(9, 0, 0, last - 1, uninspected=True)],
+               'not a golden record': [mark, stray],
+               'not the last of its segment': [Match(9, 0, 0, last, uninspected=True),
+                                               Match(9, 3, 0, 2)]}
+        for name, records in bad.items():
+            self.assertNotEqual(check_drop_records(segments, golden, records), [], name)
+
+    def test_random_drops(self):
+        rng = random.Random(24)
+        missing = 0
+        for trial in range(60):
+            alphabet = rng.choice([[0, 1], [0x90, 0x91], list(range(256))])
+            compiler, outer = nested_set(rng, alphabet)
+            patterns = [p for p, _ in compiler.patterns] + [outer] * 3
+            segments = random_traffic(rng, patterns, alphabet)
+            image = tables_image(compiler)
+            golden = golden_matches(segments, compiler.patterns)
+            _, traces = Engine(image).run(segments, keep_traces=True)
+            dropped = {}
+            for index, trace in enumerate(traces):
+                if trace.candidates and rng.random() < 0.3:
+                    count = len(trace.candidates)
+                    dropped[index] = rng.sample(range(count), rng.randint(1, count))
+            records = Engine(image).run(segments, dropped=dropped)
+            self.assertEqual(check_drop_records(segments, golden, records), [], 'trial %d' % trial)
+            self.assertEqual(sorted(m.segment for m in records if m.uninspected),
+                             sorted(dropped), 'trial %d' % trial)
+            missing += len(golden) - sum(not m.uninspected for m in records)
+        self.assertGreater(missing, 0)
 
 
 # ----------------------------------------------------------------------------
