@@ -729,6 +729,32 @@ now the latest path. The base builds the lane multiplexers for the lane
 row registers alone, so the netlist ECO may need faster copies or larger
 cells there, which count against the 250 cells.
 
+13.5 Verification
+-----------------
+
+The testbench of ``tb/`` was run unchanged on the base and on both copies
+(``make bench``, ``make eco1-bench``, ``make b0-bench``). The results are
+given in the following table, with rates in payload bytes a cycle.
+
+==========================================  ==========  ==========  ==========
+Result                                      Base        ECO 1       B0
+==========================================  ==========  ==========  ==========
+runs passed                                 12 of 12    12 of 12    11 of 12
+stream run, rate of slice 0 on zero bytes   0.99        2.68        2.68
+stream run, cycles                          28,340      24,611      24,611
+workload run, rate                          26.59       26.59       26.59
+==========================================  ==========  ==========  ==========
+
+Every other run takes the same number of cycles on all three. The
+registers run fails on B0 in its last part, which sets the control bit in
+every slice and sends traffic that the base testbench expects to change
+nothing. There five segments lose candidates and end with an uninspected
+record, and five records of the base are missing, each of a flow with an
+uninspected record. No other record differs. This is drop mode as
+specified, and that part belongs to the B0 testbench, which is still to be
+written from this section and interface section 9. The record rules of
+drop mode are otherwise checked by the reference model's self-test alone.
+
 14 RTL freeze
 =============
 
