@@ -26,6 +26,18 @@ $(BUILD)/top/synth/synth.v: $(STAMPS)/synth-top.sha
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/vt.txt
 
+# The later stepping's slices, from their patched copies of the RTL
+define synth_stepping
+$(BUILD)/slice-$(1)/synth/synth.v: $(BUILD)/$(1)/rtl.applied tools/synth.tcl constraints/slice_func.sdc
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(SYNTHESIS) tools/synth.tcl level=slice out=$$(@D) lanes=$$(LANES) rtl=$(BUILD)/$(1)/rtl > $$(@D)/synth.log 2>&1 \
+	  || { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $$(@D)/synth.log
+endef
+
+$(eval $(call synth_stepping,eco1))
+$(eval $(call synth_stepping,b0))
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
