@@ -23,6 +23,7 @@ BENCH_RUNS  := python3 -c 'import json; print("\n".join(json.load(open("design.j
 # The layout include names its own targets and files. These defaults hold
 # until it is present.
 -include flow/layout.mk
+-include flow/eco.mk
 SLICE_PLACE_TARGET   ?= slice-place
 SLICE_FINAL_TARGET   ?= slice-final
 TOP_FINAL_TARGET     ?= top-final

@@ -1,0 +1,46 @@
+# ==============================================================================
+# eco.mk -- the B0 stepping as changes on the routed slice
+# ==============================================================================
+
+# ECO 1 starts from the routed base slice, and ECO 2 from the routed ECO 1
+# slice, so B0 holds both. Each takes the gate edits that turn the routed
+# netlist before it into one equal to its synthesized RTL.
+ECO_LIBERTY := $(foreach kind,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
+                 $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_TT_*.lib*))))
+ECO_MACROS  := fakeram7_128x64:rd_out fakeram_256x64:rd_out fakeregfile_128x64:rd_out
+ECO_SCRIPTS := flow/eco_netlist.py flow/slice/eco.tcl $(SLICE_SCRIPTS) $(PLACE_ROUTE_HOOKS)
+
+.PHONY: slice-eco1 slice-b0
+
+slice-eco1: $(BUILD)/slice-eco1/layout/final.gds
+slice-b0: $(BUILD)/slice-b0/layout/final.gds
+
+# stepping, start layout folder
+define eco_slice
+$(BUILD)/slice-$(1)/layout/edits.tcl: $(BUILD)/slice-$(1)/synth/synth.v $(BUILD)/$(2)/layout/final.gds flow/eco_netlist.py
+	@mkdir -p $$(@D)
+	python3 flow/eco_netlist.py --base $(BUILD)/$(2)/layout/final.v --changed $$< \
+	  $$(foreach lib,$$(ECO_LIBERTY),--liberty $$(lib)) $$(foreach macro,$$(ECO_MACROS),--macro $$(macro)) \
+	  --prefix $(1) --out $$@ > $$(@D)/edits.log 2>&1 || { tail -20 $$(@D)/edits.log; exit 1; }
+	@tail -1 $$(@D)/edits.log
+
+$(STAMPS)/slice-$(1)-layout.sha: $(BUILD)/slice-$(1)/layout/edits.tcl FORCE
+	$$(call stamp,$(BUILD)/slice-$(1)/layout/edits.tcl $(BUILD)/$(2)/layout/final.odb constraints/slice_func.sdc \
+	  constraints/views/slice_func.sdc $(ECO_SCRIPTS) flow/slice/finish.tcl)
+
+$(BUILD)/slice-$(1)/layout/final.gds: $(STAMPS)/slice-$(1)-layout.sha
+	$$(call layout_stage,flow/slice/eco.tcl,$(BUILD)/slice-$(1)/layout,$$(SLICE_ENV) \
+	  LAYOUT_DIR=$(BUILD)/slice-$(1)/layout LAYOUT_START=$(BUILD)/$(2)/layout/final.odb \
+	  LAYOUT_EDITS=$(BUILD)/slice-$(1)/layout/edits.tcl)
+	$$(call layout_stage,flow/slice/finish.tcl,$(BUILD)/slice-$(1)/layout,$$(SLICE_FINAL_ENV) \
+	  LAYOUT_DIR=$(BUILD)/slice-$(1)/layout LAYOUT_FINAL_VIEWS=$(BUILD)/slice-$(1)/final LAYOUT_CORNER=SS,finish_SS)
+	$$(call layout_stage,flow/slice/finish.tcl,$(BUILD)/slice-$(1)/layout,$$(SLICE_FINAL_ENV) \
+	  LAYOUT_DIR=$(BUILD)/slice-$(1)/layout LAYOUT_FINAL_VIEWS=$(BUILD)/slice-$(1)/final LAYOUT_CORNER=TT,finish_TT)
+	$$(call layout_stage,flow/slice/finish.tcl,$(BUILD)/slice-$(1)/layout,$$(SLICE_FINAL_ENV) \
+	  LAYOUT_DIR=$(BUILD)/slice-$(1)/layout LAYOUT_FINAL_VIEWS=$(BUILD)/slice-$(1)/final LAYOUT_CORNER=FF,finish_FF)
+	$$(call layout_stream,$(BUILD)/slice-$(1)/layout/final.def,$$@)
+	@head -2 $(BUILD)/slice-$(1)/layout/final_SS.rpt
+endef
+
+$(eval $(call eco_slice,eco1,slice))
+$(eval $(call eco_slice,b0,slice-eco1))

@@ -1,0 +1,598 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco_netlist.py -- gate edits that turn a routed base into a changed stepping
+# ==============================================================================
+
+import argparse
+import gzip
+import hashlib
+import re
+import sys
+from pathlib import Path
+
+# Nets are compared by their values over random patterns of the registers,
+# the memories' outputs and the inputs, taken as bit vectors of this width.
+# Two nets with the same values are taken as the same logic. The proof of
+# the edited netlist against the changed RTL then settles it.
+WIDTH = 24576
+MASK = (1 << WIDTH) - 1
+
+REGISTER = re.compile(r"^(DFFHQN|SDFH)")
+CLOCK_GATE = re.compile(r"^ICG")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp)")
+CONSTANT_INPUTS = {"scan_en": 0}
+
+# Logic levels by which a reused base net may be later than the net of the
+# changed netlist that it stands in for
+LEVEL_SLACK = 1.0
+
+
+# ------------------------------------------------------------------------------
+# Liberty functions
+# ------------------------------------------------------------------------------
+
+def read_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for cell, body in re.findall(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)(?=\n\s*cell\s*\(|\Z)", text, re.S):
+            outputs = {}
+            for pin, pin_body in re.findall(r"\n\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s{4}\}", body, re.S):
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+                if re.search(r"direction\s*:\s*output", pin_body) and function:
+                    outputs[pin] = function.group(1)
+            if outputs:
+                functions[cell] = outputs
+    return functions
+
+
+def compile_function(text):
+    expression = text.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expression)
+    return eval(f"lambda v: ({expression}) & MASK", {"MASK": MASK})
+
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+
+class Netlist:
+    def __init__(self, path, functions, macro_outputs):
+        text = Path(path).read_text()
+        self.path = path
+        self.inputs = set()
+        self.outputs = set()
+        for kind, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+            for name in names.split(","):
+                name = name.strip()
+                bits = [name]
+                if width:
+                    high, low = map(int, width[1:-1].split(":"))
+                    bits = [f"{name}[{bit}]" for bit in range(low, high + 1)]
+                (self.inputs if kind == "input" else self.outputs).update(bits)
+        self.aliases = {}
+        for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M):
+            self.aliases[left.lstrip("\\")] = right.lstrip("\\")
+        self.cells = {}
+        for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+            if master in ("module", "input", "output", "wire") or PHYSICAL.match(master):
+                continue
+            pins = {}
+            for pin, nets in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+                pins[pin] = [net.strip().lstrip("\\") for net in nets.strip().strip("{}").split(",") if net.strip()]
+            self.cells[name.lstrip("\\")] = (master, pins)
+        if not self.cells:
+            sys.exit(f"{path}: no cells read")
+        self.functions = functions
+        self.macro_outputs = macro_outputs
+        self.driver = {}
+        self.loads = {}
+        for name, (master, pins) in self.cells.items():
+            for pin, nets in pins.items():
+                for bit, net in enumerate(nets):
+                    if self.is_output(master, pin):
+                        self.driver[net] = (name, pin, bit)
+                    else:
+                        self.loads.setdefault(net, []).append((name, pin, bit))
+
+    def is_output(self, master, pin):
+        if master in self.macro_outputs:
+            return pin in self.macro_outputs[master]
+        if REGISTER.match(master):
+            return pin == "QN"
+        if master.startswith("TIE"):
+            return pin in ("H", "L")
+        if CLOCK_GATE.match(master):
+            return pin == "GCLK"
+        if master not in self.functions:
+            sys.exit(f"{self.path}: no function for {master}")
+        return pin in self.functions[master]
+
+    def is_register(self, name):
+        return REGISTER.match(self.cells[name][0]) is not None
+
+    def is_macro(self, name):
+        return self.cells[name][0] in self.macro_outputs
+
+
+def random_bits(seed, bits):
+    words = bytearray()
+    counter = 0
+    while len(words) * 8 < bits:
+        words += hashlib.sha256(seed + counter.to_bytes(4, "little")).digest()
+        counter += 1
+    return int.from_bytes(words[:bits // 8], "little")
+
+
+def pattern(key):
+    """The same random bits for the same register, memory output or input.
+    A third of the patterns are even, a third sparse (one in sixteen bits
+    set) and a third dense, so that wide decodes and nearly constant nets
+    are seen to switch."""
+    seed = hashlib.sha256(key.encode()).digest()
+    part = WIDTH // 3
+    draws = [random_bits(seed + bytes([index]), part) for index in range(9)]
+    even = draws[0]
+    sparse = draws[1] & draws[2] & draws[3] & draws[4]
+    dense = draws[5] | draws[6] | draws[7] | draws[8]
+    return (even | (sparse << part) | (dense << (2 * part))) & MASK
+
+
+def depths(netlist):
+    """Logic levels of every net from the registers, memories and inputs.
+    Buffers and inverters count half a level."""
+    level = {}
+    for net in netlist.inputs:
+        level[net] = 0.0
+    for net in netlist.driver:
+        if net in level:
+            continue
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in level:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                level[current] = 0.0
+                stack.pop()
+                continue
+            cell = driver[0]
+            master, pins = netlist.cells[cell]
+            if netlist.is_register(cell) or netlist.is_macro(cell) or master.startswith("TIE") \
+                    or CLOCK_GATE.match(master):
+                level[current] = 0.0
+                stack.pop()
+                continue
+            inputs = [n for pin, nets in pins.items() if not netlist.is_output(master, pin) for n in nets]
+            missing = [n for n in inputs if n not in level]
+            if missing:
+                stack.extend(missing)
+                continue
+            step = 0.5 if re.match(r"^(BUF|INV|HB|CKINV|CKBUF)", master) else 1.0
+            for pin, nets in pins.items():
+                if netlist.is_output(master, pin):
+                    for n in nets:
+                        level[n] = step + max((level[i] for i in inputs), default=0.0)
+            stack.pop()
+    return level
+
+
+def register_key(name):
+    return "register " + name
+
+
+def simulate(netlist, compiled):
+    """Values of every net, with registers, memory outputs and inputs free."""
+    values = {}
+    for net in netlist.inputs:
+        values[net] = CONSTANT_INPUTS.get(net, pattern("input " + net)) & MASK if net not in CONSTANT_INPUTS else 0
+    for name, (master, pins) in netlist.cells.items():
+        if netlist.is_register(name):
+            for net in pins.get("QN", []):
+                values[net] = pattern(register_key(name))
+        elif netlist.is_macro(name):
+            for pin, nets in pins.items():
+                if netlist.is_output(master, pin):
+                    for bit, net in enumerate(nets):
+                        values[net] = pattern(f"macro {name}.{pin}[{bit}]")
+        elif master.startswith("TIEHI"):
+            values[pins["H"][0]] = MASK
+        elif master.startswith("TIELO"):
+            values[pins["L"][0]] = 0
+        elif CLOCK_GATE.match(master):
+            values[pins["GCLK"][0]] = 0
+
+    def value(net):
+        constant = re.match(r"^1'b([01])$", net)
+        if constant:
+            values[net] = MASK if constant.group(1) == "1" else 0
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if current not in netlist.driver:
+                values[current] = 0
+                stack.pop()
+                continue
+            cell, out_pin, bit = netlist.driver[current]
+            master, pins = netlist.cells[cell]
+            missing = [n for pin, nets in pins.items() if not netlist.is_output(master, pin)
+                       for n in nets if n not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            inputs = {pin: values[nets[0]] for pin, nets in pins.items()
+                      if not netlist.is_output(master, pin) and nets}
+            for pin, nets in pins.items():
+                if netlist.is_output(master, pin) and nets:
+                    values[nets[0]] = compiled[master][pin](inputs)
+            stack.pop()
+        return values[net]
+
+    for net in list(netlist.driver):
+        value(net)
+    for net in netlist.loads:
+        value(net)
+    return values
+
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+def sinks(netlist):
+    """Every data input of a register, memory or output port, by a name that
+    both netlists share."""
+    found = {}
+    for name, (master, pins) in netlist.cells.items():
+        if netlist.is_register(name):
+            found[(name, "D", 0)] = pins["D"][0]
+        elif netlist.is_macro(name):
+            for pin, nets in pins.items():
+                if not netlist.is_output(master, pin) and pin not in ("clk", "CLK"):
+                    for bit, net in enumerate(nets):
+                        found[(name, pin, bit)] = net
+        elif CLOCK_GATE.match(master):
+            found[(name, "ENA", 0)] = pins["ENA"][0]
+    # The scan outputs follow the chains, which the layout stitches.
+    for port in netlist.outputs:
+        if not port.startswith("scan_out"):
+            found[("port", port, 0)] = netlist.aliases.get(port, port)
+    return found
+
+
+def evaluate(netlist, compiled, cell, values):
+    """The output values of one cell from the values of its inputs."""
+    master, pins = netlist.cells[cell]
+    if netlist.is_register(cell) or netlist.is_macro(cell) or master.startswith("TIE") or CLOCK_GATE.match(master):
+        return {}
+    inputs = {pin: values.get(nets[0], 0) for pin, nets in pins.items()
+              if not netlist.is_output(master, pin) and nets}
+    return {nets[0]: compiled[master][pin](inputs) for pin, nets in pins.items()
+            if netlist.is_output(master, pin) and nets}
+
+
+def propagate(netlist, compiled, values, changes):
+    """Values after the given nets take new values, as an overlay."""
+    overlay = dict(changes)
+    view = _View(values, overlay)
+    queue = list(changes)
+    while queue:
+        net = queue.pop()
+        for cell, pin, bit in netlist.loads.get(net, []):
+            for out, value in evaluate(netlist, compiled, cell, view).items():
+                if view.get(out) != value:
+                    overlay[out] = value
+                    queue.append(out)
+    return overlay
+
+
+class _View(dict):
+    """Overlay values on top of the base values without copying them."""
+
+    def __init__(self, base, overlay):
+        super().__init__()
+        self.base_values = base
+        self.overlay = overlay
+
+    def get(self, key, default=None):
+        if key in self.overlay:
+            return self.overlay[key]
+        return self.base_values.get(key, default)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="routed base netlist")
+    parser.add_argument("--changed", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--macro", action="append", default=[], help="MASTER:PIN,PIN outputs of a macro")
+    parser.add_argument("--prefix", required=True, help="name prefix of added cells and nets")
+    parser.add_argument("--out", required=True, help="edits as a Tcl file")
+    args = parser.parse_args()
+
+    functions = read_functions(args.liberty)
+    compiled = {master: {pin: compile_function(text) for pin, text in outputs.items()}
+                for master, outputs in functions.items()}
+    macro_outputs = {}
+    for entry in args.macro:
+        master, pins = entry.split(":")
+        macro_outputs[master] = set(pins.split(","))
+
+    base = Netlist(args.base, functions, macro_outputs)
+    changed = Netlist(args.changed, functions, macro_outputs)
+    values = simulate(base, compiled)
+    changed_values = simulate(changed, compiled)
+    base_level = depths(base)
+    changed_level = depths(changed)
+
+    new_registers = [name for name in changed.cells if changed.is_register(name) and name not in base.cells]
+    targets = {}
+    sink_nets = {}
+    for key, net in sinks(changed).items():
+        if key[0] in new_registers:
+            continue
+        targets[key] = changed_values[net]
+    for key, net in sinks(base).items():
+        sink_nets[key] = net
+    for key in targets:
+        if key not in sink_nets:
+            sys.exit(f"sink {key} of the changed netlist is not in the base")
+
+    def wrong_sinks(view):
+        return {key for key, target in targets.items() if view.get(sink_nets[key]) != target}
+
+    # ------------------------------------------------------------------
+    # Added logic, built from the changed netlist on base nets
+    # ------------------------------------------------------------------
+
+    added = {}
+    made = {}
+    counter = [0]
+
+    def new_name(kind):
+        counter[0] += 1
+        return f"{args.prefix}_{kind}_{counter[0]}"
+
+    def by_value_table():
+        table = {}
+        for net, value in values.items():
+            if (net in base.driver or net in base.inputs) and net not in CONSTANT_INPUTS:
+                if value not in table or base_level.get(net, 0.0) < base_level.get(table[value], 0.0):
+                    table[value] = net
+        return table
+
+    # A base net stands in for a net of the changed netlist only if it is
+    # not later in logic levels, so that the added logic keeps the changed
+    # netlist's depth.
+    def usable(net, base_net):
+        return base_level.get(base_net, 0.0) <= changed_level.get(net, 0.0) + LEVEL_SLACK
+
+    table = [by_value_table()]
+
+    def add_cell(name, master, connections):
+        added[name] = (master, connections)
+        base.cells[name] = (master, {pin: [net] for pin, net in connections.items() if isinstance(net, str)})
+        for pin, net in connections.items():
+            if not isinstance(net, str):
+                continue
+            if base.is_output(master, pin):
+                base.driver[net] = (name, pin, 0)
+            else:
+                base.loads.setdefault(net, []).append((name, pin, 0))
+
+    def realize(net):
+        """A net of the edited base that carries the changed netlist's net."""
+        if net in made:
+            return made[net]
+        value = changed_values[net]
+        driver = changed.driver.get(net)
+        # A net that stays constant over every pattern takes a tie cell,
+        # never a base net that only seldom switches.
+        if value in (0, MASK):
+            out = new_name("net")
+            master = "TIEHIx1_ASAP7_75t_R" if value else "TIELOx1_ASAP7_75t_R"
+            add_cell(new_name("cell"), master, {("H" if value else "L"): out})
+            values[out] = value
+            made[net] = out
+            return out
+        if value in table[0] and (driver is None or usable(net, table[0][value])):
+            made[net] = table[0][value]
+            return made[net]
+        inverse = ~value & MASK
+        if inverse in table[0] and (driver is None or not changed.cells[driver[0]][0].startswith("INV")) \
+                and (driver is None or usable(net, table[0][inverse])):
+            out = new_name("net")
+            add_cell(new_name("cell"), "INVx1_ASAP7_75t_R", {"A": table[0][inverse], "Y": out})
+            values[out] = value
+            made[net] = out
+            return out
+        if driver is None:
+            sys.exit(f"net {net} of the changed netlist has no driver and no match in the base")
+        cell, out_pin, bit = driver
+        master, pins = changed.cells[cell]
+        out = new_name("net")
+        made[net] = out
+        values[out] = value
+        if cell in new_registers:
+            add_cell(cell, master, {"QN": out})
+            data = realize(pins["D"][0])
+            base.cells[cell][1]["D"] = [data]
+            base.loads.setdefault(data, []).append((cell, "D", 0))
+            added[cell][1]["D"] = data
+            shared = [load for load, pin, _ in changed.loads.get(pins["CLK"][0], [])
+                      if pin == "CLK" and load in base.cells and load not in added]
+            if not shared:
+                sys.exit(f"no base register shares the clock of {cell}")
+            added[cell][1]["CLK"] = base.cells[shared[0]][1]["CLK"][0]
+            added[cell][1]["near"] = shared[0]
+            return out
+        connections = {}
+        for pin, nets in pins.items():
+            if changed.is_output(master, pin):
+                if pin == out_pin:
+                    connections[pin] = out
+            else:
+                connections[pin] = realize(nets[0])
+        add_cell(new_name("cell"), master, connections)
+        return out
+
+    def move_loads(net, new_net, only=None):
+        moved_here = []
+        for load in list(base.loads.get(net, [])):
+            if only is not None and load not in only:
+                continue
+            base.loads[net].remove(load)
+            base.loads.setdefault(new_net, []).append(load)
+            cell, pin, bit = load
+            base.cells[cell][1][pin][bit] = new_net
+            if cell in added:
+                added[cell][1][pin] = new_net
+            else:
+                moved.append((cell, pin, bit, new_net))
+            moved_here.append(load)
+        return moved_here
+
+    moved = []
+    wrong = wrong_sinks(_View(values, {}))
+    print(f"eco: {len(targets)} sinks, {len(wrong)} differ from the changed netlist")
+
+    # ------------------------------------------------------------------
+    # Substitutions at the earliest differing nets
+    # ------------------------------------------------------------------
+
+    # A base net that the fan-in of a differing sink holds is replaced by a
+    # net of the changed netlist whose values lie nearest to it, where that
+    # mends sinks and breaks none.
+    def fan_in(nets):
+        seen = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = base.driver.get(net)
+            if driver is None:
+                continue
+            cell = driver[0]
+            master, pins = base.cells[cell]
+            if base.is_register(cell) or base.is_macro(cell):
+                continue
+            for pin, nets2 in pins.items():
+                if not base.is_output(master, pin):
+                    stack.extend(nets2)
+        return seen
+
+    def cost(net, seen):
+        """Cells that building a net of the changed netlist would add."""
+        value = changed_values.get(net)
+        if net in seen or net in made or (value in table[0] and usable(net, table[0][value])):
+            return 0
+        seen.add(net)
+        driver = changed.driver.get(net)
+        if driver is None or driver[0] in new_registers:
+            return 1
+        master, pins = changed.cells[driver[0]]
+        return 1 + sum(cost(n, seen) for pin, nets in pins.items()
+                       if not changed.is_output(master, pin) for n in nets)
+
+    new_nets = [net for net, value in changed_values.items()
+                if net in changed.driver and value not in table[0] and (~value & MASK) not in table[0]]
+    rounds = 0
+    while wrong and rounds < 400:
+        rounds += 1
+        candidates = [net for net in fan_in(sink_nets[key] for key in wrong)
+                      if net in base.driver and not base.is_register(base.driver[net][0])
+                      and not base.is_macro(base.driver[net][0])]
+        priced = sorted((cost(net, set()), net) for net in new_nets)
+        best = None
+        for price, new in priced:
+            if best is not None and price > 2 * best[4] + 2:
+                break
+            target = changed_values[new]
+            ranked = sorted(candidates, key=lambda net: (values[net] ^ target).bit_count())[:3]
+            for net in ranked:
+                if (values[net] ^ target).bit_count() > WIDTH // 4:
+                    continue
+                overlay = propagate(base, compiled, values, {net: target})
+                view = _View(values, overlay)
+                now_wrong = {key for key in targets
+                             if sink_nets[key] in overlay and view.get(sink_nets[key]) != targets[key]}
+                was_wrong = {key for key in wrong if sink_nets[key] in overlay}
+                fixed = was_wrong - now_wrong
+                broken = now_wrong - was_wrong
+                if fixed and not broken:
+                    score = len(fixed) / (1 + price)
+                    if best is None or score > best[0]:
+                        best = (score, net, new, overlay, price, len(fixed))
+        if best is None:
+            break
+        score, net, new, overlay, price, count = best
+        built = realize(new)
+        move_loads(net, built)
+        values.update(overlay)
+        values[built] = changed_values[new]
+        table[0] = by_value_table()
+        new_nets = [n for n in new_nets if changed_values[n] not in table[0]]
+        wrong = wrong_sinks(_View(values, {}))
+        print(f"eco: round {rounds}: {net} takes {new}, {count} sinks mended, {len(wrong)} left, "
+              f"{len(added)} cells added so far", flush=True)
+
+    # Sinks that no substitution mends take the changed netlist's logic
+    for key in sorted(wrong):
+        cell, pin, bit = key
+        built = realize(changed.aliases.get(pin, pin) if cell == "port" else changed.cells[cell][1][pin][bit])
+        if cell == "port":
+            moved.append(("port", pin, 0, built))
+        else:
+            move_loads(sink_nets[key], built, only=[key])
+        print(f"eco: {key} rebuilt from the changed netlist")
+
+    # Base cells whose outputs drive nothing after the edits
+    removed = []
+    changed_any = True
+    while changed_any:
+        changed_any = False
+        for cell, (master, pins) in list(base.cells.items()):
+            if cell in added or cell in removed or base.is_register(cell) or base.is_macro(cell) \
+                    or CLOCK_GATE.match(master) or master.startswith("TIE"):
+                continue
+            outputs = [net for pin, nets in pins.items() if base.is_output(master, pin) for net in nets]
+            if outputs and all(not base.loads.get(net) and net not in base.outputs
+                               and net not in base.aliases.values() for net in outputs):
+                removed.append(cell)
+                for pin, nets in pins.items():
+                    if not base.is_output(master, pin):
+                        for net in nets:
+                            base.loads[net] = [load for load in base.loads.get(net, []) if load[0] != cell]
+                changed_any = True
+
+    lines = [f"# Generated by flow/eco_netlist.py from {Path(args.base).name} and {Path(args.changed).name}; do not edit.",
+             f"# {len(added)} cells added, {len(moved)} pins moved"]
+    for name, (master, connections) in sorted(added.items()):
+        pins = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(connections.items()) if pin != "near")
+        lines.append(f"eco_add {{{name}}} {master} {{{pins}}} {{{connections.get('near', '')}}}")
+    for cell, pin, bit, net in moved:
+        if cell == "port":
+            lines.append(f"eco_port {{{pin}}} {{{net}}}")
+        else:
+            width = len(base.cells[cell][1][pin])
+            name = f"{pin}[{width - 1 - bit}]" if width > 1 else pin
+            lines.append(f"eco_move {{{cell}}} {{{name}}} {{{net}}}")
+    # Gates that the change leaves without loads stay in place as spare
+    # gates, so the start's placement is kept whole.
+    lines.append(f"# {len(removed)} gates left without loads stay as spares")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"eco: {len(added)} cells added ({len([c for c in added if c in new_registers])} registers), "
+          f"{len(moved)} pins moved, {len(removed)} gates left without loads")
+
+
+if __name__ == "__main__":
+    main()
