@@ -279,12 +279,13 @@ rec_*        ``rec_valid`` can stay high for up to six        no effect
              cycles is complete. Every record not yet taken
              is dropped.
 reg_*        An access still open is performed again after    ``reg_ack`` falls at the first ``reg_clk``
-             the clear and acknowledged once. An access       edge that samples ``reg_rst_n`` low and
-             that the core finished just before the reset     ``reg_rdata`` reads zero from the next edge. An
-             can still be acknowledged, with its data, up     open access is performed at most once and is
-             to three ``reg_clk`` cycles after ``rst_n``      not acknowledged, so the requester repeats it.
-             falls, and is not repeated. A new request
-             waits until the clear ends.
+             the clear and acknowledged once. An access that  edge that samples ``reg_rst_n`` low and
+             the core finished just before the reset can      ``reg_rdata`` reads zero from the next edge. An
+             still be acknowledged, with its data, at one of  open access is performed at most once and is
+             the first three ``reg_clk`` edges after the      not acknowledged, so the requester repeats it.
+             first ``clk`` edge that samples ``rst_n`` low,
+             and is not repeated. A new request waits until
+             the clear ends.
 registers    STATUS, BEATS, RECORDS, SCRATCH, control and     no effect
              candidates are cleared.
 contexts     All 2,048 contexts are cleared to zero and       no effect

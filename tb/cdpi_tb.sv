@@ -104,6 +104,7 @@ module cdpi_tb;
     .rec_data      (rec_data),
     .reg_req       (reg_req),
     .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
     .violations    (violations)
   );
 
@@ -961,9 +962,12 @@ module cdpi_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    if (!rst_n) begin
+    // A record taken at an edge up to RECORD_CYCLES after the first one
+    // that samples rst_n low is still checked, and the model is reset at
+    // the edge after. The count runs on after a shorter reset pulse.
+    if (!rst_n || (core_reset_cycles > 0 && core_reset_cycles < protocol.RECORD_CYCLES + 2)) begin
       core_reset_cycles++;
-      if (core_reset_cycles == protocol.RESET_REACH) begin
+      if (core_reset_cycles == protocol.RECORD_CYCLES + 2) begin
         model_core_reset();
         drop_open_segments();
       end
@@ -997,7 +1001,7 @@ module cdpi_tb;
       model_beat(pl_flow, pl_sof, pl_eof, pl_new, pl_bytes, pl_data);
     end
 
-    if (rec_valid && rec_ready && core_reset_cycles < protocol.RESET_REACH) begin
+    if (rec_valid && rec_ready && core_reset_cycles < protocol.RECORD_CYCLES + 2) begin
       last_activity = cycle;
       check_record(rec_data);
     end
@@ -1926,6 +1930,87 @@ module cdpi_tb;
     check_counters();
   endtask
 
+  // A beat driven in the cycle in which rst_n rises, while pl_ready is still
+  // low for the context clear, must be taken at the first edge that sees
+  // its ready bit high.
+  task automatic offer_after_reset(int salt);
+    Segment segment;
+    int     pattern;
+    int     slice;
+    int     index;
+    longint released;
+    pattern = shortest_pattern();
+    slice   = salt % 4;
+    segment = new_segment(flow_in_slice(slice, 1700 + salt), 1'b1, 0);
+    add_random(segment, random_range(0, 32 - pattern_length[pattern]));
+    add_pattern(segment, pattern, 0, pattern_length[pattern]);
+    index = add_beat(segment.flow, 1'b1, 1'b1, 1'b1, segment.data.size() - 1, pack_segment(segment, 0));
+
+    @(posedge rst_n);
+    released = cycle;
+    offer    = index;
+    pl_valid = 1'b1;
+    pl_data  = beat_data[index];
+    pl_flow  = beat_control[index][10:0];
+    pl_bytes = beat_control[index][15:11];
+    pl_sof   = 1'b1;
+    pl_eof   = 1'b1;
+    pl_new   = 1'b1;
+
+    while (!pl_ready[slice]) begin
+      @(negedge clk);
+    end
+    @(posedge clk);
+    #0.1;
+    if (!offer_taken) begin
+      fail($sformatf("a beat offered as rst_n rose was not taken when pl_ready[%0d] rose", slice));
+    end
+    $display("%s: beat offered as rst_n rose taken %0d cycles later", test, cycle - released);
+  endtask
+
+  // rst_n falls in every clk cycle of a window across the end of a register
+  // access, for one to three cycles, so that the acknowledge comes before the
+  // reset, at one of the reg_clk edges that the interface allows after it,
+  // or once after the clear.
+  task automatic sweep_reset_over_access(int row);
+    int before_reset;
+    int after_clear;
+    int at_edge [4];
+    before_reset = 0;
+    after_clear  = 0;
+    at_edge      = '{0, 0, 0, 0};
+
+    for (int offset = 12; offset < 44; offset++) begin
+      protocol.late_ack_edge = 0;
+      fork
+        begin
+          wait (reg_req);
+          repeat (offset) @(posedge clk);
+          pulse_core_reset(1 + offset % 3);
+        end
+        begin
+          if (offset % 2 == 0) begin
+            expect_register(16'h0000, "ID read across a core reset");
+          end else begin
+            expect_register(slice_address(3, row), "row read across a core reset");
+          end
+        end
+      join
+      if (protocol.ack_rose_at <= protocol.core_reset_at) begin
+        before_reset++;
+      end else if (protocol.late_ack_edge > 0 && protocol.late_ack_edge <= protocol.ACK_EDGES) begin
+        at_edge[protocol.late_ack_edge]++;
+      end else begin
+        after_clear++;
+      end
+    end
+    $display("%s: 32 core resets across an access: acknowledged before the reset %0d, at reg_clk edge 1, 2, 3 after it %0d, %0d, %0d, after the clear %0d",
+             test, before_reset, at_edge[1], at_edge[2], at_edge[3], after_clear);
+    if (before_reset == 0 || at_edge[1] + at_edge[2] + at_edge[3] == 0 || after_clear == 0) begin
+      fail("the resets did not place the acknowledge before the reset, inside it and after the clear");
+    end
+  endtask
+
   // Each reset alone in mid-traffic, with a register access at its end
   task automatic test_resets();
     logic [63:0] data;
@@ -1953,6 +2038,13 @@ module cdpi_tb;
       queue_plan();
       sender_on = 1'b1;
       repeat (random_range(300, 1500)) @(posedge clk);
+
+      // records wait at the port as rst_n falls, held in trials 0 and 2 and
+      // taken in about every other cycle in trials 1 and 3
+      sink_mode    = (trial % 2 == 0) ? SINK_HOLD : SINK_RANDOM;
+      sink_percent = 50;
+      repeat (200) @(posedge clk);
+
       value = {32'h1234_0000 + 32'(trial), 32'(random_word())} & 64'h7FFF_FFFF_7FFF_FFFF;
       fork
         begin
@@ -1976,14 +2068,29 @@ module cdpi_tb;
             end
           endcase
         end
+        begin
+          if (trial >= 2) begin
+            offer_after_reset(trial);
+          end
+        end
       join
+      sink_mode = SINK_ALWAYS;
+      $display("%s: rec_valid high for %0d cycles into the core reset", test, protocol.record_reach);
+      if (trial % 2 == 0 && protocol.record_reach != protocol.RECORD_CYCLES) begin
+        fail($sformatf("rec_valid was high for %0d cycles into the reset with records held, not %0d",
+                       protocol.record_reach, protocol.RECORD_CYCLES));
+      end
       expect_register(slice_address(0, row), "row after a core reset");
       expect_register(slice_address(3, row), "row after a core reset");
       send_and_drain(8000);
       check_counters();
     end
+    sweep_reset_over_access(row);
+    check_counters();
 
-    for (int trial = 0; trial < 6; trial++) begin
+    // The last trial resets while reg_ack is high, so that the acknowledge
+    // must fall at the first edge.
+    for (int trial = 0; trial < 7; trial++) begin
       plan_traffic(8, 1500, 20, 300, 30, 120, 50, random_range(0, 2047));
       queue_plan();
       sender_on = 1'b1;
@@ -1994,8 +2101,12 @@ module cdpi_tb;
       fork
         register_access(trial % 2 == 0, slice_address(trial % 4, row), value, data, done);
         begin
-          @(posedge reg_clk);
-          repeat (random_range(0, 6)) @(posedge reg_clk);
+          if (trial == 6) begin
+            wait (reg_ack);
+          end else begin
+            @(posedge reg_clk);
+            repeat (random_range(0, 6)) @(posedge reg_clk);
+          end
           @(negedge reg_clk);
           reg_rst_n = 1'b0;
         end
