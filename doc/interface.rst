@@ -333,12 +333,12 @@ Table write against lookup       The access takes the signature banks in a cycle
                                  starts. A lookup started after the write's cycle sees the new row and
                                  one started before sees the old row. A transition or rule table
                                  access is made between two walk steps, and later steps see the new
-                                 row.
+                                 row. Section 7.1 states which beats at the payload port fall on
+                                 each side.
 Table write during traffic       Lookups pause for one or two cycles and walks for a few. Records
-                                 follow the contents that each lookup and step saw, so a pattern set
-                                 whose records are checked is loaded while its slices have no segment
-                                 open. A signature access waits while the slice's lookup is held by a
-                                 full candidate queue, which can last as long as ``rec_ready`` is low.
+                                 follow the rows that each lookup and step saw (section 7.1). A
+                                 signature access waits while the slice's lookup is held by a full
+                                 candidate queue, which can last as long as ``rec_ready`` is low.
 Counter read during traffic      BEATS, RECORDS and candidates are sampled once during the access.
                                  The value read lies between the counts at the rise of ``reg_req``
                                  and at the rise of ``reg_ack``. A STATUS flag set in the cycle of a
@@ -367,6 +367,48 @@ Broadcast write                  Written to all four slices and acknowledged whe
                                  finished. Slice k is written one cycle after slice k-1, so lookups in
                                  different slices during the write can see different rows.
 ===============================  =====================================================================
+
+7.1 Table writes during traffic
+-------------------------------
+
+A table write reaches each slice that it writes as one access between two
+lookups of the slice (signature banks) or between two walk steps
+(transition store and rule table). Every lookup or step of the slice before
+that point sees the old row and every one after it sees the new row, so a
+slice changes over once, in its own lookup or walk order. A broadcast write
+places the point in each slice separately.
+
+At the ports the point is bounded by the beats of the slice, counted as
+they move at the payload port. Beats that the top drops (section 2.2) are
+not counted. The bounds are given in the following table, and the order is
+free for the beats between them.
+
+=============================  ===================================  ===================================
+Table                          Old row                              New row
+=============================  ===================================  ===================================
+Signature banks                lookups of every beat that the       lookups of every beat taken after
+                               slice took before its last ten       ``reg_ack`` rises
+                               beats ahead of the rise of
+                               ``reg_req``
+Transition store, rule table   steps for every byte of a beat that  steps for every byte of a beat
+                               the slice took before its last 260   taken after ``reg_ack`` rises
+                               beats ahead of the rise of
+                               ``reg_req``
+=============================  ===================================  ===================================
+
+The ten beats are the four input buffer beats and six slice beats in the
+prefilter stages, which is all that a slice can hold ahead of its lookup.
+The 260 beats are the 256 words of the history ring and the four input
+buffer beats. A step never reads a word that the ring may overwrite, and
+every beat fills at least one word. Both bounds hold while the slice is
+stalled, because a stalled slice takes no more beats.
+
+A block end is looked up with the beat that holds the last byte of the
+first window that selects it. For the key block of a pattern occurrence
+that byte lies inside the occurrence, so an occurrence whose bytes were all
+taken after ``reg_ack`` rose is looked up in the new row. Its record also
+needs the step at its last byte, which is bounded by the second row of the
+table.
 
 8 Slice partition ports
 =======================

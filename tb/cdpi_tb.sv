@@ -399,6 +399,9 @@ module cdpi_tb;
     end
     row   = slice_table[slice][{2'b00, print[2:0], print[9:3]}];
     entry = print[10] ? row[63:32] : row[31:0];
+    if (track_on && print == key_print) begin
+      note_key_lookup(flow, slice, entry[31] && entry[30:15] == print[26:11]);
+    end
     if (entry[31] && entry[30:15] == print[26:11]) begin
       candidates[slice]++;
       lookups_hit++;
@@ -471,6 +474,9 @@ module cdpi_tb;
         end
       end
     end
+    if (track_on) begin
+      note_tracked_end(flow, slice, index, position);
+    end
   endfunction
 
   function automatic void model_beat(logic [10:0] flow, bit sof, bit eof, bit is_new,
@@ -479,6 +485,7 @@ module cdpi_tb;
     int count;
     slice = slice_of(flow);
     beats_since_reset++;
+    slice_beats[slice]++;
 
     // sender rules
     if (sof) begin
@@ -533,6 +540,10 @@ module cdpi_tb;
     end
     if (record[63:41] != 23'b0) begin
       fail($sformatf("record %s: reserved bits set", record_text(record)));
+    end
+    if (track_on && (record[22:11] == pattern_rule[track_key] || record[22:11] == pattern_rule[track_step])) begin
+      note_tracked_record(record);
+      return;
     end
 
     // in order within a flow; a skipped record is reported as missing
@@ -1433,6 +1444,486 @@ module cdpi_tb;
   endfunction
 
   // ==========================================================================
+  // Table writes during traffic
+  // ==========================================================================
+
+  // A write is judged against beats of its slice counted at the rise of
+  // reg_req and of reg_ack. The lookups of the last LOOKUP_WINDOW_BEATS
+  // beats before reg_req rises, and the walk steps of the last
+  // STEP_WINDOW_BEATS, may see either row (interface description, section
+  // 7.1).
+  localparam int LOOKUP_WINDOW_BEATS = 10;
+  localparam int STEP_WINDOW_BEATS   = 260;
+
+  // +lookup_window and +step_window narrow the windows. No run sets them.
+  // They show that the check fails when a window is narrower than the
+  // engine needs.
+  int lookup_window;
+  int step_window;
+
+  initial begin
+    lookup_window = LOOKUP_WINDOW_BEATS;
+    step_window   = STEP_WINDOW_BEATS;
+    void'($value$plusargs("lookup_window=%d", lookup_window));
+    void'($value$plusargs("step_window=%d", step_window));
+  end
+
+  class TableWrite;
+    bit     signature;
+    bit     reaches [4];
+    bit     valid;
+    longint requested [4];
+    longint acknowledged [4];
+  endclass
+
+  class Occurrence;
+    int     flow;
+    int     slice;
+    int     position;
+    bit     signature;
+    longint beat;
+    bit     model_hit;
+    bit     seen;
+  endclass
+
+  longint      slice_beats [4];
+  longint      beats_at_request [4];
+  longint      beats_at_ack [4];
+  bit          track_on;
+  int          track_key;
+  int          track_step;
+  logic [26:0] key_print;
+  longint      key_beat [2048];
+  bit          key_hit [2048];
+  TableWrite   table_writes [$];
+  Occurrence   occurrences [$];
+
+  initial begin
+    track_on = 1'b0;
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_beats[slice] = 0;
+    end
+  end
+
+  always @(posedge reg_req) begin
+    beats_at_request = slice_beats;
+  end
+
+  always @(posedge reg_ack) begin
+    beats_at_ack = slice_beats;
+  end
+
+  // Fingerprint of a pattern's key block (e1, e2], from its own windows
+  function automatic logic [26:0] key_block_print(int pattern);
+    logic [11:0] hashes [64];
+    logic [11:0] previous_byte;
+    logic [11:0] current_byte;
+    logic [12:0] lowest;
+    logic [26:0] print;
+    logic [26:0] spread;
+    logic [26:0] byte_value;
+    int          selections [$];
+    int          chosen;
+    int          length;
+    length = pattern_length[pattern];
+    for (int j = 1; j < length; j++) begin
+      previous_byte = 12'(pattern_bytes[pattern][8 * (j - 1) +: 8]);
+      current_byte  = 12'(pattern_bytes[pattern][8 * j +: 8]);
+      hashes[j] = ((previous_byte << 4) ^ current_byte ^ (current_byte << 8) ^ (previous_byte >> 2) ^ (current_byte << 5)) & 12'hFFF;
+    end
+    for (int last = 8; last < length; last++) begin
+      lowest = 13'h1000;
+      chosen = last;
+      for (int j = last - 7; j <= last; j++) begin
+        if ({1'b0, hashes[j]} <= lowest) begin
+          lowest = {1'b0, hashes[j]};
+          chosen = j;
+        end
+      end
+      if (selections.size() == 0 || selections[$] != chosen) begin
+        selections.push_back(chosen);
+      end
+    end
+
+    print = 27'(27'h13A5C7 * (selections[1] - selections[0]));
+    for (int j = 0; j < selections[1] - selections[0]; j++) begin
+      byte_value = 27'(pattern_bytes[pattern][8 * (selections[1] - j) +: 8]);
+      spread     = byte_value ^ (byte_value << 9) ^ (byte_value << 19);
+      print      = print ^ rotate27(spread, (7 * j) % 27);
+    end
+    return print;
+  endfunction
+
+  function automatic void note_key_lookup(int flow, int slice, bit hit);
+    key_beat[flow] = slice_beats[slice] - 1;
+    key_hit[flow]  = hit;
+  endfunction
+
+  function automatic void note_tracked_end(int flow, int slice, int index, int position);
+    int        pattern;
+    int        length;
+    bit        same;
+    Occurrence occurrence;
+    for (int pick = 0; pick < 2; pick++) begin
+      pattern = (pick == 0) ? track_key : track_step;
+      length  = pattern_length[pattern];
+      same    = (index + 1 >= length);
+      for (int m = 0; m < length && same; m++) begin
+        if (history[flow][(index - length + 1 + m) & 63] != pattern_bytes[pattern][8 * m +: 8]) begin
+          same = 1'b0;
+        end
+      end
+      if (same) begin
+        occurrence           = new;
+        occurrence.flow      = flow;
+        occurrence.slice     = slice;
+        occurrence.position  = position;
+        occurrence.signature = (pick == 0);
+        occurrence.seen      = 1'b0;
+        occurrence.model_hit = 1'b0;
+        occurrence.beat      = slice_beats[slice] - 1;
+        if (pick == 0) begin
+          if (key_beat[flow] < 0) begin
+            fail($sformatf("flow %0d end %0d: the bench saw no lookup of the key block", flow, position));
+          end
+          occurrence.beat      = key_beat[flow];
+          occurrence.model_hit = key_hit[flow];
+          key_beat[flow]       = -1;
+        end
+        occurrences.push_back(occurrence);
+      end
+    end
+  endfunction
+
+  function automatic void note_tracked_record(logic [63:0] record);
+    bit signature;
+    signature = (record[22:11] == pattern_rule[track_key]);
+    foreach (occurrences[i]) begin
+      if (!occurrences[i].seen && occurrences[i].signature == signature &&
+          occurrences[i].flow == int'(record[10:0]) && occurrences[i].position == int'(record[38:23])) begin
+        occurrences[i].seen = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("record %s matches no occurrence of the tracked patterns", record_text(record)));
+  endfunction
+
+  // The patterns under test leave the model's own search while they are
+  // tracked, and go back in its length order afterwards.
+  function automatic void set_tracked(bit on, int key, int step);
+    track_key  = key;
+    track_step = step;
+    track_on   = on;
+    for (int b = 0; b < 256; b++) begin
+      for (int k = pattern_by_last_byte[b].size() - 1; k >= 0; k--) begin
+        if (pattern_by_last_byte[b][k] == key || pattern_by_last_byte[b][k] == step) begin
+          pattern_by_last_byte[b].delete(k);
+        end
+      end
+    end
+    if (!on) begin
+      add_by_last_byte(key);
+      add_by_last_byte(step);
+    end
+    for (int flow = 0; flow < 2048; flow++) begin
+      key_beat[flow] = -1;
+    end
+    table_writes.delete();
+    occurrences.delete();
+  endfunction
+
+  // Random payload with whole occurrences at least 80 bytes apart and away
+  // from both segment ends, so that each one is reported only by the walk
+  // of its own key block and only one step decides its last transition. A
+  // record names its flow and end position but not its segment, so no two
+  // tracked occurrences of one pattern in one flow end at the same position.
+  function automatic void plan_tracked(int flows, int rounds);
+    Segment segment;
+    int     pattern;
+    int     pick;
+    bit     used_end [2][1024];
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int f = 0; f < flows; f++) begin
+        for (int position = 0; position < 1024; position++) begin
+          used_end[0][position] = 1'b0;
+          used_end[1][position] = 1'b0;
+        end
+        for (int round = 0; round < rounds; round++) begin
+          segment = new_segment(flow_in_slice(slice, 1400 + 16 * slice + f), round == 0, round);
+          add_random(segment, random_range(24, 40));
+          repeat (random_range(2, 4)) begin
+            pick    = random_range(0, 9);
+            pattern = (pick < 4) ? track_key : (pick < 8) ? track_step : random_range(0, pattern_count - 1);
+            if (pattern == track_key || pattern == track_step) begin
+              while (used_end[pattern == track_step][segment.data.size() + pattern_length[pattern] - 1]) begin
+                add_random(segment, 1);
+              end
+              used_end[pattern == track_step][segment.data.size() + pattern_length[pattern] - 1] = 1'b1;
+            end
+            add_pattern(segment, pattern, 0, pattern_length[pattern]);
+            add_random(segment, random_range(80, 120));
+          end
+          add_random(segment, random_range(0, 10));
+          plan.push_back(segment);
+        end
+      end
+    end
+  endfunction
+
+  // One write of the row that holds a tracked entry, with that entry's
+  // valid bit set as given, to one slice or to all four (slice 4)
+  task automatic write_tracked(bit signature, logic [11:0] local_address, int half, int slice, bit valid);
+    TableWrite   entry;
+    logic [63:0] data;
+    data = slice_table[(slice < 4) ? slice : 0][local_address];
+    data[32 * half + 31] = valid;
+    write_register((slice < 4) ? slice_address(slice, local_address) : broadcast_address(local_address), data);
+
+    entry           = new;
+    entry.signature = signature;
+    entry.valid     = valid;
+    for (int k = 0; k < 4; k++) begin
+      entry.reaches[k]      = (slice == 4) || (slice == k);
+      entry.requested[k]    = beats_at_request[k];
+      entry.acknowledged[k] = beats_at_ack[k];
+    end
+    table_writes.push_back(entry);
+  endtask
+
+  // Each occurrence is held to the rows that its lookup or its last step
+  // may have seen: the row after the last write acknowledged before its
+  // beat and after every write whose window holds the beat. Across the
+  // occurrences of one slice the writes seen may only grow.
+  function automatic void judge_tracked();
+    bit     values [$];
+    longint requested [$];
+    longint acknowledged [$];
+    int     exact;
+    int     free;
+    int     free_new;
+    int     widest [2];
+    int     least_seen [2][4];
+    int     exact_seen [2][2];
+    string  kind_name [2];
+    string  outcome_name [2];
+    string  validity_name [2];
+    kind_name     = '{"key-block lookup", "last step"};
+    outcome_name  = '{"is missing", "came"};
+    validity_name = '{"invalid", "valid"};
+    exact      = 0;
+    free       = 0;
+    free_new   = 0;
+    widest     = '{0, 0};
+    exact_seen = '{'{0, 0}, '{0, 0}};
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        least_seen[kind][slice] = 0;
+      end
+    end
+
+    foreach (occurrences[i]) begin
+      Occurrence occurrence;
+      int        kind;
+      int        window;
+      int        low;
+      int        high;
+      int        earliest_match;
+      int        latest_match;
+      bit        may_valid;
+      bit        may_invalid;
+      occurrence = occurrences[i];
+      kind       = occurrence.signature ? 0 : 1;
+      window     = occurrence.signature ? lookup_window : step_window;
+
+      // writes of this kind that reach the slice, 0 being the row as loaded
+      values.delete();
+      requested.delete();
+      acknowledged.delete();
+      values.push_back(1'b1);
+      requested.push_back(0);
+      acknowledged.push_back(0);
+      foreach (table_writes[j]) begin
+        if (table_writes[j].signature == occurrence.signature && table_writes[j].reaches[occurrence.slice]) begin
+          values.push_back(table_writes[j].valid);
+          requested.push_back(table_writes[j].requested[occurrence.slice]);
+          acknowledged.push_back(table_writes[j].acknowledged[occurrence.slice]);
+        end
+      end
+      low  = 0;
+      high = 0;
+      for (int j = 1; j < values.size(); j++) begin
+        if (occurrence.beat >= acknowledged[j]) begin
+          low = j;
+        end
+        if (occurrence.beat >= requested[j] - window) begin
+          high = j;
+        end
+      end
+
+      may_valid      = 1'b0;
+      may_invalid    = 1'b0;
+      earliest_match = -1;
+      latest_match   = -1;
+      for (int j = low; j <= high; j++) begin
+        may_valid   = may_valid || values[j];
+        may_invalid = may_invalid || !values[j];
+        if (values[j] == occurrence.seen) begin
+          if (earliest_match < 0) begin
+            earliest_match = j;
+          end
+          latest_match = j;
+        end
+      end
+      if (may_valid && may_invalid) begin
+        free++;
+        if (occurrence.seen == values[high]) begin
+          free_new++;
+        end
+      end else begin
+        exact++;
+        exact_seen[kind][occurrence.seen]++;
+      end
+
+      if (earliest_match < 0) begin
+        fail($sformatf("flow %0d end %0d (slice %0d, beat %0d): the record of the %s %s, but writes %0d to %0d leave the entry %s (write %0d acknowledged at beat %0d, write %0d requested at beat %0d)",
+                       occurrence.flow, occurrence.position, occurrence.slice, occurrence.beat, kind_name[kind],
+                       outcome_name[occurrence.seen], low, high, validity_name[!occurrence.seen], low,
+                       acknowledged[low], high + 1, (high + 1 < values.size()) ? requested[high + 1] : -1));
+      end else if (latest_match < least_seen[kind][occurrence.slice]) begin
+        fail($sformatf("flow %0d end %0d: slice %0d saw the row of write %0d or older after a %s that saw write %0d",
+                       occurrence.flow, occurrence.position, occurrence.slice, latest_match, kind_name[kind],
+                       least_seen[kind][occurrence.slice]));
+      end else begin
+        if (earliest_match > least_seen[kind][occurrence.slice]) begin
+          least_seen[kind][occurrence.slice] = earliest_match;
+        end
+        if (earliest_match > low && occurrence.beat < requested[earliest_match] &&
+            requested[earliest_match] - occurrence.beat > widest[kind]) begin
+          widest[kind] = int'(requested[earliest_match] - occurrence.beat);
+        end
+      end
+    end
+    $display("%s: %0d tracked occurrences after %0d table writes, %0d held exactly, %0d inside a free window, %0d of those saw the later row",
+             test, occurrences.size(), table_writes.size(), exact, free, free_new);
+    $display("%s: the earliest beat whose lookup saw a later row came %0d beats ahead of reg_req, for a walk step %0d",
+             test, widest[0], widest[1]);
+    for (int kind = 0; kind < 2; kind++) begin
+      if (exact_seen[kind][0] == 0 || exact_seen[kind][1] == 0) begin
+        fail($sformatf("the %s writes left %0d records missing and %0d present outside their windows, not some of each",
+                       kind_name[kind], exact_seen[kind][0], exact_seen[kind][1]));
+      end
+    end
+    if (free == 0) begin
+      fail("no tracked occurrence fell inside the window of a write");
+    end
+  endfunction
+
+  task automatic run_table_updates();
+    logic [11:0] key_address;
+    logic [11:0] step_address;
+    int          key_half;
+    int          step_half;
+    int          found;
+    bit          key_valid [4];
+    bit          step_valid;
+    longint      next_step;
+    logic [63:0] key_row;
+    logic [63:0] step_row;
+
+    // the key block's signature entry, as loaded
+    key_print   = key_block_print(1);
+    key_address = {2'b00, key_print[2:0], key_print[9:3]};
+    key_half    = int'(key_print[10]);
+    key_row     = slice_table[0][key_address];
+    if (!key_row[32 * key_half + 31] || key_row[32 * key_half + 15 +: 16] != key_print[26:11]) begin
+      fail($sformatf("no signature entry for the key block of rule %0d at %h", pattern_rule[1], key_address));
+      return;
+    end
+
+    // the transition that ends pattern 2, found by the rule of its state
+    found = 0;
+    for (int address = 12'h400; address < 12'h600; address++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [31:0] transition;
+        logic [31:0] state;
+        logic [8:0]  next;
+        transition = slice_table[0][address][32 * half +: 32];
+        next       = transition[13:5];
+        state      = slice_table[0][12'h800 + next[8:1]][32 * next[0] +: 32];
+        if (transition[31] && transition[21:14] == pattern_bytes[2][8 * (pattern_length[2] - 1) +: 8] &&
+            state[9] && state[21:10] == pattern_rule[2]) begin
+          found++;
+          step_address = 12'(address);
+          step_half    = half;
+        end
+      end
+    end
+    if (found != 1) begin
+      fail($sformatf("%0d transitions end rule %0d, expected one", found, pattern_rule[2]));
+      return;
+    end
+    step_row = slice_table[0][step_address];
+    for (int slice = 1; slice < 4; slice++) begin
+      if (slice_table[slice][key_address] !== key_row || slice_table[slice][step_address] !== step_row) begin
+        fail($sformatf("slice %0d holds other rows at %h or %h than slice 0", slice, key_address, step_address));
+        return;
+      end
+    end
+
+    set_tracked(1'b1, 1, 2);
+    plan_tracked(4, 40);
+    queue_plan();
+    for (int slice = 0; slice < 4; slice++) begin
+      key_valid[slice] = 1'b1;
+    end
+    step_valid = 1'b1;
+
+    // Signature writes every 40 to 400 cycles, to single slices and to all
+    // four, and a transition write every 2,500 to 3,500 cycles
+    fork
+      send_and_drain(8000);
+      begin
+        next_step = cycle + 1500;
+        while (!sender_empty()) begin
+          int target;
+          repeat (random_range(40, 400)) @(posedge clk);
+          if (sender_empty()) begin
+            break;
+          end
+          if (cycle >= next_step) begin
+            step_valid = !step_valid;
+            write_tracked(1'b0, step_address, step_half, random_range(0, 1) ? 4 : random_range(0, 3), step_valid);
+            next_step = cycle + random_range(2500, 3500);
+          end else begin
+            target = random_range(0, 4);
+            if (target == 4) begin
+              for (int slice = 1; slice < 4; slice++) begin
+                key_valid[slice] = !key_valid[0];
+              end
+              key_valid[0] = !key_valid[0];
+            end else begin
+              key_valid[target] = !key_valid[target];
+            end
+            write_tracked(1'b1, key_address, key_half, target, key_valid[(target == 4) ? 0 : target]);
+          end
+        end
+      end
+    join
+    repeat (2000) @(posedge clk);
+
+    judge_tracked();
+    foreach (occurrences[i]) begin
+      if (occurrences[i].signature) begin
+        candidates[occurrences[i].slice] += longint'(occurrences[i].seen) - longint'(occurrences[i].model_hit);
+      end
+    end
+    set_tracked(1'b0, 1, 2);
+    write_register(broadcast_address(key_address), key_row);
+    write_register(broadcast_address(step_address), step_row);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -2236,6 +2727,7 @@ module cdpi_tb;
     send_and_drain(5000);
     check_counters();
     write_register(broadcast_address(12'hC00), 64'h0);
+    run_table_updates();
   endtask
 
   // Broken sender rules: a stray beat is dropped, a first beat closes the
