@@ -118,20 +118,36 @@ cycle for a slice. A flow is bound to one slice, so one flow alone runs at
 that rate.
 
 Short segments cost throughput. Each costs a context read (unless it has
-``pl_new``), a write-back and a walk of up to 24 bytes at its end (plus one cycle for each failure link,
-at most 47 cycles),
-and a slice stops taking beats while four of its segments wait for their
-write-backs to be confirmed. The throughput model of the reference model
-(four lanes, random payload, 1% of lookups hitting) gives the following
-rates.
+``pl_new``), a write-back and a walk of up to 24 bytes at its end (plus one
+cycle for each failure link, at most 47 cycles), and a slice stops taking
+beats while four of its segments wait for their write-backs to be
+confirmed. The throughput model of the reference model (four lanes, random
+payload, 1% of lookups hitting, no cycles of walk start-up) gives the
+following rates.
 
 =======================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 Average segment (bytes)  64     128    192    256    320    384    512    1024   1460
 Bytes a cycle            8.4    14.0   18.2   21.4   23.6   25.2   27.0   28.1   28.1
 =======================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-The shortest average segment at which 24 bytes a cycle hold is about 335
-bytes. Below about 500 bytes the verifier sets the rate.
+The RTL starts each walk a few cycles later than the model, so it runs
+below the model at short segments, where the verifier sets the rate. Its
+rates on the same kind of traffic (16 flows a slice, segment lengths
+uniform over half to one and a half times the average, one pattern
+occurrence every 490 bytes, 1.00% to 1.05% of the windows hitting) are
+given in the following table, each the mean of eight payloads measured by
+the testbench.
+
+=======================  =====  =====  =====  =====  =====  =====
+Average segment (bytes)  335    360    370    384    420    460
+Bytes a cycle            23.0   23.8   24.0   24.5   25.3   25.9
+=======================  =====  =====  =====  =====  =====  =====
+
+The shortest average segment at which 24 bytes a cycle hold is about 370
+bytes. Segments of 370 bytes on average sent back to back give 24 bytes a
+cycle within 1.5% (at least 23.64). The tolerance covers the spread of the
+rate between payloads of one average segment, which is about 1%. Below
+about 500 bytes the verifier sets the rate.
 
 4 Match record port
 ===================

@@ -2068,6 +2068,7 @@ module cdpi_tb;
     if (beside_rate < 0.9 * alone_rate) begin
       fail($sformatf("a slow slice cuts the other three from %0.2f to %0.2f bytes/cycle", alone_rate, beside_rate));
     end
+    measure_segment_floor();
     check_counters();
   endtask
 
@@ -2100,6 +2101,130 @@ module cdpi_tb;
              with_slow ? "beside a slow slice 0" : "with slice 0 idle");
     drain(20000);
     sender_on = 1'b0;
+  endtask
+
+  // Short segments at the floor of the interface description: sixteen flows
+  // a slice, segment lengths uniform over half to one and a half times the
+  // floor, and a workload pattern starting every FLOOR_SPACING bytes, the
+  // patterns in turn, so that just over 1% of the windows hit whatever the
+  // seed. Only the first segment of a flow has pl_new, so every other one
+  // reads its context.
+  localparam int  FLOOR_SEGMENT_BYTES = 370;
+  localparam int  FLOOR_FLOWS         = 16;
+  localparam int  FLOOR_ROUNDS        = 6;
+  localparam real FLOOR_RATE          = 24.0;
+  localparam real FLOOR_TOLERANCE     = 0.015;
+  localparam int  FLOOR_SPACING       = 490;
+
+  // Lengths come in pairs that add up to twice the average, so that the
+  // average is exact.
+  function automatic void plan_floor(int slice, int average, int spacing);
+    byte unsigned stream [$];
+    int           lengths [$];
+    int           flow;
+    int           planted;
+    int           next_plant;
+    int           length;
+    Segment       segment;
+    for (int f = 0; f < FLOOR_FLOWS; f++) begin
+      flow = flow_in_slice(slice, 1100 + 20 * slice + f);
+      lengths.delete();
+      for (int k = 0; k < FLOOR_ROUNDS / 2; k++) begin
+        length = random_range(average / 2, average);
+        if (chance(50)) begin
+          length = 2 * average - length;
+        end
+        lengths.push_back(length);
+        lengths.push_back(2 * average - length);
+      end
+
+      stream.delete();
+      next_plant = random_range(0, spacing - 1);
+      planted    = f;
+      while (stream.size() < FLOOR_ROUNDS * average) begin
+        if (stream.size() >= next_plant) begin
+          int p;
+          p = planted % pattern_count;
+          planted++;
+          for (int m = 0; m < pattern_length[p]; m++) begin
+            stream.push_back(pattern_bytes[p][8 * m +: 8]);
+          end
+          next_plant += spacing;
+        end else begin
+          stream.push_back(8'(random_word()));
+        end
+      end
+
+      foreach (lengths[round]) begin
+        segment = new_segment(flow, round == 0, round);
+        for (int k = 0; k < lengths[round]; k++) begin
+          segment.data.push_back(stream.pop_front());
+        end
+        plan.push_back(segment);
+      end
+    end
+  endfunction
+
+  // Bytes taken at the payload port over all four slices, divided by the
+  // cycles of the window from 200 cycles after the sender starts until the
+  // first slice has no beat left to send
+  task automatic measure_segment_floor();
+    longint segments;
+    longint bytes;
+    real    rate;
+    real    hit_percent;
+    int     average;
+    int     spacing;
+
+    // +floor_bytes and +floor_spacing set another average and another
+    // distance between patterns. No run sets them. They give the rates at
+    // other segment lengths and show the check failing at 335.
+    average = FLOOR_SEGMENT_BYTES;
+    spacing = FLOOR_SPACING;
+    void'($value$plusargs("floor_bytes=%d", average));
+    void'($value$plusargs("floor_spacing=%d", spacing));
+    read_case("workload", 1'b0);
+    load_tables();
+    for (int slice = 0; slice < 4; slice++) begin
+      plan_floor(slice, average, spacing);
+    end
+    segments = plan.size();
+    bytes    = 0;
+    foreach (plan[i]) begin
+      bytes += plan[i].data.size();
+    end
+    queue_plan();
+
+    clear_window_counts();
+    clear_window();
+    sender_on = 1'b1;
+    repeat (200) @(posedge clk);
+    window_on = 1'b1;
+    while (slice_queue[0].size() != 0 && slice_queue[1].size() != 0 && slice_queue[2].size() != 0 &&
+           slice_queue[3].size() != 0) begin
+      @(posedge clk);
+    end
+    window_on = 1'b0;
+    drain(8000);
+    sender_on = 1'b0;
+
+    show_window();
+    rate        = real'(window_bytes[0] + window_bytes[1] + window_bytes[2] + window_bytes[3]) /
+                  real'(window_cycles);
+    hit_percent = 100.0 * real'(windows_hit) / real'((windows_seen > 0) ? windows_seen : 1);
+    $display("%s: %0d segments of %0.1f bytes on average, %0d bytes in %0d steady cycles", test, segments,
+             real'(bytes) / real'(segments), window_bytes[0] + window_bytes[1] + window_bytes[2] + window_bytes[3],
+             window_cycles);
+    $display("FIGURE floor_bytes_per_cycle %0.2f", rate);
+    $display("FIGURE floor_window_hit_percent %0.2f", hit_percent);
+    if (hit_percent < 1.0) begin
+      fail($sformatf("only %0.2f%% of the windows hit at the segment floor, lighter than the 1%% workload",
+                     hit_percent));
+    end
+    if (rate < FLOOR_RATE * (1.0 - FLOOR_TOLERANCE)) begin
+      fail($sformatf("segments of %0d bytes on average reach %0.2f bytes/cycle, below %0.2f", average,
+                     rate, FLOOR_RATE * (1.0 - FLOOR_TOLERANCE)));
+    end
   endtask
 
   task automatic test_random();
