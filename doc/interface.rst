@@ -119,20 +119,36 @@ that rate. In the B0 stepping block ends that meet in one bank at the same
 row share the read (section 9.1).
 
 Short segments cost throughput. Each costs a context read (unless it has
-``pl_new``), a write-back and a walk of up to 24 bytes at its end (plus one cycle for each failure link,
-at most 47 cycles),
-and a slice stops taking beats while four of its segments wait for their
-write-backs to be confirmed. The throughput model of the reference model
-(four lanes, random payload, 1% of lookups hitting) gives the following
-rates.
+``pl_new``), a write-back and a walk of up to 24 bytes at its end (plus one
+cycle for each failure link, at most 47 cycles), and a slice stops taking
+beats while four of its segments wait for their write-backs to be
+confirmed. The throughput model of the reference model (four lanes, random
+payload, 1% of lookups hitting, no cycles of walk start-up) gives the
+following rates.
 
 =======================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 Average segment (bytes)  64     128    192    256    320    384    512    1024   1460
 Bytes a cycle            8.4    14.0   18.2   21.4   23.6   25.2   27.0   28.1   28.1
 =======================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-The shortest average segment at which 24 bytes a cycle hold is about 335
-bytes. Below about 500 bytes the verifier sets the rate.
+The RTL starts each walk a few cycles later than the model, so it runs
+below the model at short segments, where the verifier sets the rate. Its
+rates on the same kind of traffic (16 flows a slice, segment lengths
+uniform over half to one and a half times the average, one pattern
+occurrence every 490 bytes, 1.00% to 1.05% of the windows hitting) are
+given in the following table, each the mean of eight payloads measured by
+the testbench.
+
+=======================  =====  =====  =====  =====  =====  =====
+Average segment (bytes)  335    360    370    384    420    460
+Bytes a cycle            23.0   23.8   24.0   24.5   25.3   25.9
+=======================  =====  =====  =====  =====  =====  =====
+
+The shortest average segment at which 24 bytes a cycle hold is about 370
+bytes. Segments of 370 bytes on average sent back to back give 24 bytes a
+cycle within 1.5% (at least 23.64). The tolerance covers the spread of the
+rate between payloads of one average segment, which is about 1%. Below
+about 500 bytes the verifier sets the rate.
 
 4 Match record port
 ===================
@@ -283,12 +299,13 @@ rec_*        ``rec_valid`` can stay high for up to six        no effect
              cycles is complete. Every record not yet taken
              is dropped.
 reg_*        An access still open is performed again after    ``reg_ack`` falls at the first ``reg_clk``
-             the clear and acknowledged once. An access       edge that samples ``reg_rst_n`` low and
-             that the core finished just before the reset     ``reg_rdata`` reads zero from the next edge. An
-             can still be acknowledged, with its data, up     open access is performed at most once and is
-             to three ``reg_clk`` cycles after ``rst_n``      not acknowledged, so the requester repeats it.
-             falls, and is not repeated. A new request
-             waits until the clear ends.
+             the clear and acknowledged once. An access that  edge that samples ``reg_rst_n`` low and
+             the core finished just before the reset can      ``reg_rdata`` reads zero from the next edge. An
+             still be acknowledged, with its data, at one of  open access is performed at most once and is
+             the first three ``reg_clk`` edges after the      not acknowledged, so the requester repeats it.
+             first ``clk`` edge that samples ``rst_n`` low,
+             and is not repeated. A new request waits until
+             the clear ends.
 registers    STATUS, BEATS, RECORDS, SCRATCH, control and     no effect
              candidates are cleared.
 contexts     All 2,048 contexts are cleared to zero and       no effect
@@ -336,12 +353,12 @@ Table write against lookup       The access takes the signature banks in a cycle
                                  starts. A lookup started after the write's cycle sees the new row and
                                  one started before sees the old row. A transition or rule table
                                  access is made between two walk steps, and later steps see the new
-                                 row.
+                                 row. Section 7.1 states which beats at the payload port fall on
+                                 each side.
 Table write during traffic       Lookups pause for one or two cycles and walks for a few. Records
-                                 follow the contents that each lookup and step saw, so a pattern set
-                                 whose records are checked is loaded while its slices have no segment
-                                 open. A signature access waits while the slice's lookup is held by a
-                                 full candidate queue, which can last as long as ``rec_ready`` is low.
+                                 follow the rows that each lookup and step saw (section 7.1). A
+                                 signature access waits while the slice's lookup is held by a full
+                                 candidate queue, which can last as long as ``rec_ready`` is low.
 Counter read during traffic      BEATS, RECORDS and candidates are sampled once during the access.
                                  The value read lies between the counts at the rise of ``reg_req``
                                  and at the rise of ``reg_ack``. A STATUS flag set in the cycle of a
@@ -374,6 +391,48 @@ Broadcast write                  Written to all four slices and acknowledged whe
                                  finished. Slice k is written one cycle after slice k-1, so lookups in
                                  different slices during the write can see different rows.
 ===============================  =====================================================================
+
+7.1 Table writes during traffic
+-------------------------------
+
+A table write reaches each slice that it writes as one access between two
+lookups of the slice (signature banks) or between two walk steps
+(transition store and rule table). Every lookup or step of the slice before
+that point sees the old row and every one after it sees the new row, so a
+slice changes over once, in its own lookup or walk order. A broadcast write
+places the point in each slice separately.
+
+At the ports the point is bounded by the beats of the slice, counted as
+they move at the payload port. Beats that the top drops (section 2.2) are
+not counted. The bounds are given in the following table, and the order is
+free for the beats between them.
+
+=============================  ===================================  ===================================
+Table                          Old row                              New row
+=============================  ===================================  ===================================
+Signature banks                lookups of every beat that the       lookups of every beat taken after
+                               slice took before its last ten       ``reg_ack`` rises
+                               beats ahead of the rise of
+                               ``reg_req``
+Transition store, rule table   steps for every byte of a beat that  steps for every byte of a beat
+                               the slice took before its last 260   taken after ``reg_ack`` rises
+                               beats ahead of the rise of
+                               ``reg_req``
+=============================  ===================================  ===================================
+
+The ten beats are the four input buffer beats and six slice beats in the
+prefilter stages, which is all that a slice can hold ahead of its lookup.
+The 260 beats are the 256 words of the history ring and the four input
+buffer beats. A step never reads a word that the ring may overwrite, and
+every beat fills at least one word. Both bounds hold while the slice is
+stalled, because a stalled slice takes no more beats.
+
+A block end is looked up with the beat that holds the last byte of the
+first window that selects it. For the key block of a pattern occurrence
+that byte lies inside the occurrence, so an occurrence whose bytes were all
+taken after ``reg_ack`` rose is looked up in the new row. Its record also
+needs the step at its last byte, which is bounded by the second row of the
+table.
 
 8 Slice partition ports
 =======================

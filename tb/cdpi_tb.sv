@@ -104,6 +104,7 @@ module cdpi_tb;
     .rec_data      (rec_data),
     .reg_req       (reg_req),
     .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
     .violations    (violations)
   );
 
@@ -398,6 +399,9 @@ module cdpi_tb;
     end
     row   = slice_table[slice][{2'b00, print[2:0], print[9:3]}];
     entry = print[10] ? row[63:32] : row[31:0];
+    if (track_on && print == key_print) begin
+      note_key_lookup(flow, slice, entry[31] && entry[30:15] == print[26:11]);
+    end
     if (entry[31] && entry[30:15] == print[26:11]) begin
       candidates[slice]++;
       lookups_hit++;
@@ -470,6 +474,9 @@ module cdpi_tb;
         end
       end
     end
+    if (track_on) begin
+      note_tracked_end(flow, slice, index, position);
+    end
   endfunction
 
   function automatic void model_beat(logic [10:0] flow, bit sof, bit eof, bit is_new,
@@ -478,6 +485,7 @@ module cdpi_tb;
     int count;
     slice = slice_of(flow);
     beats_since_reset++;
+    slice_beats[slice]++;
 
     // sender rules
     if (sof) begin
@@ -532,6 +540,10 @@ module cdpi_tb;
     end
     if (record[63:41] != 23'b0) begin
       fail($sformatf("record %s: reserved bits set", record_text(record)));
+    end
+    if (track_on && (record[22:11] == pattern_rule[track_key] || record[22:11] == pattern_rule[track_step])) begin
+      note_tracked_record(record);
+      return;
     end
 
     // in order within a flow; a skipped record is reported as missing
@@ -961,9 +973,12 @@ module cdpi_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    if (!rst_n) begin
+    // A record taken at an edge up to RECORD_CYCLES after the first one
+    // that samples rst_n low is still checked, and the model is reset at
+    // the edge after. The count runs on after a shorter reset pulse.
+    if (!rst_n || (core_reset_cycles > 0 && core_reset_cycles < protocol.RECORD_CYCLES + 2)) begin
       core_reset_cycles++;
-      if (core_reset_cycles == protocol.RESET_REACH) begin
+      if (core_reset_cycles == protocol.RECORD_CYCLES + 2) begin
         model_core_reset();
         drop_open_segments();
       end
@@ -997,7 +1012,7 @@ module cdpi_tb;
       model_beat(pl_flow, pl_sof, pl_eof, pl_new, pl_bytes, pl_data);
     end
 
-    if (rec_valid && rec_ready && core_reset_cycles < protocol.RESET_REACH) begin
+    if (rec_valid && rec_ready && core_reset_cycles < protocol.RECORD_CYCLES + 2) begin
       last_activity = cycle;
       check_record(rec_data);
     end
@@ -1429,6 +1444,486 @@ module cdpi_tb;
   endfunction
 
   // ==========================================================================
+  // Table writes during traffic
+  // ==========================================================================
+
+  // A write is judged against beats of its slice counted at the rise of
+  // reg_req and of reg_ack. The lookups of the last LOOKUP_WINDOW_BEATS
+  // beats before reg_req rises, and the walk steps of the last
+  // STEP_WINDOW_BEATS, may see either row (interface description, section
+  // 7.1).
+  localparam int LOOKUP_WINDOW_BEATS = 10;
+  localparam int STEP_WINDOW_BEATS   = 260;
+
+  // +lookup_window and +step_window narrow the windows. No run sets them.
+  // They show that the check fails when a window is narrower than the
+  // engine needs.
+  int lookup_window;
+  int step_window;
+
+  initial begin
+    lookup_window = LOOKUP_WINDOW_BEATS;
+    step_window   = STEP_WINDOW_BEATS;
+    void'($value$plusargs("lookup_window=%d", lookup_window));
+    void'($value$plusargs("step_window=%d", step_window));
+  end
+
+  class TableWrite;
+    bit     signature;
+    bit     reaches [4];
+    bit     valid;
+    longint requested [4];
+    longint acknowledged [4];
+  endclass
+
+  class Occurrence;
+    int     flow;
+    int     slice;
+    int     position;
+    bit     signature;
+    longint beat;
+    bit     model_hit;
+    bit     seen;
+  endclass
+
+  longint      slice_beats [4];
+  longint      beats_at_request [4];
+  longint      beats_at_ack [4];
+  bit          track_on;
+  int          track_key;
+  int          track_step;
+  logic [26:0] key_print;
+  longint      key_beat [2048];
+  bit          key_hit [2048];
+  TableWrite   table_writes [$];
+  Occurrence   occurrences [$];
+
+  initial begin
+    track_on = 1'b0;
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_beats[slice] = 0;
+    end
+  end
+
+  always @(posedge reg_req) begin
+    beats_at_request = slice_beats;
+  end
+
+  always @(posedge reg_ack) begin
+    beats_at_ack = slice_beats;
+  end
+
+  // Fingerprint of a pattern's key block (e1, e2], from its own windows
+  function automatic logic [26:0] key_block_print(int pattern);
+    logic [11:0] hashes [64];
+    logic [11:0] previous_byte;
+    logic [11:0] current_byte;
+    logic [12:0] lowest;
+    logic [26:0] print;
+    logic [26:0] spread;
+    logic [26:0] byte_value;
+    int          selections [$];
+    int          chosen;
+    int          length;
+    length = pattern_length[pattern];
+    for (int j = 1; j < length; j++) begin
+      previous_byte = 12'(pattern_bytes[pattern][8 * (j - 1) +: 8]);
+      current_byte  = 12'(pattern_bytes[pattern][8 * j +: 8]);
+      hashes[j] = ((previous_byte << 4) ^ current_byte ^ (current_byte << 8) ^ (previous_byte >> 2) ^ (current_byte << 5)) & 12'hFFF;
+    end
+    for (int last = 8; last < length; last++) begin
+      lowest = 13'h1000;
+      chosen = last;
+      for (int j = last - 7; j <= last; j++) begin
+        if ({1'b0, hashes[j]} <= lowest) begin
+          lowest = {1'b0, hashes[j]};
+          chosen = j;
+        end
+      end
+      if (selections.size() == 0 || selections[$] != chosen) begin
+        selections.push_back(chosen);
+      end
+    end
+
+    print = 27'(27'h13A5C7 * (selections[1] - selections[0]));
+    for (int j = 0; j < selections[1] - selections[0]; j++) begin
+      byte_value = 27'(pattern_bytes[pattern][8 * (selections[1] - j) +: 8]);
+      spread     = byte_value ^ (byte_value << 9) ^ (byte_value << 19);
+      print      = print ^ rotate27(spread, (7 * j) % 27);
+    end
+    return print;
+  endfunction
+
+  function automatic void note_key_lookup(int flow, int slice, bit hit);
+    key_beat[flow] = slice_beats[slice] - 1;
+    key_hit[flow]  = hit;
+  endfunction
+
+  function automatic void note_tracked_end(int flow, int slice, int index, int position);
+    int        pattern;
+    int        length;
+    bit        same;
+    Occurrence occurrence;
+    for (int pick = 0; pick < 2; pick++) begin
+      pattern = (pick == 0) ? track_key : track_step;
+      length  = pattern_length[pattern];
+      same    = (index + 1 >= length);
+      for (int m = 0; m < length && same; m++) begin
+        if (history[flow][(index - length + 1 + m) & 63] != pattern_bytes[pattern][8 * m +: 8]) begin
+          same = 1'b0;
+        end
+      end
+      if (same) begin
+        occurrence           = new;
+        occurrence.flow      = flow;
+        occurrence.slice     = slice;
+        occurrence.position  = position;
+        occurrence.signature = (pick == 0);
+        occurrence.seen      = 1'b0;
+        occurrence.model_hit = 1'b0;
+        occurrence.beat      = slice_beats[slice] - 1;
+        if (pick == 0) begin
+          if (key_beat[flow] < 0) begin
+            fail($sformatf("flow %0d end %0d: the bench saw no lookup of the key block", flow, position));
+          end
+          occurrence.beat      = key_beat[flow];
+          occurrence.model_hit = key_hit[flow];
+          key_beat[flow]       = -1;
+        end
+        occurrences.push_back(occurrence);
+      end
+    end
+  endfunction
+
+  function automatic void note_tracked_record(logic [63:0] record);
+    bit signature;
+    signature = (record[22:11] == pattern_rule[track_key]);
+    foreach (occurrences[i]) begin
+      if (!occurrences[i].seen && occurrences[i].signature == signature &&
+          occurrences[i].flow == int'(record[10:0]) && occurrences[i].position == int'(record[38:23])) begin
+        occurrences[i].seen = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("record %s matches no occurrence of the tracked patterns", record_text(record)));
+  endfunction
+
+  // The patterns under test leave the model's own search while they are
+  // tracked, and go back in its length order afterwards.
+  function automatic void set_tracked(bit on, int key, int step);
+    track_key  = key;
+    track_step = step;
+    track_on   = on;
+    for (int b = 0; b < 256; b++) begin
+      for (int k = pattern_by_last_byte[b].size() - 1; k >= 0; k--) begin
+        if (pattern_by_last_byte[b][k] == key || pattern_by_last_byte[b][k] == step) begin
+          pattern_by_last_byte[b].delete(k);
+        end
+      end
+    end
+    if (!on) begin
+      add_by_last_byte(key);
+      add_by_last_byte(step);
+    end
+    for (int flow = 0; flow < 2048; flow++) begin
+      key_beat[flow] = -1;
+    end
+    table_writes.delete();
+    occurrences.delete();
+  endfunction
+
+  // Random payload with whole occurrences at least 80 bytes apart and away
+  // from both segment ends, so that each one is reported only by the walk
+  // of its own key block and only one step decides its last transition. A
+  // record names its flow and end position but not its segment, so no two
+  // tracked occurrences of one pattern in one flow end at the same position.
+  function automatic void plan_tracked(int flows, int rounds);
+    Segment segment;
+    int     pattern;
+    int     pick;
+    bit     used_end [2][1024];
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int f = 0; f < flows; f++) begin
+        for (int position = 0; position < 1024; position++) begin
+          used_end[0][position] = 1'b0;
+          used_end[1][position] = 1'b0;
+        end
+        for (int round = 0; round < rounds; round++) begin
+          segment = new_segment(flow_in_slice(slice, 1400 + 16 * slice + f), round == 0, round);
+          add_random(segment, random_range(24, 40));
+          repeat (random_range(2, 4)) begin
+            pick    = random_range(0, 9);
+            pattern = (pick < 4) ? track_key : (pick < 8) ? track_step : random_range(0, pattern_count - 1);
+            if (pattern == track_key || pattern == track_step) begin
+              while (used_end[pattern == track_step][segment.data.size() + pattern_length[pattern] - 1]) begin
+                add_random(segment, 1);
+              end
+              used_end[pattern == track_step][segment.data.size() + pattern_length[pattern] - 1] = 1'b1;
+            end
+            add_pattern(segment, pattern, 0, pattern_length[pattern]);
+            add_random(segment, random_range(80, 120));
+          end
+          add_random(segment, random_range(0, 10));
+          plan.push_back(segment);
+        end
+      end
+    end
+  endfunction
+
+  // One write of the row that holds a tracked entry, with that entry's
+  // valid bit set as given, to one slice or to all four (slice 4)
+  task automatic write_tracked(bit signature, logic [11:0] local_address, int half, int slice, bit valid);
+    TableWrite   entry;
+    logic [63:0] data;
+    data = slice_table[(slice < 4) ? slice : 0][local_address];
+    data[32 * half + 31] = valid;
+    write_register((slice < 4) ? slice_address(slice, local_address) : broadcast_address(local_address), data);
+
+    entry           = new;
+    entry.signature = signature;
+    entry.valid     = valid;
+    for (int k = 0; k < 4; k++) begin
+      entry.reaches[k]      = (slice == 4) || (slice == k);
+      entry.requested[k]    = beats_at_request[k];
+      entry.acknowledged[k] = beats_at_ack[k];
+    end
+    table_writes.push_back(entry);
+  endtask
+
+  // Each occurrence is held to the rows that its lookup or its last step
+  // may have seen: the row after the last write acknowledged before its
+  // beat and after every write whose window holds the beat. Across the
+  // occurrences of one slice the writes seen may only grow.
+  function automatic void judge_tracked();
+    bit     values [$];
+    longint requested [$];
+    longint acknowledged [$];
+    int     exact;
+    int     free;
+    int     free_new;
+    int     widest [2];
+    int     least_seen [2][4];
+    int     exact_seen [2][2];
+    string  kind_name [2];
+    string  outcome_name [2];
+    string  validity_name [2];
+    kind_name     = '{"key-block lookup", "last step"};
+    outcome_name  = '{"is missing", "came"};
+    validity_name = '{"invalid", "valid"};
+    exact      = 0;
+    free       = 0;
+    free_new   = 0;
+    widest     = '{0, 0};
+    exact_seen = '{'{0, 0}, '{0, 0}};
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        least_seen[kind][slice] = 0;
+      end
+    end
+
+    foreach (occurrences[i]) begin
+      Occurrence occurrence;
+      int        kind;
+      int        window;
+      int        low;
+      int        high;
+      int        earliest_match;
+      int        latest_match;
+      bit        may_valid;
+      bit        may_invalid;
+      occurrence = occurrences[i];
+      kind       = occurrence.signature ? 0 : 1;
+      window     = occurrence.signature ? lookup_window : step_window;
+
+      // writes of this kind that reach the slice, 0 being the row as loaded
+      values.delete();
+      requested.delete();
+      acknowledged.delete();
+      values.push_back(1'b1);
+      requested.push_back(0);
+      acknowledged.push_back(0);
+      foreach (table_writes[j]) begin
+        if (table_writes[j].signature == occurrence.signature && table_writes[j].reaches[occurrence.slice]) begin
+          values.push_back(table_writes[j].valid);
+          requested.push_back(table_writes[j].requested[occurrence.slice]);
+          acknowledged.push_back(table_writes[j].acknowledged[occurrence.slice]);
+        end
+      end
+      low  = 0;
+      high = 0;
+      for (int j = 1; j < values.size(); j++) begin
+        if (occurrence.beat >= acknowledged[j]) begin
+          low = j;
+        end
+        if (occurrence.beat >= requested[j] - window) begin
+          high = j;
+        end
+      end
+
+      may_valid      = 1'b0;
+      may_invalid    = 1'b0;
+      earliest_match = -1;
+      latest_match   = -1;
+      for (int j = low; j <= high; j++) begin
+        may_valid   = may_valid || values[j];
+        may_invalid = may_invalid || !values[j];
+        if (values[j] == occurrence.seen) begin
+          if (earliest_match < 0) begin
+            earliest_match = j;
+          end
+          latest_match = j;
+        end
+      end
+      if (may_valid && may_invalid) begin
+        free++;
+        if (occurrence.seen == values[high]) begin
+          free_new++;
+        end
+      end else begin
+        exact++;
+        exact_seen[kind][occurrence.seen]++;
+      end
+
+      if (earliest_match < 0) begin
+        fail($sformatf("flow %0d end %0d (slice %0d, beat %0d): the record of the %s %s, but writes %0d to %0d leave the entry %s (write %0d acknowledged at beat %0d, write %0d requested at beat %0d)",
+                       occurrence.flow, occurrence.position, occurrence.slice, occurrence.beat, kind_name[kind],
+                       outcome_name[occurrence.seen], low, high, validity_name[!occurrence.seen], low,
+                       acknowledged[low], high + 1, (high + 1 < values.size()) ? requested[high + 1] : -1));
+      end else if (latest_match < least_seen[kind][occurrence.slice]) begin
+        fail($sformatf("flow %0d end %0d: slice %0d saw the row of write %0d or older after a %s that saw write %0d",
+                       occurrence.flow, occurrence.position, occurrence.slice, latest_match, kind_name[kind],
+                       least_seen[kind][occurrence.slice]));
+      end else begin
+        if (earliest_match > least_seen[kind][occurrence.slice]) begin
+          least_seen[kind][occurrence.slice] = earliest_match;
+        end
+        if (earliest_match > low && occurrence.beat < requested[earliest_match] &&
+            requested[earliest_match] - occurrence.beat > widest[kind]) begin
+          widest[kind] = int'(requested[earliest_match] - occurrence.beat);
+        end
+      end
+    end
+    $display("%s: %0d tracked occurrences after %0d table writes, %0d held exactly, %0d inside a free window, %0d of those saw the later row",
+             test, occurrences.size(), table_writes.size(), exact, free, free_new);
+    $display("%s: the earliest beat whose lookup saw a later row came %0d beats ahead of reg_req, for a walk step %0d",
+             test, widest[0], widest[1]);
+    for (int kind = 0; kind < 2; kind++) begin
+      if (exact_seen[kind][0] == 0 || exact_seen[kind][1] == 0) begin
+        fail($sformatf("the %s writes left %0d records missing and %0d present outside their windows, not some of each",
+                       kind_name[kind], exact_seen[kind][0], exact_seen[kind][1]));
+      end
+    end
+    if (free == 0) begin
+      fail("no tracked occurrence fell inside the window of a write");
+    end
+  endfunction
+
+  task automatic run_table_updates();
+    logic [11:0] key_address;
+    logic [11:0] step_address;
+    int          key_half;
+    int          step_half;
+    int          found;
+    bit          key_valid [4];
+    bit          step_valid;
+    longint      next_step;
+    logic [63:0] key_row;
+    logic [63:0] step_row;
+
+    // the key block's signature entry, as loaded
+    key_print   = key_block_print(1);
+    key_address = {2'b00, key_print[2:0], key_print[9:3]};
+    key_half    = int'(key_print[10]);
+    key_row     = slice_table[0][key_address];
+    if (!key_row[32 * key_half + 31] || key_row[32 * key_half + 15 +: 16] != key_print[26:11]) begin
+      fail($sformatf("no signature entry for the key block of rule %0d at %h", pattern_rule[1], key_address));
+      return;
+    end
+
+    // the transition that ends pattern 2, found by the rule of its state
+    found = 0;
+    for (int address = 12'h400; address < 12'h600; address++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [31:0] transition;
+        logic [31:0] state;
+        logic [8:0]  next;
+        transition = slice_table[0][address][32 * half +: 32];
+        next       = transition[13:5];
+        state      = slice_table[0][12'h800 + next[8:1]][32 * next[0] +: 32];
+        if (transition[31] && transition[21:14] == pattern_bytes[2][8 * (pattern_length[2] - 1) +: 8] &&
+            state[9] && state[21:10] == pattern_rule[2]) begin
+          found++;
+          step_address = 12'(address);
+          step_half    = half;
+        end
+      end
+    end
+    if (found != 1) begin
+      fail($sformatf("%0d transitions end rule %0d, expected one", found, pattern_rule[2]));
+      return;
+    end
+    step_row = slice_table[0][step_address];
+    for (int slice = 1; slice < 4; slice++) begin
+      if (slice_table[slice][key_address] !== key_row || slice_table[slice][step_address] !== step_row) begin
+        fail($sformatf("slice %0d holds other rows at %h or %h than slice 0", slice, key_address, step_address));
+        return;
+      end
+    end
+
+    set_tracked(1'b1, 1, 2);
+    plan_tracked(4, 40);
+    queue_plan();
+    for (int slice = 0; slice < 4; slice++) begin
+      key_valid[slice] = 1'b1;
+    end
+    step_valid = 1'b1;
+
+    // Signature writes every 40 to 400 cycles, to single slices and to all
+    // four, and a transition write every 2,500 to 3,500 cycles
+    fork
+      send_and_drain(8000);
+      begin
+        next_step = cycle + 1500;
+        while (!sender_empty()) begin
+          int target;
+          repeat (random_range(40, 400)) @(posedge clk);
+          if (sender_empty()) begin
+            break;
+          end
+          if (cycle >= next_step) begin
+            step_valid = !step_valid;
+            write_tracked(1'b0, step_address, step_half, random_range(0, 1) ? 4 : random_range(0, 3), step_valid);
+            next_step = cycle + random_range(2500, 3500);
+          end else begin
+            target = random_range(0, 4);
+            if (target == 4) begin
+              for (int slice = 1; slice < 4; slice++) begin
+                key_valid[slice] = !key_valid[0];
+              end
+              key_valid[0] = !key_valid[0];
+            end else begin
+              key_valid[target] = !key_valid[target];
+            end
+            write_tracked(1'b1, key_address, key_half, target, key_valid[(target == 4) ? 0 : target]);
+          end
+        end
+      end
+    join
+    repeat (2000) @(posedge clk);
+
+    judge_tracked();
+    foreach (occurrences[i]) begin
+      if (occurrences[i].signature) begin
+        candidates[occurrences[i].slice] += longint'(occurrences[i].seen) - longint'(occurrences[i].model_hit);
+      end
+    end
+    set_tracked(1'b0, 1, 2);
+    write_register(broadcast_address(key_address), key_row);
+    write_register(broadcast_address(step_address), step_row);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -1573,6 +2068,7 @@ module cdpi_tb;
     if (beside_rate < 0.9 * alone_rate) begin
       fail($sformatf("a slow slice cuts the other three from %0.2f to %0.2f bytes/cycle", alone_rate, beside_rate));
     end
+    measure_segment_floor();
     check_counters();
   endtask
 
@@ -1605,6 +2101,130 @@ module cdpi_tb;
              with_slow ? "beside a slow slice 0" : "with slice 0 idle");
     drain(20000);
     sender_on = 1'b0;
+  endtask
+
+  // Short segments at the floor of the interface description: sixteen flows
+  // a slice, segment lengths uniform over half to one and a half times the
+  // floor, and a workload pattern starting every FLOOR_SPACING bytes, the
+  // patterns in turn, so that just over 1% of the windows hit whatever the
+  // seed. Only the first segment of a flow has pl_new, so every other one
+  // reads its context.
+  localparam int  FLOOR_SEGMENT_BYTES = 370;
+  localparam int  FLOOR_FLOWS         = 16;
+  localparam int  FLOOR_ROUNDS        = 6;
+  localparam real FLOOR_RATE          = 24.0;
+  localparam real FLOOR_TOLERANCE     = 0.015;
+  localparam int  FLOOR_SPACING       = 490;
+
+  // Lengths come in pairs that add up to twice the average, so that the
+  // average is exact.
+  function automatic void plan_floor(int slice, int average, int spacing);
+    byte unsigned stream [$];
+    int           lengths [$];
+    int           flow;
+    int           planted;
+    int           next_plant;
+    int           length;
+    Segment       segment;
+    for (int f = 0; f < FLOOR_FLOWS; f++) begin
+      flow = flow_in_slice(slice, 1100 + 20 * slice + f);
+      lengths.delete();
+      for (int k = 0; k < FLOOR_ROUNDS / 2; k++) begin
+        length = random_range(average / 2, average);
+        if (chance(50)) begin
+          length = 2 * average - length;
+        end
+        lengths.push_back(length);
+        lengths.push_back(2 * average - length);
+      end
+
+      stream.delete();
+      next_plant = random_range(0, spacing - 1);
+      planted    = f;
+      while (stream.size() < FLOOR_ROUNDS * average) begin
+        if (stream.size() >= next_plant) begin
+          int p;
+          p = planted % pattern_count;
+          planted++;
+          for (int m = 0; m < pattern_length[p]; m++) begin
+            stream.push_back(pattern_bytes[p][8 * m +: 8]);
+          end
+          next_plant += spacing;
+        end else begin
+          stream.push_back(8'(random_word()));
+        end
+      end
+
+      foreach (lengths[round]) begin
+        segment = new_segment(flow, round == 0, round);
+        for (int k = 0; k < lengths[round]; k++) begin
+          segment.data.push_back(stream.pop_front());
+        end
+        plan.push_back(segment);
+      end
+    end
+  endfunction
+
+  // Bytes taken at the payload port over all four slices, divided by the
+  // cycles of the window from 200 cycles after the sender starts until the
+  // first slice has no beat left to send
+  task automatic measure_segment_floor();
+    longint segments;
+    longint bytes;
+    real    rate;
+    real    hit_percent;
+    int     average;
+    int     spacing;
+
+    // +floor_bytes and +floor_spacing set another average and another
+    // distance between patterns. No run sets them. They give the rates at
+    // other segment lengths and show the check failing at 335.
+    average = FLOOR_SEGMENT_BYTES;
+    spacing = FLOOR_SPACING;
+    void'($value$plusargs("floor_bytes=%d", average));
+    void'($value$plusargs("floor_spacing=%d", spacing));
+    read_case("workload", 1'b0);
+    load_tables();
+    for (int slice = 0; slice < 4; slice++) begin
+      plan_floor(slice, average, spacing);
+    end
+    segments = plan.size();
+    bytes    = 0;
+    foreach (plan[i]) begin
+      bytes += plan[i].data.size();
+    end
+    queue_plan();
+
+    clear_window_counts();
+    clear_window();
+    sender_on = 1'b1;
+    repeat (200) @(posedge clk);
+    window_on = 1'b1;
+    while (slice_queue[0].size() != 0 && slice_queue[1].size() != 0 && slice_queue[2].size() != 0 &&
+           slice_queue[3].size() != 0) begin
+      @(posedge clk);
+    end
+    window_on = 1'b0;
+    drain(8000);
+    sender_on = 1'b0;
+
+    show_window();
+    rate        = real'(window_bytes[0] + window_bytes[1] + window_bytes[2] + window_bytes[3]) /
+                  real'(window_cycles);
+    hit_percent = 100.0 * real'(windows_hit) / real'((windows_seen > 0) ? windows_seen : 1);
+    $display("%s: %0d segments of %0.1f bytes on average, %0d bytes in %0d steady cycles", test, segments,
+             real'(bytes) / real'(segments), window_bytes[0] + window_bytes[1] + window_bytes[2] + window_bytes[3],
+             window_cycles);
+    $display("FIGURE floor_bytes_per_cycle %0.2f", rate);
+    $display("FIGURE floor_window_hit_percent %0.2f", hit_percent);
+    if (hit_percent < 1.0) begin
+      fail($sformatf("only %0.2f%% of the windows hit at the segment floor, lighter than the 1%% workload",
+                     hit_percent));
+    end
+    if (rate < FLOOR_RATE * (1.0 - FLOOR_TOLERANCE)) begin
+      fail($sformatf("segments of %0d bytes on average reach %0.2f bytes/cycle, below %0.2f", average,
+                     rate, FLOOR_RATE * (1.0 - FLOOR_TOLERANCE)));
+    end
   endtask
 
   task automatic test_random();
@@ -1926,6 +2546,87 @@ module cdpi_tb;
     check_counters();
   endtask
 
+  // A beat driven in the cycle in which rst_n rises, while pl_ready is still
+  // low for the context clear, must be taken at the first edge that sees
+  // its ready bit high.
+  task automatic offer_after_reset(int salt);
+    Segment segment;
+    int     pattern;
+    int     slice;
+    int     index;
+    longint released;
+    pattern = shortest_pattern();
+    slice   = salt % 4;
+    segment = new_segment(flow_in_slice(slice, 1700 + salt), 1'b1, 0);
+    add_random(segment, random_range(0, 32 - pattern_length[pattern]));
+    add_pattern(segment, pattern, 0, pattern_length[pattern]);
+    index = add_beat(segment.flow, 1'b1, 1'b1, 1'b1, segment.data.size() - 1, pack_segment(segment, 0));
+
+    @(posedge rst_n);
+    released = cycle;
+    offer    = index;
+    pl_valid = 1'b1;
+    pl_data  = beat_data[index];
+    pl_flow  = beat_control[index][10:0];
+    pl_bytes = beat_control[index][15:11];
+    pl_sof   = 1'b1;
+    pl_eof   = 1'b1;
+    pl_new   = 1'b1;
+
+    while (!pl_ready[slice]) begin
+      @(negedge clk);
+    end
+    @(posedge clk);
+    #0.1;
+    if (!offer_taken) begin
+      fail($sformatf("a beat offered as rst_n rose was not taken when pl_ready[%0d] rose", slice));
+    end
+    $display("%s: beat offered as rst_n rose taken %0d cycles later", test, cycle - released);
+  endtask
+
+  // rst_n falls in every clk cycle of a window across the end of a register
+  // access, for one to three cycles, so that the acknowledge comes before the
+  // reset, at one of the reg_clk edges that the interface allows after it,
+  // or once after the clear.
+  task automatic sweep_reset_over_access(int row);
+    int before_reset;
+    int after_clear;
+    int at_edge [4];
+    before_reset = 0;
+    after_clear  = 0;
+    at_edge      = '{0, 0, 0, 0};
+
+    for (int offset = 12; offset < 44; offset++) begin
+      protocol.late_ack_edge = 0;
+      fork
+        begin
+          wait (reg_req);
+          repeat (offset) @(posedge clk);
+          pulse_core_reset(1 + offset % 3);
+        end
+        begin
+          if (offset % 2 == 0) begin
+            expect_register(16'h0000, "ID read across a core reset");
+          end else begin
+            expect_register(slice_address(3, row), "row read across a core reset");
+          end
+        end
+      join
+      if (protocol.ack_rose_at <= protocol.core_reset_at) begin
+        before_reset++;
+      end else if (protocol.late_ack_edge > 0 && protocol.late_ack_edge <= protocol.ACK_EDGES) begin
+        at_edge[protocol.late_ack_edge]++;
+      end else begin
+        after_clear++;
+      end
+    end
+    $display("%s: 32 core resets across an access: acknowledged before the reset %0d, at reg_clk edge 1, 2, 3 after it %0d, %0d, %0d, after the clear %0d",
+             test, before_reset, at_edge[1], at_edge[2], at_edge[3], after_clear);
+    if (before_reset == 0 || at_edge[1] + at_edge[2] + at_edge[3] == 0 || after_clear == 0) begin
+      fail("the resets did not place the acknowledge before the reset, inside it and after the clear");
+    end
+  endtask
+
   // Each reset alone in mid-traffic, with a register access at its end
   task automatic test_resets();
     logic [63:0] data;
@@ -1953,6 +2654,13 @@ module cdpi_tb;
       queue_plan();
       sender_on = 1'b1;
       repeat (random_range(300, 1500)) @(posedge clk);
+
+      // records wait at the port as rst_n falls, held in trials 0 and 2 and
+      // taken in about every other cycle in trials 1 and 3
+      sink_mode    = (trial % 2 == 0) ? SINK_HOLD : SINK_RANDOM;
+      sink_percent = 50;
+      repeat (200) @(posedge clk);
+
       value = {32'h1234_0000 + 32'(trial), 32'(random_word())} & 64'h7FFF_FFFF_7FFF_FFFF;
       fork
         begin
@@ -1976,14 +2684,29 @@ module cdpi_tb;
             end
           endcase
         end
+        begin
+          if (trial >= 2) begin
+            offer_after_reset(trial);
+          end
+        end
       join
+      sink_mode = SINK_ALWAYS;
+      $display("%s: rec_valid high for %0d cycles into the core reset", test, protocol.record_reach);
+      if (trial % 2 == 0 && protocol.record_reach != protocol.RECORD_CYCLES) begin
+        fail($sformatf("rec_valid was high for %0d cycles into the reset with records held, not %0d",
+                       protocol.record_reach, protocol.RECORD_CYCLES));
+      end
       expect_register(slice_address(0, row), "row after a core reset");
       expect_register(slice_address(3, row), "row after a core reset");
       send_and_drain(8000);
       check_counters();
     end
+    sweep_reset_over_access(row);
+    check_counters();
 
-    for (int trial = 0; trial < 6; trial++) begin
+    // The last trial resets while reg_ack is high, so that the acknowledge
+    // must fall at the first edge.
+    for (int trial = 0; trial < 7; trial++) begin
       plan_traffic(8, 1500, 20, 300, 30, 120, 50, random_range(0, 2047));
       queue_plan();
       sender_on = 1'b1;
@@ -1994,8 +2717,12 @@ module cdpi_tb;
       fork
         register_access(trial % 2 == 0, slice_address(trial % 4, row), value, data, done);
         begin
-          @(posedge reg_clk);
-          repeat (random_range(0, 6)) @(posedge reg_clk);
+          if (trial == 6) begin
+            wait (reg_ack);
+          end else begin
+            @(posedge reg_clk);
+            repeat (random_range(0, 6)) @(posedge reg_clk);
+          end
           @(negedge reg_clk);
           reg_rst_n = 1'b0;
         end
@@ -2125,6 +2852,7 @@ module cdpi_tb;
     send_and_drain(5000);
     check_counters();
     write_register(broadcast_address(12'hC00), 64'h0);
+    run_table_updates();
   endtask
 
   // Broken sender rules: a stray beat is dropped, a first beat closes the
