@@ -1573,6 +1573,7 @@ module cdpi_tb;
     if (beside_rate < 0.9 * alone_rate) begin
       fail($sformatf("a slow slice cuts the other three from %0.2f to %0.2f bytes/cycle", alone_rate, beside_rate));
     end
+    measure_five_banks(alone_rate);
     check_counters();
   endtask
 
@@ -1603,6 +1604,284 @@ module cdpi_tb;
     rate = real'(window_bytes[1] + window_bytes[2] + window_bytes[3]) / real'(window_cycles);
     $display("%s: slices 1 to 3 took %0.2f bytes/cycle %s", test, rate,
              with_slow ? "beside a slow slice 0" : "with slice 0 idle");
+    drain(20000);
+    sender_on = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Five block ends in five banks
+  // ==========================================================================
+
+  // Every slice beat of this payload has exactly five block ends, each in a
+  // bank of its own, so each beat takes one lookup cycle. The hashes fall
+  // from one block end to the next, and three bytes of each beat hash above
+  // the window minimum and join the block after them. Where no byte fits, a
+  // beat of high hashes lets the minimum leave the window, and the fall
+  // starts again from there.
+  localparam logic [11:0] HIGH_HASH = 12'd3800;
+
+  byte unsigned five_bytes [$];
+  logic [11:0]  five_hashes [$];
+  int           five_end;
+
+  function automatic logic [11:0] pair_hash(byte unsigned previous, byte unsigned current);
+    logic [11:0] a;
+    logic [11:0] c;
+    a = 12'(previous);
+    c = 12'(current);
+    return (a << 4) ^ c ^ (c << 8) ^ (a >> 2) ^ (c << 5);
+  endfunction
+
+  // the zero context gives zero bytes and hashes before position 0
+  function automatic byte unsigned five_byte(int index);
+    return (index < 0) ? 8'd0 : five_bytes[index];
+  endfunction
+
+  function automatic logic [11:0] five_hash(int index);
+    return (index < 0) ? 12'd0 : five_hashes[index];
+  endfunction
+
+  // selection of the window that closes at the next byte
+  function automatic int five_selection(logic [11:0] value);
+    int          index;
+    int          selection;
+    logic [12:0] lowest;
+    index     = five_bytes.size();
+    lowest    = {1'b0, value};
+    selection = index;
+    for (int j = index - 1; j >= index - 7; j--) begin
+      if ({1'b0, five_hash(j)} < lowest) begin
+        lowest    = {1'b0, five_hash(j)};
+        selection = j;
+      end
+    end
+    return selection;
+  endfunction
+
+  // bank of the block from the last block end to the next byte
+  function automatic int five_bank(byte unsigned value);
+    logic [26:0] print;
+    logic [26:0] spread;
+    logic [26:0] byte_value;
+    int          index;
+    int          length;
+    index  = five_bytes.size();
+    length = index - five_end;
+    print  = 27'(27'h13A5C7 * length);
+    for (int j = 0; j < length; j++) begin
+      byte_value = 27'((j == 0) ? value : five_byte(index - j));
+      spread     = byte_value ^ (byte_value << 9) ^ (byte_value << 19);
+      print      = print ^ rotate27(spread, (7 * j) % 27);
+    end
+    return int'(print[2:0]);
+  endfunction
+
+  function automatic void five_push(byte unsigned value);
+    logic [11:0] hash;
+    hash     = pair_hash(five_byte(five_bytes.size() - 1), value);
+    five_end = five_selection(hash);
+    five_bytes.push_back(value);
+    five_hashes.push_back(hash);
+  endfunction
+
+  function automatic void five_high_beat();
+    byte unsigned value;
+    int           tries;
+    repeat (8) begin
+      tries = 0;
+      do begin
+        value = 8'(random_word());
+        tries++;
+      end while (pair_hash(five_byte(five_bytes.size() - 1), value) < HIGH_HASH && tries < 4096);
+      five_push(value);
+    end
+  endfunction
+
+  // One beat with three bytes above the minimum and five block ends, or
+  // none when no byte fits
+  function automatic bit five_bank_beat();
+    int           first;
+    int           saved_end;
+    bit           spike [8];
+    bit           used [8];
+    int           spikes;
+    int           place;
+    int           best;
+    int           bank;
+    int           chosen_bank;
+    logic [11:0]  hash;
+    logic [11:0]  best_hash;
+    byte unsigned previous;
+    byte unsigned value;
+
+    first     = five_bytes.size();
+    saved_end = five_end;
+    spikes    = 0;
+    for (int k = 0; k < 8; k++) begin
+      spike[k] = 1'b0;
+      used[k]  = 1'b0;
+    end
+    while (spikes < 3) begin
+      place = random_range(0, 7);
+      if (!spike[place]) begin
+        spike[place] = 1'b1;
+        spikes++;
+      end
+    end
+
+    for (int k = 0; k < 8; k++) begin
+      previous = five_byte(five_bytes.size() - 1);
+      best     = -1;
+      if (spike[k]) begin
+        for (int t = 0; t < 64 && best < 0; t++) begin
+          value = 8'(random_word());
+          if (five_selection(pair_hash(previous, value)) == five_end) begin
+            best = int'(value);
+          end
+        end
+      end else begin
+        // the highest hash that still ends a block, to keep the fall slow
+        best_hash = '0;
+        for (int c = 0; c < 256; c++) begin
+          hash = pair_hash(previous, 8'(c));
+          if ((best < 0 || hash > best_hash) && five_selection(hash) == five_bytes.size()) begin
+            bank = five_bank(8'(c));
+            if (!used[bank]) begin
+              best        = c;
+              best_hash   = hash;
+              chosen_bank = bank;
+            end
+          end
+        end
+        if (best >= 0) begin
+          used[chosen_bank] = 1'b1;
+        end
+      end
+
+      if (best < 0) begin
+        while (five_bytes.size() > first) begin
+          void'(five_bytes.pop_back());
+          void'(five_hashes.pop_back());
+        end
+        five_end = saved_end;
+        return 1'b0;
+      end
+      five_push(8'(best));
+    end
+    return 1'b1;
+  endfunction
+
+  // A new connection's segment of five-bank beats after one high beat
+  function automatic void add_five_banks(Segment segment, int length);
+    five_bytes.delete();
+    five_hashes.delete();
+    five_end = -1;
+    five_high_beat();
+    while (five_bytes.size() < length) begin
+      if (!five_bank_beat()) begin
+        five_high_beat();
+      end
+    end
+    foreach (five_bytes[i]) begin
+      segment.data.push_back(five_bytes[i]);
+    end
+  endfunction
+
+  // Block ends and banks of each slice beat, counted afresh from the
+  // specification's windows, so that the generator is checked as well
+  function automatic int five_bank_beats(byte unsigned data [$], output int beats);
+    logic [11:0] hashes [$];
+    int          selection;
+    int          last;
+    int          count;
+    int          good;
+    bit          seen [8];
+    logic [11:0] lowest;
+    logic [26:0] print;
+    logic [26:0] spread;
+    logic [26:0] byte_value;
+    int          length;
+
+    good  = 0;
+    beats = data.size() / 8;
+    last  = -1;
+    foreach (data[i]) begin
+      hashes.push_back(pair_hash((i > 0) ? data[i - 1] : 8'd0, data[i]));
+    end
+    for (int beat = 0; beat < beats; beat++) begin
+      count = 0;
+      for (int k = 0; k < 8; k++) begin
+        seen[k] = 1'b0;
+      end
+      for (int i = 8 * beat; i < 8 * beat + 8; i++) begin
+        lowest    = 12'hFFF;
+        selection = i;
+        for (int j = i - 7; j <= i; j++) begin
+          if (((j < 0) ? 12'd0 : hashes[j]) <= lowest) begin
+            lowest    = (j < 0) ? 12'd0 : hashes[j];
+            selection = j;
+          end
+        end
+        if (selection != last) begin
+          length = selection - last;
+          print  = 27'(27'h13A5C7 * length);
+          for (int j = 0; j < length; j++) begin
+            byte_value = 27'((selection - j < 0) ? 8'd0 : data[selection - j]);
+            spread     = byte_value ^ (byte_value << 9) ^ (byte_value << 19);
+            print      = print ^ rotate27(spread, (7 * j) % 27);
+          end
+          if (!seen[print[2:0]]) begin
+            seen[print[2:0]] = 1'b1;
+            count++;
+          end else begin
+            count = 9;
+          end
+          last = selection;
+        end
+      end
+      good += int'(count == 5);
+    end
+    return good;
+  endfunction
+
+  task automatic measure_five_banks(real random_rate);
+    Segment segment;
+    real    rate;
+    int     good;
+    int     beats;
+    int     all_good;
+    int     all_beats;
+    all_good  = 0;
+    all_beats = 0;
+    for (int slice = 1; slice < 4; slice++) begin
+      for (int k = 0; k < 12; k++) begin
+        segment = new_segment(flow_in_slice(slice, 100 + k), 1'b1, k);
+        add_five_banks(segment, 512);
+        good = five_bank_beats(segment.data, beats);
+        all_good  += good;
+        all_beats += beats;
+        plan.push_back(segment);
+      end
+    end
+    queue_plan();
+    clear_window();
+    sender_on = 1'b1;
+    repeat (100) @(posedge clk);
+    window_on = 1'b1;
+    while (slice_queue[1].size() != 0 && slice_queue[2].size() != 0 && slice_queue[3].size() != 0) begin
+      @(posedge clk);
+    end
+    window_on = 1'b0;
+    show_window();
+    rate = real'(window_bytes[1] + window_bytes[2] + window_bytes[3]) / real'(window_cycles);
+    $display("%s: slices 1 to 3 took %0.2f bytes/cycle on payload with five block ends in five banks in %0d of %0d slice beats",
+             test, rate, all_good, all_beats);
+    if (all_good < (all_beats * 9) / 10) begin
+      fail($sformatf("only %0d of %0d slice beats have five block ends in five banks", all_good, all_beats));
+    end
+    if (rate < 0.9 * random_rate) begin
+      fail($sformatf("five block ends in five banks cut slices 1 to 3 from %0.2f to %0.2f bytes/cycle", random_rate, rate));
+    end
     drain(20000);
     sender_on = 1'b0;
   endtask
