@@ -1574,6 +1574,7 @@ module cdpi_tb;
       fail($sformatf("a slow slice cuts the other three from %0.2f to %0.2f bytes/cycle", alone_rate, beside_rate));
     end
     measure_five_banks(alone_rate);
+    run_slow_sender();
     check_counters();
   endtask
 
@@ -1884,6 +1885,32 @@ module cdpi_tb;
     end
     drain(20000);
     sender_on = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Slow sender
+  // ==========================================================================
+
+  // One segment of 1 KB without candidates on every slice, with 40 idle
+  // cycles after each beat. The prefilter catches up with the ring writer
+  // between beats while the verifier waits for a candidate, so the writer
+  // runs against the bound of the ring protection.
+  task automatic run_slow_sender();
+    Segment segment;
+    int     first;
+    int     pattern;
+    pattern = shortest_pattern();
+    for (int slice = 0; slice < 4; slice++) begin
+      segment = new_segment(flow_in_slice(slice, 120 + slice), 1'b1, 0);
+      add_random(segment, 1024);
+      add_pattern(segment, pattern, 0, pattern_length[pattern]);
+      first = beat_data.size();
+      queue_segment(segment, 1'b0);
+      for (int index = first; index < beat_data.size(); index++) begin
+        beat_pause[index] = 40;
+      end
+    end
+    send_and_drain(5000);
   endtask
 
   task automatic test_random();
