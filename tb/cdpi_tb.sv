@@ -1988,7 +1988,75 @@ module cdpi_tb;
     end
     queue_plan();
     send_and_drain(5000);
+    run_held_chains();
     check_counters();
+  endtask
+
+  // ==========================================================================
+  // Output chains behind a full record queue
+  // ==========================================================================
+
+  function automatic bit ends_with(int pattern, int suffix);
+    int offset;
+    offset = pattern_length[pattern] - pattern_length[suffix];
+    if (offset <= 0) begin
+      return 1'b0;
+    end
+    for (int m = 0; m < pattern_length[suffix]; m++) begin
+      if (pattern_bytes[pattern][8 * (offset + m) +: 8] != pattern_bytes[suffix][8 * m +: 8]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // The patterns that end with another loaded pattern, back to back after
+  // random bytes, in back-to-back segments of every slice, half of which
+  // end on a pattern's last byte. The record port is held and then takes
+  // one record in twenty cycles, so the verifiers' record queues stay full
+  // and the output chain at the end of the second pattern starts without
+  // room for its records. The random bytes are long enough that the next
+  // candidate restarts the walk once that chain is done.
+  task automatic run_held_chains();
+    Segment segment;
+    int     outer [$];
+    int     pattern;
+    for (int p = 0; p < pattern_count; p++) begin
+      for (int q = 0; q < pattern_count; q++) begin
+        if (ends_with(p, q) && (outer.size() == 0 || outer[$] != p)) begin
+          outer.push_back(p);
+        end
+      end
+    end
+    if (outer.size() == 0) begin
+      fail("no loaded pattern ends with another loaded pattern");
+      return;
+    end
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int k = 0; k < 3; k++) begin
+        segment = new_segment(flow_in_slice(slice, 1500 + 8 * slice + k), 1'b1, k);
+        for (int m = 0; m < 5; m++) begin
+          add_random(segment, random_range(17, 40));
+          foreach (outer[i]) begin
+            add_pattern(segment, outer[i], 0, pattern_length[outer[i]]);
+          end
+        end
+        if (k % 2 == 1) begin
+          add_random(segment, random_range(17, 40));
+        end
+        plan.push_back(segment);
+      end
+    end
+    queue_plan();
+    sink_mode = SINK_HOLD;
+    sender_on = 1'b1;
+    repeat (1500) @(posedge clk);
+    sink_mode    = SINK_RANDOM;
+    sink_percent = 5;
+    drain(8000);
+    sender_on = 1'b0;
+    sink_mode = SINK_ALWAYS;
   endtask
 
   // A pattern cut into segments of one size, each shorter than the 24
