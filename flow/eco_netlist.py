@@ -76,7 +76,7 @@ class Netlist:
         for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M):
             self.aliases[left.lstrip("\\")] = right.lstrip("\\")
         self.cells = {}
-        for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", text, re.M | re.S):
             if master in ("module", "input", "output", "wire") or PHYSICAL.match(master):
                 continue
             pins = {}

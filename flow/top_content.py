@@ -37,7 +37,7 @@ def read_netlist(path):
             if name:
                 (inputs if kind == "input" else outputs).add(name)
     cells = {}
-    for master, name, body in re.findall(r"^\s+(\w+)\s+(\\\S+|\w+)\s+\((.*?)\);", text, re.M | re.S):
+    for master, name, body in re.findall(r"^\s+(\w+)\s+(\\\S+|[\w$]+)\s+\((.*?)\);", text, re.M | re.S):
         if master in ("module", "input", "output", "wire", "assign"):
             continue
         pins = {}

@@ -91,6 +91,12 @@ proc eco_place {inst} {
       set sum_y [expr {$sum_y + $y}]
       incr count
     }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
   }
   if {$count == 0} {
     return 0
