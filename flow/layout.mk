@@ -221,9 +221,9 @@ $(TOP_LAYOUT)/final.gds: $(STAMPS)/top-final.sha
 	$(call layout_stage,flow/top/finish.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV) LAYOUT_CORNER=FF,finish_FF)
 	$(call layout_stream,$(TOP_LAYOUT)/final.def,$@,$(SLICE_FINAL_VIEWS)/cdpi_slice.lef,$(SLICE_LAYOUT)/final.gds)
 	$(call layout_picture,$(TOP_LAYOUT)/final.def,$(TOP_LAYOUT)/routed.png,0.2,LAYOUT_BLOCK_LEF=$(SLICE_FINAL_VIEWS)/cdpi_slice.lef)
-	python3 flow/bumps.py --out $(TOP_LAYOUT)/bumps.toml --def $(TOP_LAYOUT)/final.def
-	@cmp -s $(TOP_LAYOUT)/bumps.toml signoff/top_bumps.toml || \
-	  { echo "signoff/top_bumps.toml does not match the grid: run python3 flow/bumps.py --out signoff/top_bumps.toml"; exit 1; }
+	python3 flow/feed_points.py --def $(TOP_LAYOUT)/final.def --out $(TOP_LAYOUT)/feed.toml
+	@cmp -s $(TOP_LAYOUT)/feed.toml signoff/top_feed.toml || \
+	  { echo "signoff/top_feed.toml does not match the grid: run python3 flow/feed_points.py --def $(TOP_LAYOUT)/final.def --out signoff/top_feed.toml"; exit 1; }
 	@grep -E "^(worst slack|tns)" $(TOP_LAYOUT)/final_SS.rpt
 
 # ------------------------------------------------------------------------------

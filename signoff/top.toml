@@ -2,8 +2,9 @@
 # top.toml -- sign-off configuration of the engine top level
 # ==============================================================================
 
-# The static drop is fed at the bumps, whose feed points flow/bumps.py writes.
-include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
+# The static drop is fed where the chip's redistribution stripes land on the
+# M9 straps, at the points that flow/feed_points.py writes.
+include = ["signoff/top.limits.toml", "signoff/top_feed.toml"]
 design  = "design.json"
 
 # The top holds four slices and times them flat in its gate-level runs.
