@@ -121,14 +121,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M6 and M8 both run east to west, so the M7 straps that join the slices'
 # M6 pins run the whole strip and also carry the rows of the top to M8.
+# M8 and M9 carry supply only, each net a quarter of each layer in straps of
+# 2 um, the widest that the PDK allows on either layer.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $top_join_width -pitch $top_join_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $top_strap_width -pitch $top_m8_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width $top_strap_width -pitch $top_m9_pitch -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width $top_strap_width -spacing [expr {$top_m8_pitch / 2 - $top_strap_width}] \
+  -pitch $top_m8_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width $top_strap_width -spacing [expr {$top_m9_pitch / 2 - $top_strap_width}] \
+  -pitch $top_m9_pitch -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -139,13 +143,27 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# The drop analysis of sign-off feeds a block at the middle of each of its
+# supply pins, so one pair of the slices' own M7 joins straddles the slice's
+# centre line. The first row north of a slice has its rail 1.06 um above
+# the slice, inside the keep-out, so the top's straps stop only 0.5 um
+# above the slice, and the M2 to M5 vias of that rail land inside them.
+set join_pair [expr {$top_join_width + $top_join_spacing}]
+set join_offset [expr {fmod($slice_width / 2 - $join_pair / 2, $top_slice_join_pitch)}]
 define_pdn_grid -name slices -macro -cells cdpi_slice -voltage_domains CORE \
-  -halo [list $top_halo $top_halo $top_halo $top_halo]
+  -halo [list $top_halo $top_halo $top_halo $top_slice_grid_gap]
+add_pdn_stripe -grid slices -layer M7 -width $top_join_width -spacing $top_join_spacing \
+  -pitch $top_slice_join_pitch -offset $join_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.08
 
+# A memory reaches the grid through its thin M4 pins alone, so each gets
+# M5 straps of its own.
 define_pdn_grid -name sram -macro -cells {fakeram7_2048x39 fakeregfile_128x64} -voltage_domains CORE \
   -orient {R0 R180 MX MY} -halo [list $top_halo $top_halo $top_halo $top_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $top_memory_strap_pitch -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -48,11 +48,15 @@ set top_port_buffer         BUFx4_ASAP7_75t_L
 # Power grid
 # ------------------------------------------------------------------------------
 
-set top_strap_width         1.6
-set top_m8_pitch            21.6
-set top_m9_pitch            50.0
+set top_strap_width         2.0
+set top_m8_pitch            8.0
+set top_m9_pitch            8.0
 set top_join_width          0.544
+set top_join_spacing        0.072
 set top_join_pitch          10.8
+set top_slice_join_pitch    2.7
+set top_slice_grid_gap      0.5
+set top_memory_strap_pitch  1.08
 
 # ------------------------------------------------------------------------------
 # Scan and placement
