@@ -177,13 +177,16 @@ the following table.
 ID     Severity  Failing case                             Result                                   Covered by
 =====  ========  =======================================  =======================================  ==========================
 RV-1   high      The first top grid, fed at one row of    Fixed. The chip's redistribution layer   top sign-off ``ir``
-                 bumps 280 um apart for each net, dropped lands on every M9 strap that its         (run R11)
-                 24.8% (VDD) and 47.3% (VSS). With the    stripes of the same net cross. The feed
-                 landings taken as ideal, a 20 um stripe  from the bumps to the landings keeps
-                 of one net every 50 um drops about       1.0% (7 mV), the top 1.5% and each
-                 25 mV between bumps 280 um apart, so     slice 0.5%, and the integration notes
-                 the cells could see 3.6% on top of the   state the landing pitch and the 1.0% as
-                 engine's own 3%.                         requirements on the chip.
+                 bumps 280 um apart for each net,         lands on every M9 strap that its         (run R11)
+                 dropped 24.8% (VDD) and 47.3% (VSS).     stripes of the same net cross. The feed
+                 With the landings taken as ideal, a 20   from the bumps to the landings keeps
+                 um stripe of one net every 50 um drops   1.0% (7 mV), the top 1.5% and each
+                 about 25 mV between bumps 280 um apart,  slice 0.5%, and the integration notes
+                 so the cells could see 3.6% on top of    state the landing pitch and the 1.0% as
+                 the engine's own 3%.                     requirements on the chip. The top's
+                                                          grid is sized again from the drop maps
+                                                          (specification section 11.3), and reads
+                                                          0.84% at worst.
 RV-2   high      With the top's segments behind slice 3,  Not a fault. The rewired ``scan_out``    top sign-off ``equiv``,
                  ``scan_out[k]`` comes from the top's     ports are declared with the inserted     scan shift simulation
                  last flop on chain k, not from slice 3,  scan and not compared. The slices' scan

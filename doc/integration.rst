@@ -259,8 +259,47 @@ each mode and has no budget.
 8 Supply
 ========
 
-This section will give the redistribution-layer landings and the feed's
-1.0% share of the static drop.
+The engine has one supply, VDD, and its ground, VSS, at 0.70 V at TT. At
+the sustained workload it draws 333 mW, 476 mA on each net, of which the
+four slices draw 295 mW. Its grid ends in M9 straps 2 um wide that run
+north to south over the whole core, VSS at x = 2.08 + 8k um and VDD at
+x = 6.08 + 8k um (k = 0 to 130). They are the supply pins of the abstract.
+
+The engine is fed from above by the chip's redistribution layer. The chip
+must provide the east-to-west stripes listed in the following table, over
+the whole width of the engine. They alternate every 25 um, so each net has
+a stripe every 50 um. Each stripe must land on every M9 strap of its net
+that it crosses, with vias over the whole crossing of 20 by 2 um, because
+the engine's drop analysis feeds each crossing at points 2 um apart along
+it.
+
+======  ===========  =================================
+Net     Width (um)   Stripe centres, y from the south
+                     edge (um)
+======  ===========  =================================
+VDD     20           12.5, 62.5, 112.5, 162.5
+VSS     20           37.5, 87.5, 137.5
+======  ===========  =================================
+
+The static drop of 3% of the supply from the bumps to the cells is shared
+as listed in the following table. The shares of the top and the slices are
+the engine's own sign-off limits. The feed's share is a requirement on the
+chip.
+
+=========================================  ======  =========  ================================
+Part                                       Share   At 0.70 V  Engine's figure
+=========================================  ======  =========  ================================
+chip, bumps to the landings                1.0%    7.0 mV     requirement on the chip
+top, landings to the cells and slice pins  1.5%    10.5 mV    0.771% VDD, 0.840% VSS (R11)
+each slice, its pins to its cells          0.5%    3.5 mV     0.380% VDD, 0.365% VSS
+total                                      3.0%    21 mV
+=========================================  ======  =========  ================================
+
+In the sign-off model's 0.401 ohm a square, a 20 um stripe that carries the
+current of its 50 um band meets 7 mV with a bump of its net about every
+150 um along it at the engine's mean current density of 2.6 uA/um2. Over
+the slices, which draw 4.3 uA/um2, the same drop needs a bump about every
+115 um. A stripe fed by bumps 280 um apart drops about 25 mV.
 
 9 B0 stepping
 =============

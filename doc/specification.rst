@@ -521,17 +521,55 @@ total                   19,184       7,570
 ---------------------
 
 The slices route M2 to M6 and carry their own grid on M1 to M6 with pins on
-M6. The top routes up to M7 and has M8 and M9 straps. M7 straps run along
-the whole strip, because M6 and M8 both run east to west and the top's own
-rows reach M8 only through M7. The static drop is shared as 2.5% at the top
-and 0.5% in each slice, because the drops add. The top is fed at the bump
-positions of the chip, with feed points spread across each bump's width on
-M9, not at a single point a bump. The bumps are taken as one row along the
-middle of the strip, 70 um wide at 140 um pitch, supply and ground
-alternating. The slice's M5 straps are 0.312 um wide, so that each crossing
-with the memories' M4 rails holds a row of five cuts. At 0.216 um the
-kit's wide-strap via fills the rail's whole height on M4, which breaks
-the M4 width rule.
+M6. The top routes up to M7, and its M8 and M9 carry supply only. M7 straps
+run along the whole strip, because M6 and M8 both run east to west and the
+top's own rows reach M8 only through M7. The slice's M5 straps are 0.312 um
+wide, so that each crossing with the memories' M4 rails holds a row of five
+cuts. At 0.216 um the kit's wide-strap via fills the rail's whole height on
+M4, which breaks the M4 width rule.
+
+The static drop of 3% of the supply runs from the chip's bumps to the
+cells. It is shared as 1.0% for the chip's feed from the bumps to the
+engine, 1.5% for the top and 0.5% for each slice, because the drops add.
+The chip's redistribution layer carries VDD and VSS in east-to-west stripes
+20 um wide that alternate every 25 um, so each net has a stripe every
+50 um. Each stripe lands on every M9 strap of its net that it crosses, and
+these landings are the top's feed points. The stripes and the feed's share
+are requirements on the chip (Conegliano-DPI Engine Integration Notes,
+section 8).
+
+The top's grid is sized from the drop and current maps of the sign-off
+drop analysis at the workload's 333 mW, of which the slices draw 295 mW.
+That analysis feeds a hardened block at the middle of each of its supply
+pins, so the 105 mA of a slice on each net enters at 22 points on the
+slice's centre line. With landings every 50 um along each M9 strap, a
+quarter of M9 for each net (1.6 ohm a square) drops about 2 mV between
+landings under a slice, where the first grid's 1.6 um straps every 50 um
+(12.5 ohm a square) dropped about 17 mV. M8 and M9 straps may be at most
+2 um wide, so a quarter of each layer takes a strap of each net every 8 um.
+The current of a slice then still crosses to its centre line along its
+0.288 um M6 pins, at 1.3 ohm a micron, so the slices get M7 joins of their
+own, 2.7 um apart for each net, and one pair of them straddles the centre
+line. A memory is fed through its M4 pins, which the top's M5 straps 5.4 um
+apart cross only once to four times each, so every memory gets M5 straps
+of its own. The
+grid is listed in the following table.
+
+=========  ==========  ===========  ========  =====================================
+Layer      Strap (um)  Pitch each   Share     Where
+                       net (um)     each net
+=========  ==========  ===========  ========  =====================================
+M5         0.12        1.08         11%       over each memory
+M7         0.544       10.8         5%        whole strip, outside the slices
+M7         0.544       2.7          20%       over each slice, a pair on its centre
+                                              line
+M8         2.0         8.0          25%       whole strip
+M9         2.0         8.0          25%       whole strip
+=========  ==========  ===========  ========  =====================================
+
+The top's straps stop 0.5 um above each slice, not at its 1.08 um keep-out,
+because the ground rail of the first row north of a slice lies 1.06 um
+above it, and its vias to M5 must land inside the M5 straps.
 
 12 Timing budgets
 =================

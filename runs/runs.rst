@@ -38,4 +38,5 @@ R09    tree, route, GDS          slice  +27.2        0         +16.9      0     
 R10    whole sign-off            slice  +33.5        0         +12.8      0         0      core 23,730      ``r10_full_signoff.rst``
 R10    tree, route, GDS          top    +20.6        0         +15.0      0         0      die 183,750      ``r10_full_signoff.rst``
 R10    whole sign-off            top    +16.6        0         +2.3       0         0      die 183,750      ``r10_full_signoff.rst``
+R11    tree, route, GDS, drop    top    +22.4        0         +15.1      0         0      die 183,750      ``r11_top_feed.rst``
 =====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================
