@@ -57,7 +57,7 @@ def read_drops(path, supply):
     for row in rows:
         try:
             x, y = float(row["X location"]), float(row["Y location"])
-            drops.append((x, y, abs(float(row["Voltage"]) - supply) * 1e3))
+            drops.append((row["Instance"].replace("\\", ""), x, y, abs(float(row["Voltage"]) - supply) * 1e3))
         except (KeyError, TypeError, ValueError):
             fail(f"{path} has a row without location or voltage: {row}")
     if not drops:
@@ -69,7 +69,7 @@ def read_drops(path, supply):
 def read_outlines(path, sizes):
     outlines = {}
     units = 1000
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     with open(path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -154,10 +154,6 @@ def main():
     args = parser.parse_args()
 
     drops = {net: read_drops(f"{args.ir}/{net}.voltage.csv", args.supply if net == "VDD" else 0.0) for net in NETS}
-    names = {}
-    for net in NETS:
-        with open(f"{args.ir}/{net}.voltage.csv") as handle:
-            names[net] = [row["Instance"].replace("\\", "") for row in csv.DictReader(handle)]
     outlines = read_outlines(args.def_path, read_sizes(args.lef))
     with open(args.def_path) as handle:
         die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", handle.read(1 << 20))
@@ -177,13 +173,13 @@ def main():
             image[top + row][MARGIN:MARGIN + panel_width] = [BACKGROUND] * panel_width
         worst = 0.0
         cells = {}
-        for name, (x, y, value) in zip(names[net], drops[net]):
+        for name, x, y, value in drops[net]:
             worst = max(worst, value)
             if name in outlines:
                 continue
             key = (int(x * args.scale), int(y * args.scale))
             cells[key] = max(cells.get(key, 0.0), value)
-        for name, (x, y, value) in zip(names[net], drops[net]):
+        for name, x, y, value in drops[net]:
             if name in outlines:
                 left, bottom, right, upper = (round(v * args.scale) for v in outlines[name])
                 pixel = colour(value, limit_mv)
