@@ -261,9 +261,11 @@ each mode and has no budget.
 
 The engine has one supply, VDD, and its ground, VSS, at 0.70 V at TT. At
 the sustained workload it draws 333 mW, 476 mA on each net, of which the
-four slices draw 295 mW. Its grid ends in M9 straps 2 um wide that run
-north to south over the whole core, VSS at x = 2.08 + 8k um and VDD at
-x = 6.08 + 8k um (k = 0 to 130). They are the supply pins of the abstract.
+four slices draw 295 mW (run R11, a layout of the same synthesized netlist
+as section 1 with the present grid). Its grid ends in M9 straps 2 um wide
+that run north to south over the whole core, VSS at x = 2.08 + 8k um and
+VDD at x = 6.08 + 8k um (k = 0 to 130). The chip joins the engine's supply
+on these straps alone.
 
 The engine is fed from above by the chip's redistribution layer. The chip
 must provide the east-to-west stripes listed in the following table, over
