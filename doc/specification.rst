@@ -538,22 +538,21 @@ these landings are the top's feed points. The stripes and the feed's share
 are requirements on the chip (Conegliano-DPI Engine Integration Notes,
 section 8).
 
-The top's grid is sized from the drop and current maps of the sign-off
-drop analysis at the workload's 333 mW, of which the slices draw 295 mW.
-That analysis feeds a hardened block at the middle of each of its supply
-pins, so the 105 mA of a slice on each net enters at 22 points on the
-slice's centre line. With landings every 50 um along each M9 strap, a
-quarter of M9 for each net (1.6 ohm a square) drops about 2 mV between
-landings under a slice, where the first grid's 1.6 um straps every 50 um
-(12.5 ohm a square) dropped about 17 mV. M8 and M9 straps may be at most
-2 um wide, so a quarter of each layer takes a strap of each net every 8 um.
-The current of a slice then still crosses to its centre line along its
-0.288 um M6 pins, at 1.3 ohm a micron, so the slices get M7 joins of their
-own, 2.7 um apart for each net, and one pair of them straddles the centre
-line. A memory is fed through its M4 pins, which the top's M5 straps 5.4 um
-apart cross only once to four times each, so every memory gets M5 straps
-of its own. The
-grid is listed in the following table.
+The top's grid is sized from the drop and current maps of the sign-off drop
+analysis at the workload's 333 mW, of which the slices draw 295 mW. That
+analysis feeds a hardened block at the middle of each of its supply pins,
+so the 105 mA of a slice on each net enters at 22 points on the slice's
+centre line. With landings every 50 um along each M9 strap, a quarter of M9
+for each net (1.6 ohm a square) drops about 2 mV between landings under a
+slice, where the first grid's 1.6 um straps every 50 um (12.5 ohm a square)
+drop about 17 mV in the same estimate. M8 and M9 straps may be at most 2 um
+wide, so a quarter of each layer takes a strap of each net every 8 um. The
+current of a slice then still crosses to its centre line along its 0.288 um
+M6 pins, at 1.3 ohm a micron, so the slices get M7 joins of their own, 2.7
+um apart for each net, and one pair of them straddles the centre line. A
+memory is fed through its M4 pins, which the top's M5 straps 5.4 um apart
+cross only once to four times each, so every memory gets M5 straps of its
+own. The grid is listed in the following table.
 
 =========  ==========  ===========  ========  =====================================
 Layer      Strap (um)  Pitch each   Share     Where
