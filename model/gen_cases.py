@@ -12,8 +12,10 @@ import textwrap
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cdpi_model.compiler import Compiler, image_from_writes
-from cdpi_model.matcher import (Engine, Segment, golden_matches,
-                                occurrence_classes, record_word, window_hits)
+from cdpi_model.matcher import (Engine, Segment, check_drop_records, flow_slice,
+                                golden_matches, occurrence_classes, record_word,
+                                window_hits)
+from cdpi_model.throughput import lane_cycles
 from cdpi_model.traffic import (by_slice, cut, embed, flows_of_slice,
                                 interleave, place, random_bytes)
 from cdpi_model.winnow import pattern_key, segment_block_ends
@@ -532,6 +534,177 @@ def build_backtoback(rng):
     return compiler, None, phases
 
 
+# ----------------------------------------------------------------------------
+# padding (B0 stepping)
+# ----------------------------------------------------------------------------
+
+PADDING_BYTES = 64 * 1024
+PADDING_SHARE = 0.5
+
+
+def build_padding(rng):
+    # Half of every stream is runs of zero bytes, in which all eight block
+    # ends of a slice beat read one row of one bank.
+    compiler = load_patterns(rng, [rng.randint(17, 48) for _ in range(8)])
+    patterns = loaded(compiler)
+    slices = []
+    for k in range(4):
+        flows = flows_of_slice(k, 4, first=0x480 + 0x40 * k)
+        streams = {}
+        for flow in flows:
+            size = PADDING_BYTES // 16
+            stream = random_bytes(rng, size)
+            while stream.count(0) < PADDING_SHARE * size:
+                length = rng.randint(64, 1024)
+                start = rng.randrange(size)
+                stream[start:start + length] = bytes(len(stream[start:start + length]))
+            embed(rng, stream, patterns, size // WORKLOAD_HIT_BYTES)
+            cuts = []
+            position = 0
+            while position < size:
+                position += rng.randint(512, 1536)
+                cuts.append(position)
+            streams[flow] = [Segment(flow, j == 0, piece)
+                             for j, piece in enumerate(cut(stream, cuts))]
+        order = []
+        while any(streams.values()):
+            for flow in flows:
+                if streams[flow]:
+                    order.append(streams[flow].pop(0))
+        slices.append(order)
+    return compiler, None, slices
+
+
+# ----------------------------------------------------------------------------
+# drop (B0 stepping)
+# ----------------------------------------------------------------------------
+
+def build_drop(rng):
+    compiler = Compiler()
+    flood_pattern = bytes([FLOOD_BYTE] * 12) + bytes(random_bytes(rng, 30))
+    assert compiler.add(flood_pattern, 0x0F0) is None
+    e1, e2, _ = compiler.key_info[0x0F0]
+    assert flood_pattern[e1 + 1:e2 + 1] == bytes([FLOOD_BYTE])
+    other = load_patterns(rng, [20, 33, 45], first_rule=0x0F1)
+    for pattern, rule in other.patterns:
+        assert compiler.add(pattern, rule) is None
+    plain = loaded(other)
+
+    # Slices 0 and 2 carry flows whose segments alternate between runs of
+    # the flood byte and plain payload. Two of the three runs of a flow end
+    # in an occurrence of the flood pattern, and the other is followed at
+    # once by the next occurrence. An occurrence of a plain pattern starts
+    # near the end of every segment and ends in the next one. Segment
+    # lengths differ within a flow, so that the end of an uninspected record
+    # names its segment.
+    slices = [[], [], [], []]
+    for k in (0, 2):
+        pieces = {}
+        for flow in flows_of_slice(k, 2, first=0x680):
+            stream = bytearray()
+            cuts = []
+            lengths = set()
+            for j in range(6):
+                while True:
+                    if j % 2 == 0:
+                        data = random_bytes(rng, rng.randint(5, 40)) + bytes([FLOOD_BYTE] * rng.randint(400, 900))
+                        if j != 2:
+                            data += flood_pattern[12:] + random_bytes(rng, rng.randint(10, 60))
+                    else:
+                        data = random_bytes(rng, rng.randint(150, 400))
+                        place(data, rng.randint(40, 90), rng.choice(plain))
+                    # After a run the split lies beyond the 24 bytes of the
+                    # tail walk, so a dropped key block loses the occurrence.
+                    crossing = rng.choice(plain[1:]) if j % 2 == 0 else rng.choice(plain)
+                    low = 26 if j % 2 == 0 else 3
+                    split = rng.randint(low, len(crossing) - 3)
+                    data += crossing[:split]
+                    if len(data) not in lengths:
+                        break
+                lengths.add(len(data))
+                stream += data
+                cuts.append(len(stream))
+                stream += crossing[split:]
+            stream += random_bytes(rng, 30)
+            pieces[flow] = flow_segments(flow, stream, cuts)
+        order = []
+        while any(pieces.values()):
+            for flow in pieces:
+                if pieces[flow]:
+                    order.append(pieces[flow].pop(0))
+        slices[k] = order
+
+    # Slices 1 and 3 carry plain payload with sparse occurrences.
+    for k in (1, 3):
+        pieces = {}
+        for flow in flows_of_slice(k, 2, first=0x680):
+            stream = random_bytes(rng, 3000)
+            embed(rng, stream, plain, 10)
+            cuts = []
+            position = 0
+            while position < len(stream):
+                position += rng.randint(250, 700)
+                cuts.append(position)
+            pieces[flow] = flow_segments(flow, stream, cuts)
+        order = []
+        while any(pieces.values()):
+            for flow in pieces:
+                if pieces[flow]:
+                    order.append(pieces[flow].pop(0))
+        slices[k] = order
+    return compiler, None, slices
+
+
+def check_drop_case(compiler, segments):
+    """Drop every candidate of each flood run in the engine model, as the
+    worst case of drop mode, and apply the drop rules to the result. The
+    case must lose records, crossing occurrences among them, and still
+    pass the rules."""
+    image = image_from_writes(compiler.tables().writes())
+    golden = golden_matches(segments, compiler.patterns)
+    _, traces = Engine(image).run(segments, keep_traces=True)
+    dropped = {}
+    for index, (segment, trace) in enumerate(zip(segments, traces)):
+        if bytes([FLOOD_BYTE] * 64) in segment.data:
+            dropped[index] = range(len(trace.candidates))
+    records = Engine(image).run(segments, dropped=dropped)
+    problems = check_drop_records(segments, golden, records)
+    if problems:
+        raise SystemExit('drop: the model breaks its own drop rules: %s' % problems[:3])
+    previous = {}
+    last_of_flow = {}
+    for index, segment in enumerate(segments):
+        previous[index] = last_of_flow.get(segment.flow)
+        last_of_flow[segment.flow] = index
+    kept = set(m.key()[:4] for m in records if not m.uninspected)
+    lost = [m for m in golden if m.key()[:4] not in kept]
+    crossing = [m for m in lost if previous[m.segment] in dropped and m.segment not in dropped]
+    marks = sum(m.uninspected for m in records)
+    if not lost or not crossing or marks != len(dropped):
+        raise SystemExit('drop: %d records lost, %d of them crossing, %d uninspected records for %d '
+                         'segments' % (len(lost), len(crossing), marks, len(dropped)))
+    return len(dropped), len(lost), len(crossing)
+
+
+def lane_rule_rates(compiler, segments, lanes=5):
+    """Bytes a cycle over four slices from the slice beat rate alone, under
+    the base and B0 lane rules, from the engine model's block ends."""
+    image = image_from_writes(compiler.tables().writes())
+    _, traces = Engine(image).run(segments, keep_traces=True)
+    size = [0] * 4
+    cycles = [[0, 0] for _ in range(4)]
+    for segment, trace in zip(segments, traces):
+        k = flow_slice(segment.flow)
+        words = (len(segment.data) + 7) // 8
+        slots = [[] for _ in range(words)]
+        for end in trace.block_ends:
+            slots[end.window // 8].append(end.value & 0x3FF)
+        size[k] += len(segment.data)
+        for rule in (0, 1):
+            cycles[k][rule] += sum(lane_cycles(s, lanes, rule == 1) for s in slots)
+    return [sum(size[k] / cycles[k][rule] for k in range(4)) for rule in (0, 1)]
+
+
 CASES = [('basic', build_basic, 101),
          ('span', build_span, 102),
          ('random', build_random, 103),
@@ -541,7 +714,9 @@ CASES = [('basic', build_basic, 101),
          ('gap', build_gap, 107),
          ('nested', build_nested, 108),
          ('short', build_short, 109),
-         ('backtoback', build_backtoback, 110)]
+         ('backtoback', build_backtoback, 110),
+         ('padding', build_padding, 111),
+         ('drop', build_drop, 112)]
 
 
 # ----------------------------------------------------------------------------
@@ -676,6 +851,12 @@ CASE_NOTES = {
     'backtoback': 'segments of 1 to 40 bytes of one flow of slice 3, then of '
                   'two flows of slice 3, then of two flows on every slice, '
                   'every occurrence across a segment end',
+    'padding': 'random payload with half of its bytes in runs of 64 to 1,024 '
+               'zero bytes and an occurrence about every 470 bytes, for the '
+               'lane rule of the B0 stepping',
+    'drop': 'runs of 0x90 of 400 to 900 bytes in every other segment of two '
+            'slices, each segment ending inside an occurrence, and sparse '
+            'occurrences on the other two slices, for drop mode (DR-8)',
 }
 
 
@@ -684,17 +865,26 @@ def write_readme(directory, rows):
     lines = [README_HEAD % COMMAND, '', rule,
              'Case        Patterns  Segments  Beats    Records   Lookups     Hits        Windows',
              rule]
-    for name, patterns, segments, beats, records, lookups, hits, share, _ in rows:
+    for name, patterns, segments, beats, records, lookups, hits, share, _, _ in rows:
         lines.append('%-10s  %8d  %8d  %7d  %8d  %10d  %10d  %7.2f%%' % (
             name, patterns, segments, beats, records, lookups, hits, 100 * share))
     lines.append(rule)
     lines.append('')
     text = ('A window hits when the block end that it selects is a candidate. The '
             'last column gives the share of all windows that hit.')
-    for name, _, _, _, _, _, _, share, per_byte in rows:
+    for name, _, _, _, _, _, _, share, per_byte, extra in rows:
         if name == 'workload':
             text += (' The workload case has %.2f%% of its windows hitting and %.4f '
                      'candidates a payload byte.' % (100 * share, per_byte))
+        if name == 'padding':
+            text += (' From the slice beat rate alone, the lane rules give the padding '
+                     'case %.2f bytes a cycle over four slices in the base stepping and '
+                     '%.2f in B0.' % tuple(extra))
+        if name == 'drop':
+            text += (' When the engine model drops every candidate of the %d segments of '
+                     'the drop case that hold a run of the flood byte, %d records are '
+                     'lost, %d of them in the segment after the run, and the result '
+                     'keeps the drop rules.' % extra)
     lines += textwrap.wrap(text, 76)
     lines.append('')
     lines.append('The cases cover the following situations.')
@@ -724,8 +914,17 @@ def main():
         counts = occurrence_classes(order, compiler.patterns, compiler.key_info)
         write_case(args.out, name, compiler, beats, writes, golden)
         size = sum(len(segment.data) for segment in order)
+        extra = None
+        if name == 'padding':
+            extra = lane_rule_rates(compiler, order)
+            print('padding    lane rules give %.2f bytes a cycle in the base and %.2f in B0'
+                  % tuple(extra))
+        if name == 'drop':
+            extra = check_drop_case(compiler, order)
+            print('drop       with every candidate of its %d flood segments dropped, %d records '
+                  'are lost, %d of them crossing into the next segment' % extra)
         rows.append((name, len(compiler.patterns), len(order), len(beats), len(golden),
-                     block_ends, candidates, window_share, candidates / size))
+                     block_ends, candidates, window_share, candidates / size, extra))
         print('%-10s patterns %3d segments %4d beats %5d records %4d lookups %6d hits %5d '
               '(%.2f%%) windows %.2f%% hits a byte %.5f %s' % (
                   name, len(compiler.patterns), len(order), len(beats), len(golden),
