@@ -12,9 +12,16 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL_DIR     ?= rtl
 RTL         := $(RTL_DIR)/cdpi_pkg.sv $(filter-out $(RTL_DIR)/cdpi_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 MODELS      := $(sort $(wildcard tb/models/*.sv))
-BENCH_TOP   := cdpi_tb
-BENCH_FILES := $(sort $(wildcard tb/*.sv))
-BENCH_RUNS  := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# The bench and its runs. BENCH_ONLY runs one set of plusargs instead of the
+# design file's list.
+BENCH_DIR    ?= tb
+BENCH_DESIGN ?= design.json
+BENCH_ONLY   ?=
+BENCH_JOBS   ?= 4
+BENCH_TOP    := cdpi_tb
+BENCH_FILES  := $(sort $(wildcard $(BENCH_DIR)/*.sv))
+BENCH_RUNS   := $(if $(BENCH_ONLY),echo '$(BENCH_ONLY)',python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -36,7 +43,7 @@ include checks/checks.mk
 include flow/handoff.mk
 
 .PHONY: all rtl-lint bench bench-four-state synth-slice synth-top eq-slice eq-top eq-slice-placed \
-        eco1-rtl b0-rtl eco-lint eco1-bench b0-bench \
+        eco1-rtl b0-rtl b0-tb eco-lint eco1-bench b0-base-bench b0-bench b0-padding \
         signoff-bench signoff-early signoff-early-slice signoff-early-top signoff ci clean FORCE
 
 all: synth-slice synth-top
@@ -59,7 +66,7 @@ $(STAMPS)/rtl.sha: FORCE
 	$(call stamp,$(RTL) $(MODELS))
 
 $(STAMPS)/bench.sha: FORCE
-	$(call stamp,$(RTL) $(MODELS) $(BENCH_FILES) design.json,$(PERIOD_NS))
+	$(call stamp,$(RTL) $(MODELS) $(BENCH_FILES) $(BENCH_DESIGN),$(PERIOD_NS) $(BENCH_ONLY))
 
 $(STAMPS)/synth-slice.sha: FORCE
 	$(call stamp,$(RTL) constraints/slice_func.sdc tools/synth.tcl,lanes=$(LANES))
@@ -94,7 +101,7 @@ bench: $(BUILD)/bench/bench.pass
 $(BUILD)/bench/bench.pass: $(STAMPS)/bench.sha
 	@rm -rf $(@D)/obj && mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -j 4 -o bench --Mdir $(@D)/obj \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -j $(BENCH_JOBS) -o bench --Mdir $(@D)/obj \
 	  $(RTL) $(MODELS) $(BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 	@failed=0; \
 	while read -r run; do \
@@ -112,36 +119,44 @@ bench-four-state: $(BUILD)/bench/four_state.pass
 # B0 stepping
 # ------------------------------------------------------------------------------
 
-# The frozen RTL stays as it is, and the ECO patches are applied to copies of
-# it: ECO 1 alone in $(BUILD)/eco1/rtl and both in $(BUILD)/b0/rtl. A patch
-# must apply exactly, without offset or fuzz, so that any change of the base
-# shows here and the patch is made again.
-BASE_RTL     := $(wildcard rtl/*.sv)
-ECO1_PATCHES := eco/eco1.patch
-B0_PATCHES   := eco/eco1.patch eco/eco2.patch
+# The frozen RTL and bench stay as they are, and the ECO patches are applied
+# to copies of them: ECO 1 alone in $(BUILD)/eco1/rtl, both in
+# $(BUILD)/b0/rtl and the B0 bench in $(BUILD)/b0/tb. A patch must apply
+# exactly, without offset or fuzz, so that any change of the base shows here
+# and the patch is made again.
+BASE_RTL       := $(wildcard rtl/*.sv)
+BASE_BENCH     := $(wildcard tb/*.sv tb/models/*.sv)
+ECO1_PATCHES   := eco/eco1.patch
+B0_PATCHES     := eco/eco1.patch eco/eco2.patch
+B0_TB_PATCHES  := eco/b0_tb.patch
 
+# $(1) folder, $(2) patches, $(3) the source folder that they apply to
 define apply_patches
-	@rm -rf $(1) && mkdir -p $(1)
-	@cp -r rtl $(1)/rtl
+	@rm -rf $(1)/$(3) $(1)/$(3).log && mkdir -p $(1)
+	@cp -r $(3) $(1)/$(3)
 	@for patch_file in $(2); do \
-	  if patch -d $(1) -p1 -F 0 -N --batch --no-backup-if-mismatch -r - < $$patch_file >> $(1)/patch.log 2>&1 \
-	     && ! grep -qiE 'offset|fuzz' $(1)/patch.log; then \
-	    echo "applied $$patch_file to $(1)/rtl"; \
+	  if patch -d $(1) -p1 -F 0 -N --batch --no-backup-if-mismatch -r - < $$patch_file >> $(1)/$(3).log 2>&1 \
+	     && ! grep -qiE 'offset|fuzz' $(1)/$(3).log; then \
+	    echo "applied $$patch_file to $(1)/$(3)"; \
 	  else \
-	    cat $(1)/patch.log; echo "$$patch_file does not apply cleanly"; exit 1; \
+	    cat $(1)/$(3).log; echo "$$patch_file does not apply cleanly"; exit 1; \
 	  fi; \
 	done
-	@touch $(1)/rtl.applied
+	@touch $(1)/$(3).applied
 endef
 
 eco1-rtl: $(BUILD)/eco1/rtl.applied
 b0-rtl: $(BUILD)/b0/rtl.applied
+b0-tb: $(BUILD)/b0/tb.applied
 
 $(BUILD)/eco1/rtl.applied: $(STAMPS)/eco1-rtl.sha
-	$(call apply_patches,$(BUILD)/eco1,$(ECO1_PATCHES))
+	$(call apply_patches,$(BUILD)/eco1,$(ECO1_PATCHES),rtl)
 
 $(BUILD)/b0/rtl.applied: $(STAMPS)/b0-rtl.sha
-	$(call apply_patches,$(BUILD)/b0,$(B0_PATCHES))
+	$(call apply_patches,$(BUILD)/b0,$(B0_PATCHES),rtl)
+
+$(BUILD)/b0/tb.applied: $(STAMPS)/b0-tb.sha
+	$(call apply_patches,$(BUILD)/b0,$(B0_TB_PATCHES),tb)
 
 $(STAMPS)/eco1-rtl.sha: FORCE
 	$(call stamp,$(BASE_RTL) $(ECO1_PATCHES))
@@ -149,8 +164,11 @@ $(STAMPS)/eco1-rtl.sha: FORCE
 $(STAMPS)/b0-rtl.sha: FORCE
 	$(call stamp,$(BASE_RTL) $(B0_PATCHES))
 
-# Each copy is linted and run through the unchanged bench as the base is, in
-# a build folder of its own.
+$(STAMPS)/b0-tb.sha: FORCE
+	$(call stamp,$(BASE_BENCH) $(B0_TB_PATCHES))
+
+# Each copy is linted as the base is, in a build folder of its own. The base
+# bench runs on the ECO 1 copy and, for comparison, on the B0 copy.
 eco-lint: eco1-rtl b0-rtl
 	$(MAKE) --no-print-directory rtl-lint RTL_DIR=$(BUILD)/eco1/rtl BUILD=$(BUILD)/eco1
 	$(MAKE) --no-print-directory rtl-lint RTL_DIR=$(BUILD)/b0/rtl BUILD=$(BUILD)/b0
@@ -158,8 +176,24 @@ eco-lint: eco1-rtl b0-rtl
 eco1-bench: eco1-rtl
 	$(MAKE) --no-print-directory bench RTL_DIR=$(BUILD)/eco1/rtl BUILD=$(BUILD)/eco1
 
-b0-bench: b0-rtl
-	$(MAKE) --no-print-directory bench RTL_DIR=$(BUILD)/b0/rtl BUILD=$(BUILD)/b0
+b0-base-bench: b0-rtl
+	$(MAKE) --no-print-directory bench RTL_DIR=$(BUILD)/b0/rtl BUILD=$(BUILD)/b0-base
+
+# The B0 bench on the B0 copy, with the runs of designs/b0.json
+b0-bench: b0-rtl b0-tb
+	$(MAKE) --no-print-directory bench RTL_DIR=$(BUILD)/b0/rtl BENCH_DIR=$(BUILD)/b0/tb \
+	  BENCH_DESIGN=designs/b0.json BUILD=$(BUILD)/b0
+
+# The padding figures of both steppings. The B0 bench runs its stream run on
+# the base RTL, whose padding part is then held to the base lane rule, and
+# the stream run of b0-bench holds the B0 copy to the B0 rule.
+b0-padding: b0-bench
+	$(MAKE) --no-print-directory bench RTL_DIR=rtl BENCH_DIR=$(BUILD)/b0/tb \
+	  BENCH_ONLY='+test=stream +lane_rule=base' BUILD=$(BUILD)/b0-on-base
+	@echo "base RTL, base lane rule"
+	@grep -h '^FIGURE padding' $(BUILD)/b0-on-base/bench/run._test=stream__lane_rule=base.log
+	@echo "B0 copy, B0 lane rule"
+	@grep -h '^FIGURE padding' $(BUILD)/b0/bench/run._test=stream.log
 
 # ------------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -238,4 +272,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/lint $(BUILD)/bench $(BUILD)/slice $(BUILD)/top $(BUILD)/ci $(BUILD)/handoff \
-	  $(BUILD)/eco1 $(BUILD)/b0 $(BUILD)/slice-eco1 $(BUILD)/slice-b0
+	  $(BUILD)/eco1 $(BUILD)/b0 $(BUILD)/b0-base $(BUILD)/b0-on-base $(BUILD)/slice-eco1 $(BUILD)/slice-b0
