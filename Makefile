@@ -185,14 +185,14 @@ b0-bench: b0-rtl b0-tb
 	  BENCH_DESIGN=designs/b0.json BUILD=$(BUILD)/b0
 
 # The padding figures of both steppings. The B0 bench runs its stream run on
-# the base RTL, whose padding part is then held to the base lane rule, and
-# the stream run of b0-bench holds the B0 copy to the B0 rule.
-b0-padding: b0-bench
+# the base RTL, whose padding part is then held to the base lane rule. The
+# B0 figures come from the stream run of the last make b0-bench.
+b0-padding: b0-tb
 	$(MAKE) --no-print-directory bench RTL_DIR=rtl BENCH_DIR=$(BUILD)/b0/tb \
 	  BENCH_ONLY='+test=stream +lane_rule=base' BUILD=$(BUILD)/b0-on-base
 	@echo "base RTL, base lane rule"
 	@grep -h '^FIGURE padding' $(BUILD)/b0-on-base/bench/run._test=stream__lane_rule=base.log
-	@echo "B0 copy, B0 lane rule"
+	@echo "B0 copy, B0 lane rule (make b0-bench)"
 	@grep -h '^FIGURE padding' $(BUILD)/b0/bench/run._test=stream.log
 
 # ------------------------------------------------------------------------------

@@ -598,15 +598,21 @@ Patch              Change                    Files                              
 
 The make targets of the B0 stepping are listed in the following table.
 
-===============  ===============================================================
-Target           Result
-===============  ===============================================================
-``eco1-rtl``     ``build/eco1/rtl``, the base with ECO 1 alone
-``b0-rtl``       ``build/b0/rtl``, the B0 stepping
-``eco-lint``     both copies linted as ``rtl-lint`` lints the base
-``eco1-bench``   the testbench of ``tb/`` on the ECO 1 copy
-``b0-bench``     the testbench of ``tb/`` on the B0 copy
-===============  ===============================================================
+==================  ============================================================
+Target              Result
+==================  ============================================================
+``eco1-rtl``        ``build/eco1/rtl``, the base with ECO 1 alone
+``b0-rtl``          ``build/b0/rtl``, the B0 stepping
+``b0-tb``           ``build/b0/tb``, the B0 testbench, the testbench of ``tb/``
+                    with ``eco/b0_tb.patch``
+``eco-lint``        both copies linted as ``rtl-lint`` lints the base
+``eco1-bench``      the testbench of ``tb/`` on the ECO 1 copy
+``b0-base-bench``   the testbench of ``tb/`` on the B0 copy
+``b0-bench``        the B0 testbench on the B0 copy, with the runs of
+                    ``designs/b0.json``
+``b0-padding``      the padding figures of the B0 testbench on the base RTL and
+                    on the B0 copy
+==================  ============================================================
 
 13.1 Shared bank rows
 ---------------------
@@ -762,8 +768,8 @@ cells there, which count against the 250 cells.
 -----------------
 
 The testbench of ``tb/`` was run unchanged on the base and on both copies
-(``make bench``, ``make eco1-bench``, ``make b0-bench``). The results are
-given in the following table, with rates in payload bytes a cycle.
+(``make bench``, ``make eco1-bench``, ``make b0-base-bench``). The results
+are given in the following table, with rates in payload bytes a cycle.
 
 ==========================================  ==========  ==========  ==========
 Result                                      Base        ECO 1       B0
@@ -780,9 +786,9 @@ every slice and sends traffic that the base testbench expects to change
 nothing. There five segments lose candidates and end with an uninspected
 record, and five records of the base are missing, each of a flow with an
 uninspected record. No other record differs. This is drop mode as
-specified, and that part belongs to the B0 testbench, which is still to be
-written from this section and interface section 9. The record rules of
-drop mode are otherwise checked by the reference model's self-test alone.
+specified, and the B0 testbench runs that part under the rules of drop mode.
+The B0 testbench and its results are described in ``tb/README.rst``
+(section 5).
 
 14 RTL freeze
 =============
