@@ -81,7 +81,29 @@ Flat timing, FF hold             -7.6 ps                    +6.7 ps
 Flat timing, SS setup            +24.0 ps                   +24.1 ps
 ===============================  =========================  =========================
 
-4 Not checked
+4 Whole run of the slice
+========================
+
+A whole run of the slice (``signoff run signoff/slice.toml -j 5``, 166
+minutes on a shared machine) was made on this layout with the bench as it
+stood at commit adb6fb8, before the bench's reset, table-write, floor, lane,
+ring and chain parts were merged. It passed 27 checks, among them bench,
+gatesim, coverage, DRC, LVS, drop, power and every timing check. Two did
+not pass:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught
+   FAIL  record       19 of 20 items passed
+         fail wire_length_um: 3.0752e+05, recorded as 2.9827e+05
+
+The record check holds a run to the figures of the last recorded run
+(R10), and the new layout's wire is 3.1% longer. The run was not made with
+``--record``. The mutant draw of that bench is R10's. The later bench
+catches 27 of the 30 in the mutants check alone.
+
+5 Not checked
 =============
 
 The slice's DRC was drawn on 51 of its 252 windows by the sign-off command.
