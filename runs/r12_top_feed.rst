@@ -16,8 +16,9 @@ resistances, the instance power of the top's workload run, 73.75 mW for
 each slice, and the feed points that ``flow/feed_points.py`` wrote for
 that candidate. The chosen grid was then built with ``make top-final`` on
 5 threads at commit fbf80d1, on the unchanged routed slice, and measured
-with ``signoff run signoff/top.toml --only ir`` and
-``signoff run signoff/top.toml --only grid,routing,macros``. The slice's
+with ``signoff run signoff/top.toml --only ir``,
+``signoff run signoff/top.toml --only grid,routing,macros`` and
+``signoff run signoff/top.toml --only drc``. The slice's
 power came from its own run with ``--only power,lvs`` on the same slice
 GDS (73.75 mW).
 
@@ -85,20 +86,31 @@ M7 over the slices for 1 mV.
 ========
 
 Both nets passed the sign-off command's static drop check, at 5.39 mV and
-5.88 mV at the middle of slices 3 and 0. The only item that failed was the
-pending row of the old miss, which has been removed since. Some lines of
-the command's output, with the drop items of its report:
+5.88 mV at the middle of slices 3 and 0. In the first run the only item
+that failed was the pending row of the old miss, so the row was removed and
+the check run again on the same top. Some lines of the command's output,
+with the drop items of its report:
 
 .. code-block:: text
 
    FAIL  ir           2 of 3 items passed, 4239 s
            fail pending/*: nothing fails under the pending row top:ir: remove the row
+   PASS  ir           2 of 2 items passed, 5298 s
            note: static, with ideal supplies: VDD at the 4716 points of power.sources; VSS at the 3930 points of power.sources
    drop/VDD  pass  0.77071 % (at most 1.5), 5.39 mV at u_slice3 (858.831, 59.757)
    drop/VSS  pass  0.84029 % (at most 1.5), 5.88 mV at u_slice0 (211.887, 59.373)
    PASS  grid         7 of 7 items passed, 1005 s
    PASS  macros       15 of 15 items passed, 1939 s
    PASS  routing      6 of 6 items passed, 2461 s
+   FAIL  drc          3 of 4 items passed, 9689 s
+           fail pending/*: nothing fails under the pending row top:drc: remove the row
+           note: the deck ran on 378 of the die's 1890 windows; --seed draws others
+           note: 519113 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The deck found no marker outside the stock classes on its 378 windows, none
+of the 1,480 markers of M4.W.3 of R10 among them, and failed only on the
+pending row ``top:drc``, which R11 has removed since. The grid's via arrays
+under the 2 um M8 straps give 265,676 of the stock markers (V7.M8.AUX.2).
 
 The worst cells of the top's own rows read 3.0 mV (VDD) and 3.4 mV (VSS),
 next to the record queue, and the memories at most 4.9 mV.
@@ -129,9 +141,8 @@ to 3,460,419 tracks, and its use rose from 1.29% to 1.65% of that.
 5 Not checked
 =============
 
-The DRC deck was not run on the new grid, so the 2 um M8 and M9 straps,
-their via arrays, the memories' M5 straps and the slices' M7 joins are
-checked only by the router's checker and by the grid and routing checks.
-The whole sign-off run was not repeated. The feed from the bumps to the
-landings is a requirement on the chip and is not modelled here. Current
-density is not judged, because the PDK states no limits.
+The DRC deck ran on the 378 of the die's 1,890 windows that the command
+drew, not on the whole die. The whole sign-off run was not repeated, so
+timing, equivalence and LVS were not judged on this top. The feed from the
+bumps to the landings is a requirement on the chip and is not modelled
+here. Current density is not judged, because the PDK states no limits.
