@@ -50,11 +50,11 @@ pin segments, for example on slice 3 (VSS):
    M6,856.2800,45.8730,M6,858.8310,45.8730,8.937e-03
    M6,856.2800,89.0730,M6,858.8310,89.0730,8.985e-03
 
-The ground rail of the first row north of each slice (y = 122.04 um) had
-no via to M5 in the analysis, because the top's M5 straps began at the
-slice's keep-out, 23 nm below the rail. The cells of that row were fed
-along the rail from the channels and read up to 91.1 mV at x = 672.6 um,
-over slice 2, where the row above read 12 mV.
+The ground rail of the first row north of each slice (y = 122.04 um) had no
+via to M5 in the analysis, because the top's M5 straps began at the slice's
+keep-out, 23 nm below the rail. The cells of that row were fed along the
+rail from the channels and read up to 91.1 mV at x = 672.6 um, over slice
+2, while no other row read more than 12.7 mV.
 
 The record queue (7.5 mW) is fed through M4 pins that cross only one pair
 of the top's M5 straps, and read 17.6 mV.
