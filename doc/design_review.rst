@@ -190,8 +190,8 @@ RV-1   high      The first top grid, fed at one row of    Fixed. The chip's redi
 RV-2   high      With the top's segments behind slice 3,  Not a fault. The rewired ``scan_out``    top sign-off ``equiv``,
                  ``scan_out[k]`` comes from the top's     ports are declared with the inserted     scan shift simulation
                  last flop on chain k, not from slice 3,  scan and not compared. The slices' scan
-                 so its net differs from the RTL at       inputs keep the RTL's nets, and the scan
-                 eight ports.                             shift simulation checks the order.
+                 so its net differs from the RTL at       inputs keep the RTL's nets, and the
+                 eight ports.                             scan shift simulation checks the order.
 RV-3   medium    A slice port budget of 0.36 ns lets the  Fixed. The first and last flop of each   floorplan check
                  slice spend 0.522 ns inside, so          slice chain sit under their pins, which  (``scan chain ends``),
                  ``scan_in`` (0.45 ns outside) to a       lie at the two ends of the slice's       flat timing
