@@ -228,10 +228,13 @@ signoff-early-top: $(BUILD)/top/synth/synth.v
 # Every level from the sources to GDS, then the whole sign-off of each, the
 # slice first because the top reads its report.
 # Every part runs even when an earlier one fails, so one run shows every miss.
+# SIGNOFF_FLAGS adds --record for a run whose figures are to be kept.
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_FLAGS ?=
 signoff: $(SLICE_FINAL_TARGET) $(TOP_FINAL_TARGET)
 	@status=0; \
-	signoff run signoff/slice.toml || status=1; \
-	signoff run signoff/top.toml || status=1; \
+	signoff run signoff/slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
