@@ -44,3 +44,33 @@ endef
 
 $(eval $(call eco_slice,eco1,slice))
 $(eval $(call eco_slice,b0,slice-eco1))
+
+# ------------------------------------------------------------------------------
+# Top of the B0 stepping
+# ------------------------------------------------------------------------------
+
+# Both changes lie inside the slice, so the top keeps its routed base
+# database and netlist. It is filled, extracted and timed again against the
+# B0 slice's views, and streamed with the B0 slice's GDS.
+TOP_B0_LAYOUT := $(BUILD)/top-b0/layout
+SLICE_B0_VIEWS := $(BUILD)/slice-b0/final
+TOP_B0_ENV = $(TOP_FINAL_ENV) LAYOUT_DIR=$(TOP_B0_LAYOUT) LAYOUT_BLOCK_VIEWS=$(SLICE_B0_VIEWS) \
+             LAYOUT_BLOCK_LIB=$(SLICE_B0_VIEWS)/cdpi_slice_SS.lib
+
+.PHONY: top-b0
+
+top-b0: $(TOP_B0_LAYOUT)/final.gds
+
+$(STAMPS)/top-b0-layout.sha: $(TOP_LAYOUT)/final.gds $(BUILD)/slice-b0/layout/final.gds FORCE
+	$(call stamp,$(TOP_LAYOUT)/held.odb $(foreach corner,SS TT FF,$(SLICE_B0_VIEWS)/cdpi_slice_$(corner).lib) \
+	  $(SLICE_B0_VIEWS)/cdpi_slice.lef $(BUILD)/slice-b0/layout/final.gds constraints/top_func.sdc \
+	  flow/kit.tcl flow/top/settings.tcl flow/top/finish.tcl flow/stream_gds.py)
+
+$(TOP_B0_LAYOUT)/final.gds: $(STAMPS)/top-b0-layout.sha
+	@mkdir -p $(@D)
+	cp $(TOP_LAYOUT)/held.odb $(TOP_B0_LAYOUT)/held.odb
+	$(call layout_stage,flow/top/finish.tcl,$(TOP_B0_LAYOUT),$(TOP_B0_ENV) LAYOUT_CORNER=SS,finish_SS)
+	$(call layout_stage,flow/top/finish.tcl,$(TOP_B0_LAYOUT),$(TOP_B0_ENV) LAYOUT_CORNER=FF,finish_FF)
+	$(call layout_stream,$(TOP_B0_LAYOUT)/final.def,$@,$(SLICE_B0_VIEWS)/cdpi_slice.lef,$(BUILD)/slice-b0/layout/final.gds)
+	@cmp -s $(TOP_B0_LAYOUT)/final.v $(TOP_LAYOUT)/final.v || { echo "the B0 top's netlist differs from the base top's"; exit 1; }
+	@grep -E "^(worst slack|tns)" $(TOP_B0_LAYOUT)/final_SS.rpt $(TOP_B0_LAYOUT)/final_FF.rpt
