@@ -31,9 +31,10 @@ def liberty_files(level):
     return found + [f"{NLDM}/{name}.lib" for name in MACROS[level]]
 
 
-def rtl_sources():
-    rest = sorted(path for path in glob.glob("rtl/*.sv") if path != "rtl/cdpi_pkg.sv")
-    return ["rtl/cdpi_pkg.sv"] + rest
+def rtl_sources(folder):
+    package = os.path.join(folder, "cdpi_pkg.sv")
+    rest = sorted(path for path in glob.glob(os.path.join(folder, "*.sv")) if path != package)
+    return [package] + rest
 
 
 def without_ports(text, names):
@@ -55,6 +56,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--lanes", default="4")
     parser.add_argument("--wall", default="1200")
+    parser.add_argument("--rtl", default="rtl")
     arguments = parser.parse_args()
 
     # Inputs one folder below a real working folder
@@ -75,7 +77,7 @@ def main():
         command += ["-G", f"LANES={arguments.lanes}"]
     else:
         command += ["--blackbox", "cdpi_slice"]
-    subprocess.run(command + rtl_sources(), check=True)
+    subprocess.run(command + rtl_sources(arguments.rtl), check=True)
 
     # An x of the RTL (a read past the end of an array, say) may take any value
     # in the netlist, so the job then lets it. The findings are printed so that

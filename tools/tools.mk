@@ -56,6 +56,17 @@ $(BUILD)/slice/eq/placed.pass: $(SLICE_PLACED_NETLIST) $(BUILD)/slice/synth/synt
 	$(EQUIVALENCE) --level slice --lanes $(LANES) --netlist $< --stages $(BUILD)/slice/synth/stages --work $(@D)/placed
 	@touch $@
 
+# The routed netlist of a later stepping against its patched RTL
+define eq_stepping
+$(BUILD)/slice-$(1)/eq/final.pass: $(BUILD)/slice-$(1)/layout/final.gds
+	$$(EQUIVALENCE) --level slice --lanes $$(LANES) --rtl $(BUILD)/$(1)/rtl --netlist $(BUILD)/slice-$(1)/layout/final.v \
+	  --stages $(BUILD)/slice-$(1)/synth/stages --work $$(@D)/final
+	@touch $$@
+endef
+
+$(eval $(call eq_stepping,eco1))
+$(eval $(call eq_stepping,b0))
+
 # ------------------------------------------------------------------------------
 # Four-state simulation
 # ------------------------------------------------------------------------------
