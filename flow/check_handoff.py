@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-SUPPLY_PINS = {"VDD", "VSS"}
+SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 HEAD_BYTES = 1 << 20
 
 # GDS records: HEADER at the start, STRNAME before each cell name, ENDLIB last
@@ -46,13 +46,34 @@ def netlist_ports(text, cell):
     return ports
 
 
-def lef_ports(text, cell):
+def lef_macro(text, cell):
     match = re.search(rf"^MACRO\s+{cell}\s*$(.*?)^END\s+{cell}\s*$", text, re.M | re.S)
     if not match:
         raise ViewError(f"no MACRO {cell}")
     if not re.search(r"^\s*SIZE\s+[\d.]+\s+BY\s+[\d.]+", match.group(1), re.M):
         raise ViewError("no SIZE")
-    return set(re.findall(r"^\s*PIN\s+(\S+)\s*$", match.group(1), re.M)) - SUPPLY_PINS
+    return match.group(1)
+
+
+def lef_ports(body):
+    return set(re.findall(r"^\s*PIN\s+(\S+)\s*$", body, re.M)) - set(SUPPLY_PINS)
+
+
+# The chip joins each supply pin on one layer, so the pin holds shapes of
+# that layer alone and no vias.
+def lef_supply(body, layer):
+    for name, use in SUPPLY_PINS.items():
+        match = re.search(rf"^\s*PIN\s+{name}\s*$(.*?)^\s*END\s+{name}\s*$", body, re.M | re.S)
+        if not match:
+            raise ViewError(f"no supply pin {name}")
+        pin = match.group(1)
+        if not re.search(rf"^\s*USE\s+{use}\s*;", pin, re.M):
+            raise ViewError(f"{name} is not USE {use}")
+        if re.search(r"^\s*VIA\s", pin, re.M):
+            raise ViewError(f"{name} holds vias")
+        layers = sorted(set(re.findall(r"^\s*LAYER\s+(\S+)", pin, re.M)))
+        if layers != [layer] or not re.search(r"^\s*(?:RECT|POLYGON)\s", pin, re.M):
+            raise ViewError(f"{name} has shapes on {', '.join(layers) or 'no layer'}, not on {layer} alone")
 
 
 def liberty_ports(text, cell):
@@ -101,8 +122,10 @@ def check_gds(path, cell):
     return None
 
 
-def check_lef(path, cell):
-    return lef_ports(Path(path).read_text(), cell)
+def check_lef(path, cell, supply_layer):
+    body = lef_macro(Path(path).read_text(), cell)
+    lef_supply(body, supply_layer)
+    return lef_ports(body)
 
 
 def check_liberty(path, cell, corner):
@@ -148,8 +171,9 @@ def check_sdc(path, cell, mode):
 # Main
 # ------------------------------------------------------------------------------
 
-def views(cell, corners, modes):
-    listed = [(f"{cell}.gds", check_gds, ()), (f"{cell}.lef", check_lef, ()), (f"{cell}.v", check_netlist, ())]
+def views(cell, corners, modes, supply_layer):
+    listed = [(f"{cell}.gds", check_gds, ()), (f"{cell}.lef", check_lef, (supply_layer,)),
+              (f"{cell}.v", check_netlist, ())]
     listed += [(f"{cell}_{corner}.lib", check_liberty, (corner,)) for corner in corners]
     listed += [(f"{cell}_{corner}.spef", check_spef, ()) for corner in corners]
     listed += [(f"{cell}_{mode}.sdc", check_sdc, (mode,)) for mode in modes]
@@ -170,6 +194,7 @@ def main():
     parser.add_argument("--cell", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--supply-layer", required=True, help="layer of the supply pins")
     parser.add_argument("--source", default="unknown", help="commit that the views were built from")
     parser.add_argument("--manifest", help="list of the views written when every view passes")
     args = parser.parse_args()
@@ -177,7 +202,7 @@ def main():
     folder = Path(args.dir)
     faults = []
     port_sets = {}
-    for name, check, extra in views(args.cell, args.corners, args.modes):
+    for name, check, extra in views(args.cell, args.corners, args.modes, args.supply_layer):
         path = folder / name
         if not path.is_file():
             faults.append(f"{name}: missing")
@@ -213,7 +238,7 @@ def main():
         print(f"handoff: {folder.name} FAIL, {len(faults)} faults")
         return 1
 
-    listed = [name for name, _, _ in views(args.cell, args.corners, args.modes)]
+    listed = [name for name, _, _ in views(args.cell, args.corners, args.modes, args.supply_layer)]
     if args.manifest:
         lines = [f"# {args.cell} hand-off views, written by flow/check_handoff.py from commit {args.source}"]
         for name in listed:

@@ -8,6 +8,11 @@ HANDOFF_LEVELS    := slice top
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_SOURCE     = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 
+# The chip joins the engine's supply on the top's M9 straps, and the top joins
+# each slice's on the slice's M6 straps.
+HANDOFF_SUPPLY_LAYER_slice := M6
+HANDOFF_SUPPLY_LAYER_top   := M9
+
 # Layouts of the base stepping stand in build/LEVEL, those of a later stepping
 # in build/LEVEL-STEPPING.
 handoff_build = $(BUILD)/$(1)$(if $(filter-out base,$(2)),-$(2))
@@ -78,7 +83,7 @@ $(HANDOFF)/$(1)-$(2)/MANIFEST: $(call handoff_build,$(1),$(2))/layout/final.gds 
 	$$(call layout_stage,flow/write_constraints.tcl,$(HANDOFF)/log/$(1)-$(2),$$(call handoff_sdc_env,$(1),$(2),func),constraints_func)
 	$$(call layout_stage,flow/write_constraints.tcl,$(HANDOFF)/log/$(1)-$(2),$$(call handoff_sdc_env,$(1),$(2),shift),constraints_shift)
 	python3 flow/check_handoff.py --dir $$(@D) --cell cdpi_$(1) --corners $(HANDOFF_CORNERS) --modes func shift \
-	  --source $$(HANDOFF_SOURCE) --manifest $$@
+	  --supply-layer $(HANDOFF_SUPPLY_LAYER_$(1)) --source $$(HANDOFF_SOURCE) --manifest $$@
 endef
 
 $(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(stepping)))))
