@@ -176,7 +176,7 @@ def views(cell, corners, modes, supply_layer):
               (f"{cell}.v", check_netlist, ())]
     listed += [(f"{cell}_{corner}.lib", check_liberty, (corner,)) for corner in corners]
     listed += [(f"{cell}_{corner}.spef", check_spef, ()) for corner in corners]
-    listed += [(f"{cell}_{mode}.sdc", check_sdc, (mode,)) for mode in modes]
+    listed += [(f"{cell}_{mode}_{corner}.sdc", check_sdc, (mode,)) for mode in modes for corner in corners]
     return listed
 
 

@@ -6,6 +6,7 @@ HANDOFF           := $(BUILD)/handoff
 HANDOFF_STEPPINGS ?= base
 HANDOFF_LEVELS    := slice top
 HANDOFF_CORNERS   := SS TT FF
+HANDOFF_MODES     := func shift
 HANDOFF_SOURCE     = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 
 # The chip joins the engine's supply on the top's M9 straps, and the top joins
@@ -57,21 +58,44 @@ endef
 $(foreach stepping,$(HANDOFF_STEPPINGS),$(eval $(call top_views,$(stepping))))
 
 # ------------------------------------------------------------------------------
+# Constraints of one level, mode and corner
+# ------------------------------------------------------------------------------
+
+# Each file is written in a session of its own corner, because the port
+# budgets count from a register that sign-off picks again at every corner. A
+# second session reads the file back, and the file is kept only when it gives
+# the worst slacks of the project's own constraints there.
+handoff_sdc_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+  LAYOUT_DIR=$(call handoff_build,$(1),$(2))/layout LAYOUT_CORNER=$(3) \
+  $(if $(filter top,$(1)),LAYOUT_BLOCK_VIEWS=$(call handoff_build,slice,$(2))/final)
+
+define handoff_constraints
+$(HANDOFF)/sdc/$(1)-$(2)/cdpi_$(1)_$(3)_$(4).sdc: $(call handoff_build,$(1),$(2))/layout/final.gds \
+  $(call handoff_build,$(1),$(2))/final/cdpi_$(1)_SS.lib constraints/$(1)_$(3).sdc flow/write_constraints.tcl
+	@rm -f $$@ $$@.new
+	$$(call layout_stage,flow/write_constraints.tcl,$$(@D),$$(call handoff_sdc_env,$(1),$(2),$(4)) \
+	  LAYOUT_SDC=constraints/$(1)_$(3).sdc LAYOUT_SDC_OUT=$$@.new LAYOUT_SLACK_OUT=$$(basename $$@).own,$(3)_$(4))
+	$$(call layout_stage,flow/write_constraints.tcl,$$(@D),$$(call handoff_sdc_env,$(1),$(2),$(4)) \
+	  LAYOUT_SDC=$$@.new LAYOUT_SLACK_OUT=$$(basename $$@).written LAYOUT_SLACK_REFERENCE=$$(basename $$@).own,$(3)_$(4)_read)
+	@echo "constraints: $$(@F) $$$$(cat $$(basename $$@).written)"
+	@mv $$@.new $$@
+endef
+
+$(foreach stepping,$(HANDOFF_STEPPINGS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(level),$(stepping),$(mode),$(corner)))))))
+
+# ------------------------------------------------------------------------------
 # Views of one level
 # ------------------------------------------------------------------------------
 
-# Every view is copied under the cell's name, and the constraints of each
-# mode are written out from the final database. The list is written only
-# when every view is present, readable and agrees with the netlist's ports.
-handoff_sdc_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-  LAYOUT_DIR=$(call handoff_build,$(1),$(2))/layout \
-  $(if $(filter top,$(1)),LAYOUT_BLOCK_VIEWS=$(call handoff_build,slice,$(2))/final) \
-  LAYOUT_SDC=constraints/$(1)_$(3).sdc LAYOUT_SDC_OUT=$(HANDOFF)/$(1)-$(2)/cdpi_$(1)_$(3).sdc
+# Every view is copied under the cell's name. The list is written only when
+# every view is present, readable and agrees with the netlist's ports.
+handoff_constraint_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/sdc/$(1)-$(2)/cdpi_$(1)_$(mode)_$(corner).sdc))
 
 define handoff_level
 $(HANDOFF)/$(1)-$(2)/MANIFEST: $(call handoff_build,$(1),$(2))/layout/final.gds \
-  $(call handoff_build,$(1),$(2))/final/cdpi_$(1)_SS.lib constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
-  flow/write_constraints.tcl flow/check_handoff.py
+  $(call handoff_build,$(1),$(2))/final/cdpi_$(1)_SS.lib $(call handoff_constraint_files,$(1),$(2)) flow/check_handoff.py
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	cp $(call handoff_build,$(1),$(2))/layout/final.gds $$(@D)/cdpi_$(1).gds
 	cp $(call handoff_build,$(1),$(2))/layout/final.v $$(@D)/cdpi_$(1).v
@@ -80,9 +104,8 @@ $(HANDOFF)/$(1)-$(2)/MANIFEST: $(call handoff_build,$(1),$(2))/layout/final.gds 
 	  cp $(call handoff_build,$(1),$(2))/final/cdpi_$(1)_$$$${corner}.lib $$(@D)/cdpi_$(1)_$$$${corner}.lib || exit 1; \
 	  cp $(call handoff_build,$(1),$(2))/layout/final_$$$${corner}.spef $$(@D)/cdpi_$(1)_$$$${corner}.spef || exit 1; \
 	done
-	$$(call layout_stage,flow/write_constraints.tcl,$(HANDOFF)/log/$(1)-$(2),$$(call handoff_sdc_env,$(1),$(2),func),constraints_func)
-	$$(call layout_stage,flow/write_constraints.tcl,$(HANDOFF)/log/$(1)-$(2),$$(call handoff_sdc_env,$(1),$(2),shift),constraints_shift)
-	python3 flow/check_handoff.py --dir $$(@D) --cell cdpi_$(1) --corners $(HANDOFF_CORNERS) --modes func shift \
+	cp $(call handoff_constraint_files,$(1),$(2)) $$(@D)/
+	python3 flow/check_handoff.py --dir $$(@D) --cell cdpi_$(1) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	  --supply-layer $(HANDOFF_SUPPLY_LAYER_$(1)) --source $$(HANDOFF_SOURCE) --manifest $$@
 endef
 
