@@ -20,7 +20,10 @@ and resets are defined in the interface description (Conegliano-DPI Engine
 Interface), cited below by section.
 
 The figures in these notes were read from the layouts built at commit
-336d551 and from the hand-off views of that build. Figures on paths
+336d551 and from the hand-off views of that build. The figures of the
+abstracts in sections 3 and 8 were read from the layouts built at commit
+7bcdb9c and the abstracts that the scripts of commit d84528c wrote from
+them. Figures on paths
 through an SRAM rest on the memories' typical-only timing views, which the
 constraints derate by 10%, and are estimates.
 
@@ -42,9 +45,9 @@ View               File                         Contents
 Layout             ``cdpi_top.gds``             the engine with the four slices' layout merged in.
                                                 The SRAMs are empty cells, to be replaced by the
                                                 memory layouts.
-Abstract           ``cdpi_top.lef``             outline, signal pins, supply pins with the shapes
-                                                of the grid, and blockages of M1 to M9 over the
-                                                whole outline
+Abstract           ``cdpi_top.lef``             outline, signal pins, VDD and VSS pins with the
+                                                M9 straps alone (section 8), and blockages of M1
+                                                to M9 over the whole outline
 Timing models      ``cdpi_top_SS.lib``,         one cell with port checks, arcs and clock tree
                    ``_TT.lib``, ``_FF.lib``     paths. Each corner is written in a session of its
                                                 own, with the slice models of that corner.
@@ -86,6 +89,8 @@ The die is 1,050 by 175 um (6:1) with its origin at the south-west corner.
 The abstract blocks every
 metal layer over the whole outline, so no chip wiring crosses the engine.
 The slices route signals on M2 to M6 and carry their own grid up to M6.
+The slice's abstract gives its VDD and VSS pins as its 22 M6 straps of
+each net, and the top joins each of them to its M7 straps through 75 vias.
 
 The use of each layer at the top level is given in the following table.
 
@@ -265,7 +270,8 @@ four slices draw 295 mW (run R12, a layout of the same synthesized netlist
 as section 1 with the present grid). Its grid ends in M9 straps 2 um wide
 that run north to south over the whole core, VSS at x = 2.08 + 8k um and
 VDD at x = 6.08 + 8k um (k = 0 to 130). The chip joins the engine's supply
-on these straps alone.
+on these straps alone. They are the VDD and VSS pins of the abstract, 131
+for each net, and the rest of the grid lies under its blockages.
 
 The engine is fed from above by the chip's redistribution layer. The chip
 must provide the east-to-west stripes listed in the following table, over
