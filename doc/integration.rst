@@ -55,22 +55,46 @@ Netlist            ``cdpi_top.v``               the routed netlist with scan, fi
                                                 the slices as instances of ``cdpi_slice``
 Parasitics         ``cdpi_top_SS.spef``,        the top's own nets, extracted from the routed
                    ``_TT.spef``, ``_FF.spef``   layout
-Constraints        ``cdpi_top_func.sdc``,       the engine's constraints of each mode, written
-                   ``cdpi_top_shift.sdc``       from the routed design
+Constraints        ``cdpi_top_func_SS.sdc``,    the engine's constraints of each mode and corner,
+                   ``_func_TT.sdc``,            written from the routed design
+                   ``_func_FF.sdc``,
+                   ``cdpi_top_shift_SS.sdc``,
+                   ``_shift_TT.sdc``,
+                   ``_shift_FF.sdc``
 =================  ===========================  ==================================================
 
 The slice folder holds the same views of ``cdpi_slice``. Flat timing of
 the chip reads both netlists, the top's parasitics, and the slice's
 parasitics once for each of ``u_slice0`` to ``u_slice3``. The timing models
 are written from the constraints without port driving cells, because a
-driver on the clock port would add its delay to every arc. In the written
-constraints each port budget names the register clock pin that it counts
-from, so they can be read without the project's scripts. That pin is the
-one nearest the mean clock arrival at SS. The project's own constraints
-choose it again at each corner, so at FF the written file reads the port
-paths slightly differently. In the build named in section 1 it gives the
-same worst slacks at SS in both modes, and 12.6 ps of worst hold slack at
-FF against 14.8 ps (section 7).
+driver on the clock port would add its delay to every arc.
+
+The port budgets count from the register nearest the mean clock arrival
+(section 7), and the project's constraints pick that register at each
+corner. A written constraints file names its clock pin, so the file can be
+read without the project's scripts, but it holds at its own corner only.
+Each file is therefore written in a session of its corner, with the
+Liberty, slice models and parasitics of that corner. The target reads each
+file back at its corner and fails unless it gives the worst setup and hold
+slack of the project's own constraints there to 0.01 ps, for the whole
+engine and for its input and output paths alone.
+
+The worst slacks of the engine with the project's constraints and with the
+written files are listed in the following table, on the layouts of commit
+7bcdb9c with the files that commit 461f392 wrote. The slice's six files
+give its own figures in the same way.
+
+=========================  ===========  ===========  ===========  ===========
+File                       Setup (ps)   Setup (ps)   Hold (ps)    Hold (ps)
+                           own          written      own          written
+=========================  ===========  ===========  ===========  ===========
+``cdpi_top_func_SS.sdc``   22.35        22.35        42.95        42.95
+``cdpi_top_func_TT.sdc``   141.59       141.59       24.22        24.22
+``cdpi_top_func_FF.sdc``   199.53       199.53       15.19        15.19
+``cdpi_top_shift_SS.sdc``  641.98       641.98       42.95        42.95
+``cdpi_top_shift_TT.sdc``  736.03       736.03       24.22        24.22
+``cdpi_top_shift_FF.sdc``  784.66       784.66       15.19        15.19
+=========================  ===========  ===========  ===========  ===========
 
 The corners are listed in the following table.
 
