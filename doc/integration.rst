@@ -21,11 +21,11 @@ Interface), cited below by section.
 
 The figures in these notes were read from the layouts built at commit
 336d551 and from the hand-off views of that build. The figures of the
-abstracts in sections 3 and 8 were read from the layouts built at commit
-7bcdb9c and the abstracts that the scripts of commit d84528c wrote from
-them. Figures on paths
-through an SRAM rest on the memories' typical-only timing views, which the
-constraints derate by 10%, and are estimates.
+abstracts and the timing models in sections 3, 7.2 and 8 were read from
+the layouts built at commit 7bcdb9c and the views that the scripts of
+commit 461f392 wrote from them (run R14). Figures on paths through an SRAM
+rest on the memories' typical-only timing views, which the constraints
+derate by 10%, and are estimates.
 
 2 Hand-off views
 ================
@@ -67,10 +67,11 @@ The slice folder holds the same views of ``cdpi_slice``. Flat timing of
 the chip reads both netlists, the top's parasitics, and the slice's
 parasitics once for each of ``u_slice0`` to ``u_slice3``. The timing models
 are written from the constraints without port driving cells, because a
-driver on the clock port would add its delay to every arc.
+driver on the clock port would add its delay to every arc. Their use in
+the chip's timing is described in section 7.2.
 
 The port budgets count from the register nearest the mean clock arrival
-(section 7), and the project's constraints pick that register at each
+(section 7.1), and the project's constraints pick that register at each
 corner. A written constraints file names its clock pin, so the file can be
 read without the project's scripts, but it holds at its own corner only.
 Each file is therefore written in a session of its corner, with the
@@ -250,6 +251,9 @@ Chain   Clock        Pins             Length  Flops                     Polarity
 7 Port timing
 =============
 
+7.1 Budgets
+-----------
+
 Every input is captured in a register next to its pin and every output is
 driven from one, except ``rec_ready``, which reaches the record output
 registers through one gate. The external delays count from the mean clock
@@ -284,6 +288,52 @@ Ports                                          Clock        Ext max (ps)  Load  
 In mode ``shift`` every port keeps the hold slack above and has more than
 5.5 ns of setup slack at SS. ``scan_en`` is held static by case analysis in
 each mode and has no budget.
+
+7.2 Timing models
+-----------------
+
+The timing models give each input its setup and hold checks and each
+output its clock-to-output arcs, all against the pin of the port's clock,
+with the clock tree's insertion delay (section 5.1) as a path inside the
+cell. The checks include the engine's 5% derates and the delay arcs do not,
+so the chip's timing must apply its own 5% cell derate to the engine as to
+its other cells.
+
+The models were timed in a wrapper with ideal clocks at the engine's pins,
+the budgets of section 7.1 counted from the clock arrival at the reference
+register, and the chip's derate, and compared port by port with the
+engine's own timing (run R14). The difference is listed in the following
+table, as the model's slack less the engine's.
+
+==============================================  ==============  ==============  ==============  ==============
+Ports                                           Setup, SS (ps)  Hold, SS (ps)   Setup, FF (ps)  Hold, FF (ps)
+==============================================  ==============  ==============  ==============  ==============
+every input                                     -0.01 to 0.01   -0.01 to 0.01   -0.01 to 0.01   -0.01 to 0.01
+``pl_ready``, ``rec_valid``, ``rec_data``,      -61.1 to -20.5  -60.8 to -20.3  -30.6 to -14.0  -30.4 to -13.7
+``scan_out[7:0]``
+``reg_ack``, ``reg_rdata``, ``scan_out[8]``     -3.2 to -3.0    -3.8 to -3.1    -5.7 to -1.7    -5.8 to -1.9
+==============================================  ==============  ==============  ==============  ==============
+
+The models are therefore conservative at every port. At the outputs they
+lack the credit for the clock path that each output register shares with
+the reference register, which the engine's own timing takes and which a
+model cannot hold. Without the chip's derate the outputs would read up to
+18.8 ps more slack at SS than the engine's own timing.
+
+Paths between ``reg_clk`` and ``clk`` run only between registers of the
+register block. The constraints bound each to one core period
+(``set_max_delay 909 -ignore_clock_latency``) and remove its hold check,
+and the engine's sign-off times them. At SS they have 642.0 ps of slack
+from ``reg_clk`` to ``clk`` and 715.8 ps from ``clk`` to ``reg_clk``. A
+timing model holds no path between two registers, so the model writer
+leaves these exceptions out with a warning, and no arc of the models
+depends on them. Every arc of ``reg_rst_n``, ``reg_req``, ``reg_write``,
+``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_in[8]`` and
+``scan_out[8]`` is related to ``reg_clk`` alone, and the engine's slack at
+each of these ports is the same with the exceptions as without them, at SS
+and at FF. The chip needs no exception at the register port. Its budget
+is that of section 7.1, an external delay of 2,250 ps counted from the mean
+``reg_clk`` arrival, with a minimum of 0.
 
 8 Supply
 ========
@@ -362,5 +412,4 @@ top level (``top:``), in particular the static drop (``top:ir``), which
 depends on the supply feed of section 8, and the flat timing across the
 hierarchy (``flat_timing``). In the build named in section 1, the
 project's flat timing check passes in both modes at SS and FF, with 24.1 ps
-of setup slack at SS and 6.7 ps of hold slack at FF. The rows under
-``# Hand-off views`` concern the views of section 2 themselves.
+of setup slack at SS and 6.7 ps of hold slack at FF.
