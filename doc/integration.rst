@@ -33,9 +33,11 @@ derate by 10%, and are estimates.
 ``make handoff`` builds the views of each level into
 ``build/handoff/top-base/`` and ``build/handoff/slice-base/``, each file
 named after its cell. The target fails when a view is missing, empty or
-unreadable, or when a view's ports differ from those of the netlist. Each
-folder also holds ``MANIFEST``, which lists the SHA-256 digest and size of
-every view and the commit that it was built from.
+unreadable, when a view's ports differ from those of the netlist, or when
+a supply pin of an abstract holds a via or a shape off its layer (M9 at the
+top, M6 at the slice). Each folder also holds ``MANIFEST``, which lists the
+SHA-256 digest and size of every view and the commit that it was built
+from.
 
 The views of the engine are listed in the following table.
 
