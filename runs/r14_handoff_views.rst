@@ -27,10 +27,10 @@ abstracts are compared in the following table.
 ==============  ======================================  ===================
 Figure          Before                                  After
 ==============  ======================================  ===================
-VDD pin         27,170 rectangles on M1 to M9 and       131 M9 straps
-                100,904 vias
-VSS pin         27,657 rectangles on M1 to M9 and       131 M9 straps
-                102,586 vias
+VDD pin         27,170 rectangles on M1 to M9 (all but  131 M9 straps
+                M4) and 100,904 vias
+VSS pin         27,657 rectangles on M1 to M9 (all but  131 M9 straps
+                M4) and 102,586 vias
 File size       14.3 MB                                 90.5 KB
 ==============  ======================================  ===================
 
