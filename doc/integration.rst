@@ -20,9 +20,12 @@ and resets are defined in the interface description (Conegliano-DPI Engine
 Interface), cited below by section.
 
 The figures in these notes were read from the layouts built at commit
-336d551 and from the hand-off views of that build. Figures on paths
-through an SRAM rest on the memories' typical-only timing views, which the
-constraints derate by 10%, and are estimates.
+336d551 and from the hand-off views of that build. The figures of the
+abstracts and the timing models in sections 3, 7.2 and 8 were read from
+the layouts built at commit 7bcdb9c and the views that the scripts of
+commit 461f392 wrote from them (run R14). Figures on paths through an SRAM
+rest on the memories' typical-only timing views, which the constraints
+derate by 10%, and are estimates.
 
 2 Hand-off views
 ================
@@ -30,9 +33,11 @@ constraints derate by 10%, and are estimates.
 ``make handoff`` builds the views of each level into
 ``build/handoff/top-base/`` and ``build/handoff/slice-base/``, each file
 named after its cell. The target fails when a view is missing, empty or
-unreadable, or when a view's ports differ from those of the netlist. Each
-folder also holds ``MANIFEST``, which lists the SHA-256 digest and size of
-every view and the commit that it was built from.
+unreadable, when a view's ports differ from those of the netlist, or when
+a supply pin of an abstract holds a via or a shape off its layer (M9 at the
+top, M6 at the slice). Each folder also holds ``MANIFEST``, which lists the
+SHA-256 digest and size of every view and the commit that it was built
+from.
 
 The views of the engine are listed in the following table.
 
@@ -42,9 +47,9 @@ View               File                         Contents
 Layout             ``cdpi_top.gds``             the engine with the four slices' layout merged in.
                                                 The SRAMs are empty cells, to be replaced by the
                                                 memory layouts.
-Abstract           ``cdpi_top.lef``             outline, signal pins, supply pins with the shapes
-                                                of the grid, and blockages of M1 to M9 over the
-                                                whole outline
+Abstract           ``cdpi_top.lef``             outline, signal pins, VDD and VSS pins with the
+                                                M9 straps alone (section 8), and blockages of M1
+                                                to M9 over the whole outline
 Timing models      ``cdpi_top_SS.lib``,         one cell with port checks, arcs and clock tree
                    ``_TT.lib``, ``_FF.lib``     paths. Each corner is written in a session of its
                                                 own, with the slice models of that corner.
@@ -52,22 +57,47 @@ Netlist            ``cdpi_top.v``               the routed netlist with scan, fi
                                                 the slices as instances of ``cdpi_slice``
 Parasitics         ``cdpi_top_SS.spef``,        the top's own nets, extracted from the routed
                    ``_TT.spef``, ``_FF.spef``   layout
-Constraints        ``cdpi_top_func.sdc``,       the engine's constraints of each mode, written
-                   ``cdpi_top_shift.sdc``       from the routed design
+Constraints        ``cdpi_top_func_SS.sdc``,    the engine's constraints of each mode and corner,
+                   ``_func_TT.sdc``,            written from the routed design
+                   ``_func_FF.sdc``,
+                   ``cdpi_top_shift_SS.sdc``,
+                   ``_shift_TT.sdc``,
+                   ``_shift_FF.sdc``
 =================  ===========================  ==================================================
 
 The slice folder holds the same views of ``cdpi_slice``. Flat timing of
 the chip reads both netlists, the top's parasitics, and the slice's
 parasitics once for each of ``u_slice0`` to ``u_slice3``. The timing models
 are written from the constraints without port driving cells, because a
-driver on the clock port would add its delay to every arc. In the written
-constraints each port budget names the register clock pin that it counts
-from, so they can be read without the project's scripts. That pin is the
-one nearest the mean clock arrival at SS. The project's own constraints
-choose it again at each corner, so at FF the written file reads the port
-paths slightly differently. In the build named in section 1 it gives the
-same worst slacks at SS in both modes, and 12.6 ps of worst hold slack at
-FF against 14.8 ps (section 7).
+driver on the clock port would add its delay to every arc. Their use in
+the chip's timing is described in section 7.2.
+
+The port budgets count from the register nearest the mean clock arrival
+(section 7.1), and the project's constraints pick that register at each
+corner. A written constraints file names its clock pin, so the file can be
+read without the project's scripts, but it holds at its own corner only.
+Each file is therefore written in a session of its corner, with the
+Liberty, slice models and parasitics of that corner. The target reads each
+file back at its corner and fails unless it gives the worst setup and hold
+slack of the project's own constraints there to 0.01 ps, for the whole
+engine and for its input and output paths alone.
+
+The worst slacks of the engine with the project's constraints and with the
+written files are listed in the following table, on the layouts of commit
+7bcdb9c with the files that commit 461f392 wrote. The slice's six files
+give its own figures in the same way.
+
+=========================  ===========  ===========  ===========  ===========
+File                       Setup (ps)   Setup (ps)   Hold (ps)    Hold (ps)
+                           own          written      own          written
+=========================  ===========  ===========  ===========  ===========
+``cdpi_top_func_SS.sdc``   22.35        22.35        42.95        42.95
+``cdpi_top_func_TT.sdc``   141.59       141.59       24.22        24.22
+``cdpi_top_func_FF.sdc``   199.53       199.53       15.19        15.19
+``cdpi_top_shift_SS.sdc``  641.98       641.98       42.95        42.95
+``cdpi_top_shift_TT.sdc``  736.03       736.03       24.22        24.22
+``cdpi_top_shift_FF.sdc``  784.66       784.66       15.19        15.19
+=========================  ===========  ===========  ===========  ===========
 
 The corners are listed in the following table.
 
@@ -86,6 +116,8 @@ The die is 1,050 by 175 um (6:1) with its origin at the south-west corner.
 The abstract blocks every
 metal layer over the whole outline, so no chip wiring crosses the engine.
 The slices route signals on M2 to M6 and carry their own grid up to M6.
+The slice's abstract gives its VDD and VSS pins as its 22 M6 straps of
+each net, and the top joins each of them to its M7 straps through 75 vias.
 
 The use of each layer at the top level is given in the following table.
 
@@ -221,6 +253,9 @@ Chain   Clock        Pins             Length  Flops                     Polarity
 7 Port timing
 =============
 
+7.1 Budgets
+-----------
+
 Every input is captured in a register next to its pin and every output is
 driven from one, except ``rec_ready``, which reaches the record output
 registers through one gate. The external delays count from the mean clock
@@ -256,6 +291,52 @@ In mode ``shift`` every port keeps the hold slack above and has more than
 5.5 ns of setup slack at SS. ``scan_en`` is held static by case analysis in
 each mode and has no budget.
 
+7.2 Timing models
+-----------------
+
+The timing models give each input its setup and hold checks and each
+output its clock-to-output arcs, all against the pin of the port's clock,
+with the clock tree's insertion delay (section 5.1) as a path inside the
+cell. The checks include the engine's 5% derates and the delay arcs do not,
+so the chip's timing must apply its own 5% cell derate to the engine as to
+its other cells.
+
+The models were timed in a wrapper with ideal clocks at the engine's pins,
+the budgets of section 7.1 counted from the clock arrival at the reference
+register, and the chip's derate, and compared port by port with the
+engine's own timing (run R14). The difference is listed in the following
+table, as the model's slack less the engine's.
+
+==============================================  ==============  ==============  ==============  ==============
+Ports                                           Setup, SS (ps)  Hold, SS (ps)   Setup, FF (ps)  Hold, FF (ps)
+==============================================  ==============  ==============  ==============  ==============
+every input                                     -0.01 to 0.01   -0.01 to 0.01   -0.01 to 0.01   -0.01 to 0.01
+``pl_ready``, ``rec_valid``, ``rec_data``,      -61.1 to -20.5  -60.8 to -20.3  -30.6 to -14.0  -30.4 to -13.7
+``scan_out[7:0]``
+``reg_ack``, ``reg_rdata``, ``scan_out[8]``     -3.2 to -3.0    -3.8 to -3.1    -5.7 to -1.7    -5.8 to -1.9
+==============================================  ==============  ==============  ==============  ==============
+
+The models are therefore conservative at every port. At the outputs they
+lack the credit for the clock path that each output register shares with
+the reference register, which the engine's own timing takes and which a
+model cannot hold. Without the chip's derate the outputs would read up to
+18.8 ps more slack at SS than the engine's own timing.
+
+Paths between ``reg_clk`` and ``clk`` run only between registers of the
+register block. The constraints bound each to one core period
+(``set_max_delay 909 -ignore_clock_latency``) and remove its hold check,
+and the engine's sign-off times them. At SS they have 642.0 ps of slack
+from ``reg_clk`` to ``clk`` and 715.8 ps from ``clk`` to ``reg_clk``. A
+timing model holds no path between two registers, so the model writer
+leaves these exceptions out with a warning, and no arc of the models
+depends on them. Every arc of ``reg_rst_n``, ``reg_req``, ``reg_write``,
+``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_in[8]`` and
+``scan_out[8]`` is related to ``reg_clk`` alone, and the engine's slack at
+each of these ports is the same with the exceptions as without them, at SS
+and at FF. The chip needs no exception at the register port. Its budget
+is that of section 7.1, an external delay of 2,250 ps counted from the mean
+``reg_clk`` arrival, with a minimum of 0.
+
 8 Supply
 ========
 
@@ -265,7 +346,8 @@ four slices draw 295 mW (run R12, a layout of the same synthesized netlist
 as section 1 with the present grid). Its grid ends in M9 straps 2 um wide
 that run north to south over the whole core, VSS at x = 2.08 + 8k um and
 VDD at x = 6.08 + 8k um (k = 0 to 130). The chip joins the engine's supply
-on these straps alone.
+on these straps alone. They are the VDD and VSS pins of the abstract, 131
+for each net, and the rest of the grid lies under its blockages.
 
 The engine is fed from above by the chip's redistribution layer. The chip
 must provide the east-to-west stripes listed in the following table, over
@@ -332,5 +414,4 @@ top level (``top:``), in particular the static drop (``top:ir``), which
 depends on the supply feed of section 8, and the flat timing across the
 hierarchy (``flat_timing``). In the build named in section 1, the
 project's flat timing check passes in both modes at SS and FF, with 24.1 ps
-of setup slack at SS and 6.7 ps of hold slack at FF. The rows under
-``# Hand-off views`` concern the views of section 2 themselves.
+of setup slack at SS and 6.7 ps of hold slack at FF.
