@@ -199,11 +199,19 @@ RV-3   medium    A slice port budget of 0.36 ns lets the  Fixed. The first and l
                  ns, and a direct net from one slice's    sit on the north edge above slice 0.
                  ``scan_out`` to the next ``scan_in``
                  1.044 ns, against 0.882 ns.
-RV-4   medium    ``LANES`` = 5 was chosen by cell count,  Kept. The requirements allow three to     B0 synthesis estimate
-                 and ECO 1 then compares ten lane pairs   six lanes, and the rule is the count     (``eco/``)
-                 instead of six, so its 120 gates may     nearest the estimate. ECO 1's cells are
-                 become about 200 of the 250 allowed.     estimated from a synthesis of its patch
-                                                          on the base before its layout.
+RV-4   medium    ``LANES`` = 5 was chosen by cell count,  Kept. The requirements allow three to    ``cdpi_lookup`` alone in
+                 and ECO 1 then compares ten lane pairs   six lanes, and the rule is the count     synthesis, R13,
+                 instead of six, so its 120 gates may     nearest the estimate. As a gate change   ``eco1-bench``,
+                 become about 200 of the 250 allowed.     the ten lane pairs then missed the cell  ``b0-padding``
+                                                          and timing budgets (R13), because they
+                                                          followed the rank adders in the
+                                                          arbiter's loop. ECO 1 now compares only
+                                                          the rows of seven pairs of neighbouring
+                                                          block ends, which read the stage 4
+                                                          registers alone, so the compares stay
+                                                          off the rank path and no longer grow
+                                                          with the lane count (about 100 cells,
+                                                          specification section 13.4).
 RV-5   low       The plan's slice of 175 um does not      Fixed. The specification gives the       floorplan check
                  hold its content, and four slices of     measured outline, 203.7 by 119.9 um,     (``slice channels``),
                  203.7 um with 12 um channels take 850.8  which leaves 199.2 um at the two ends    sign-off goal

@@ -310,18 +310,21 @@ The B0 stepping adds the two functional changes of the specification
 (section 13) to the base. Its pins, outline, clocks, scan ports and supply
 are those of the base. At the ports it differs in two ways:
 
-* Lanes that read the same row of a signature bank share the read (ECO 1),
-  so payload with long padding runs is taken faster. Records are the same.
+* A block end that reads the same row of a signature bank as the block end
+  one byte before it shares that read (ECO 1), so payload with long padding
+  runs is taken faster. Records are the same.
 * Bit 0 of each slice's control register selects the drop mode (ECO 2),
   reset to 0. With the bit at 0 the stepping behaves as the base. With the
   bit at 1 a full candidate queue drops candidates instead of stalling the
   slice, and a segment that dropped ends with one record whose uninspected
   bit (63) is set.
 
-The B0 views are not built yet. The gate change for ECO 1 on the routed
-base slice exceeds its budget of 250 cells and misses setup at SS (run
-R13), and no B0 layout of either level has been signed off. The items
-stand in ``signoff/pending`` under keys that begin with ``b0_``.
+The B0 views are not built yet. The first gate change for ECO 1 on the
+routed base slice exceeded its budget of 250 cells and missed setup at SS
+(run R13). ECO 1 was then narrowed to neighbouring block ends, and its gate
+change has not been made again. No B0 layout of either level has been
+signed off. The items stand in ``signoff/pending`` under keys that begin
+with ``b0_``.
 
 10 Open items
 =============

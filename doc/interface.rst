@@ -518,14 +518,16 @@ defines. Everything not named here is as in sections 1 to 8.
 9.1 Shared bank rows
 --------------------
 
-Block ends of one slice beat that read the same row of a signature bank
-share the read, so a beat that the base serves in several cycles because
-of that bank can take fewer. Records, their order and the registers are the
-same as in the base. Only the rate at which ``pl_ready`` returns changes. A
-beat whose eight block ends all read one row, as on a run of one byte
-value, takes three cycles instead of eight, so a slice takes such padding
-at about 2.7 bytes a cycle instead of 1. On random payload the rate is that
-of section 3.
+A block end of a slice beat shares the read of the block end at the byte
+offset just below it when both are still to be served and read the same
+row of a signature bank (specification section 13.1). A beat that the base
+serves in several cycles because of that bank can therefore take fewer.
+Records, their order and the registers are the same as in the base. Only
+how soon ``pl_ready`` returns changes. A beat whose eight block ends all
+read one row, as on a run of one byte value, takes three cycles instead of
+eight, so a slice takes such padding at about 2.7 bytes a cycle instead of
+one. Block ends of one row at offsets that are not neighbours are served
+as in the base. On random payload the rate is that of section 3.
 
 9.2 Drop mode
 -------------

@@ -656,26 +656,39 @@ Target              Result
 
 ECO 1 changes the lane rule of section 6.1 and nothing else. The remaining
 block ends of a beat are still served in offset order, and lane k takes the
-k-th of them. A lane now waits, with all later lanes, only when an earlier
-lane of the same cycle reads another row of its bank. Lanes that read one
-row of a bank (equal f[9:0]) share the read, and each takes its own entry
-(f[10]) from the row. Every pair of lanes is compared, ten pairs for five
-lanes.
+k-th of them. A remaining block end at byte offset k (1 to 7) shares the
+read of the block end at offset k - 1 when that end also remains and both
+fingerprints give the same bank and row (equal f[9:0]). Each of them takes
+its own entry (f[10]) from the row. Every other end keeps the base rule. An
+end that meets a bank read by an earlier remaining end of the cycle waits,
+and so do all later ends.
+
+The rule never lets two lanes of one cycle read different rows of one bank.
+The grant chain only closes, so every remaining end ahead of a granted end
+is granted too. A granted end either is the first remaining end of its bank
+in the cycle, or it shares, and then it equals the granted end one offset
+below, to which the same applies. The granted ends of a bank are therefore
+one run of neighbouring offsets with equal f[9:0], and the chain closes at
+the first end that meets a taken bank without sharing. The crossbar ORs the
+bank bits and rows of all lanes on a bank as in the base, and the rows are
+then one row.
 
 A beat finishes, and the stages before the lookup advance, in a cycle that
 starts with its remaining block ends fitting the lanes in distinct banks,
-as in the base. This test stays off the lane compares, because it drives
-every clock gate of the front end. A beat whose last block ends share a row
-is therefore served completely in one cycle and finishes in the next, in
-which it uses no lane.
+as in the base. This test stays off the shared-row compares, because it
+drives every clock gate of the front end. A beat whose last block ends
+share a row is therefore served completely in one cycle and finishes in the
+next, in which it uses no lane.
 
 A run of one byte value makes every position a block end of one byte with
-one fingerprint, so all eight block ends of a beat read the same row. Such
-a beat takes eight cycles in the base and three in B0 (five lanes, then
-three, then the finishing cycle). The figures of the throughput model
-(``python3 -m cdpi_model.throughput --padding --lanes 5``, random payload
-with runs of zero bytes of 64 to 1,024 bytes) are given in the following
-table, as bytes a cycle over four slices from the slice beat rate alone.
+one fingerprint, so all eight block ends of a beat read the same row at
+neighbouring offsets. Such a beat takes eight cycles in the base and three
+in B0 (five lanes, then three, then the finishing cycle). Ends of one row at
+offsets that are not neighbours are served as in the base. The figures of
+the throughput model (``python3 -m cdpi_model.throughput --padding --lanes
+5``, random payload with runs of zero bytes of 64 to 1,024 bytes) are given
+in the following table, as bytes a cycle over four slices from the slice
+beat rate alone.
 
 =================  ===========  ===========  ===========  ===========  ===========
 Padding share      0%           10%          25%          50%          90%
@@ -756,50 +769,63 @@ counted in RECORDS like any other.
 --------------------
 
 Each change may add or move at most 250 cells in the slice. The netlist
-ECOs have not been made yet, so the figures below are estimates from
-synthesis before layout, with the libraries and settings of
-``make synth-slice`` and five lanes. Synthesis of the whole slice is given
+ECOs have not been made for the present patches, so the figures below are
+estimates from synthesis before layout, with the libraries and settings of
+``make synth-slice`` and five lanes. Synthesis of the whole slice
+(``make synth-slice`` and ``make build/slice-eco1/synth/synth.v``) is given
 in the following table.
 
 =======================  ==========  ==========  ==========
 Slice                    Base        ECO 1       B0
 =======================  ==========  ==========  ==========
-cells                    24,301      24,307      24,440
+cells                    24,301      24,526      24,440
 registers                6,127       6,127       6,130
-SLVT share               3.3%        3.9%        4.5%
-clock margin estimated   2 ps        2 ps        0 ps
+SLVT share               3.3%        4.4%        4.5%
+clock margin estimated   2 ps        1 ps        0 ps
 =======================  ==========  ==========  ==========
 
 Whole syntheses of nearly equal RTL differ by up to about 200 cells in
 one unchanged module, because the tool trades area against timing across
-the slice. Each changed module was therefore also synthesized alone at
-909 ps. The results are given in the following table.
+the slice. The ECO 1 slice comes out 225 cells larger than the base, with
+its latest path moved into the verifier, where the first form of ECO 1
+(below) came out only 6 cells larger. Each changed module was therefore
+also synthesized alone, with the same libraries and register settings, a
+909 ps clock with the slice's uncertainty and derates, and its ports timed
+from and to the clock edge. The results are given in the following table.
 
 =====================  ==========  ==========  ==========  ==================
 Module                 Base        ECO 1       B0          Change
 =====================  ==========  ==========  ==========  ==================
-``cdpi_lookup``        3,508       3,648       3,648       +140 (ECO 1)
+``cdpi_lookup``        3,516       3,618       3,618       +102 (ECO 1)
 ``cdpi_candq``         1,714       1,714       1,737       +23 (ECO 2)
 ``cdpi_walk_ctrl``     2,686       2,686       2,710       +24 (ECO 2)
 ``cdpi_record_queue``  343         343         345         +2 (ECO 2)
 =====================  ==========  ==========  ==========  ==================
 
-ECO 1 replaces the offset-order grant chain (about 80 cells) with the ten
-lane compares, the lane prefix and the grant mapping (about 226 cells), so
-it adds about 226 cells against the 250 allowed. ECO 2 adds about 50 cells
-and three flops: the drop flag of the candidate queue, the flag of the
-stream head in the verifier and the flag of the record queue's head. The
-drop mode bit itself is in the base.
+ECO 1 adds seven compares of f[9:0] between neighbouring block ends and
+one input to each stage of the grant chain, about 100 cells against the
+250 allowed. ECO 2 adds about 50 cells and three flops: the drop flag of
+the candidate queue, the flag of the stream head in the verifier and the
+flag of the record queue's head. The drop mode bit itself is in the base.
 
-The lane compares of ECO 1 follow the lane multiplexers, so they lengthen
-the path from ``block_left`` through the grants back to ``block_left``.
-With the arbiter synthesized alone in RVT cells this path loses about
-180 ps (175 ps of slack to -3 ps), the lane bank registers lose 4 ps and
-the path to the front-end clock gates is unchanged. Synthesis of the whole
-slice meets its estimate with LVT and SLVT cells on that path, where it is
-now the latest path. The base builds the lane multiplexers for the lane
-row registers alone, so the netlist ECO may need faster copies or larger
-cells there, which count against the 250 cells.
+ECO 1 was first made with every pair of lanes compared (ten pairs for five
+lanes) after the lane multiplexers. As a gate change on the routed slice it
+added 242 to 334 cells against 250 and missed setup at SS by 444 to 473 ps
+(run R13), because the compares followed the rank adders inside the
+arbiter's one-cycle loop from ``block_left`` back to ``block_left``.
+Comparing every pair of block ends before the ranks would take 28 compares
+of 7-bit rows, about 280 cells. The rule was therefore narrowed to
+neighbouring block ends, which is all that runs of one byte value need. The
+compares read only ``block_print``, so only one AND with ``block_left`` and
+one more input of each chain stage join the loop. With ``cdpi_lookup``
+synthesized alone, the path from ``block_left`` to ``served`` keeps 204 ps
+of slack, against 218 ps in the base and 37 ps with the ten lane compares.
+The latest path of the module is the base's, from ``block_left`` through the
+ranks and the lane multiplexers to the lane bank registers, in all three.
+The throughput model gives the same padding figures for both forms of the
+rule to the third decimal of cycles a beat, and the same rates for case
+padding to 0.01 byte a cycle. The gate change for the narrowed rule has not
+been made yet.
 
 13.5 Verification
 -----------------

@@ -696,9 +696,9 @@ def lane_rule_rates(compiler, segments, lanes=5):
     for segment, trace in zip(segments, traces):
         k = flow_slice(segment.flow)
         words = (len(segment.data) + 7) // 8
-        slots = [[] for _ in range(words)]
+        slots = [[None] * 8 for _ in range(words)]
         for end in trace.block_ends:
-            slots[end.window // 8].append(end.value & 0x3FF)
+            slots[end.window // 8][end.window % 8] = end.value & 0x3FF
         size[k] += len(segment.data)
         for rule in (0, 1):
             cycles[k][rule] += sum(lane_cycles(s, lanes, rule == 1) for s in slots)

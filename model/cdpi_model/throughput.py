@@ -27,29 +27,33 @@ STUCK_CYCLES = 20000
 
 
 def lane_cycles(slots, lanes, share_rows=False):
-    """Cycles of one slice beat. A slot is the bank and row of a block end,
-    f[9:0]. Block ends go in offset order, lanes of them a cycle, and an end
-    that meets a taken bank waits with all later ones.
+    """Cycles of one slice beat. slots[k] is the bank and row (f[9:0]) of the
+    block end at byte offset k of the word, or None where offset k ends no
+    block. Block ends go in offset order, lanes of them a cycle, and an end
+    that meets a bank taken in the cycle waits with all later ones.
 
-    With share_rows (B0 stepping) an end that meets its bank taken at the
-    same row shares the read. The beat still finishes only in a cycle that
-    starts with its ends fitting the lanes in distinct banks, so a beat whose
-    last ends share a row takes one more cycle."""
+    With share_rows (B0 stepping) an end shares the read of the end at the
+    offset below when that end also remains and has the same slot. The beat
+    still finishes only in a cycle that starts with its ends fitting the
+    lanes in distinct banks, so a beat whose last ends share a row takes one
+    more cycle."""
+    left = [(offset, slot) for offset, slot in enumerate(slots) if slot is not None]
     cycles = 0
-    index = 0
     while True:
         cycles += 1
-        left = slots[index:]
-        taken = {}
-        for slot in left[:lanes]:
-            bank, row = slot % BANKS, slot // BANKS
-            if bank in taken and (taken[bank] != row or not share_rows):
-                break
-            taken[bank] = row
-            index += 1
-        banks = [slot % BANKS for slot in left]
+        banks = [slot % BANKS for _, slot in left]
         if len(left) <= lanes and len(set(banks)) == len(banks):
             return cycles
+        taken = set()
+        served = 0
+        for offset, slot in left[:lanes]:
+            shared = (share_rows and served > 0
+                      and left[served - 1] == (offset - 1, slot))
+            if slot % BANKS in taken and not shared:
+                break
+            taken.add(slot % BANKS)
+            served += 1
+        left = left[served:]
 
 
 # ----------------------------------------------------------------------------
@@ -67,9 +71,9 @@ class Work:
         self.last = self.size - 1
         self.words = (self.size + WORD_BYTES - 1) // WORD_BYTES
         self.beats = (self.size + BEAT_BYTES - 1) // BEAT_BYTES
-        slots = [[] for _ in range(self.words)]
+        slots = [[None] * WORD_BYTES for _ in range(self.words)]
         for end in trace.block_ends:
-            slots[end.window // WORD_BYTES].append(end.value & SLOT_MASK)
+            slots[end.window // WORD_BYTES][end.window % WORD_BYTES] = end.value & SLOT_MASK
         self.block_ends = len(trace.block_ends)
         self.word_cycles = [lane_cycles(s, lanes, share_rows) for s in slots]
         self.word_candidates = [[] for _ in range(self.words)]
@@ -407,12 +411,13 @@ def beat_figures(rng, window, lanes, size=200000, padding=0.0, share_rows=False)
     engine = Engine({}, window=window)
     trace = engine.segment(Segment(1, True, payload), 0, [])
     words = size // WORD_BYTES
-    slots = [[] for _ in range(words)]
+    slots = [[None] * WORD_BYTES for _ in range(words)]
     for end in trace.block_ends:
         if end.window // WORD_BYTES < words:
-            slots[end.window // WORD_BYTES].append(end.value & SLOT_MASK)
+            slots[end.window // WORD_BYTES][end.window % WORD_BYTES] = end.value & SLOT_MASK
     cycles = sum(lane_cycles(s, lanes, share_rows) for s in slots)
-    return sum(len(s) for s in slots) / words, cycles / words
+    ends = sum(slot is not None for s in slots for slot in s)
+    return ends / words, cycles / words
 
 
 class Load:

@@ -389,6 +389,29 @@ def offset_order_cycles(banks, lanes):
             return cycles
 
 
+def arbiter_cycles(slots, lanes, share_rows):
+    """The lane arbiter's equations of stage 5, a cycle at a time. An offset
+    without a block end still has a fingerprint, which must not matter."""
+    left = [slot is not None for slot in slots]
+    slots = [0x2A5 if slot is None else slot for slot in slots]
+    cycles = 0
+    while True:
+        cycles += 1
+        ends = [k for k in range(len(slots)) if left[k]]
+        banks = [slots[k] % BANKS for k in ends]
+        if len(ends) <= lanes and len(set(banks)) == len(banks):
+            return cycles
+        open_chain = True
+        grant = [False] * len(slots)
+        for k in range(len(slots)):
+            rank = sum(left[:k])
+            conflict = any(left[j] and slots[j] % BANKS == slots[k] % BANKS for j in range(k))
+            share = (share_rows and k > 0 and left[k - 1] and slots[k - 1] == slots[k])
+            open_chain = open_chain and not (left[k] and conflict and not share)
+            grant[k] = left[k] and rank < lanes and open_chain
+        left = [left[k] and not grant[k] for k in range(len(slots))]
+
+
 def crossing_case(rng):
     """One 40-byte pattern that starts in the first segment of a flow and
     ends ten bytes into the second, and the number of its candidate."""
@@ -413,10 +436,11 @@ class SteppingTest(unittest.TestCase):
         rng = random.Random(20)
         for _ in range(3000):
             lanes = rng.randint(3, 6)
-            slots = [rng.randrange(1024) for _ in range(rng.randint(0, 8))]
-            banks = [s % BANKS for s in slots]
+            slots = [rng.choice([None, rng.randrange(1024)]) for _ in range(rng.randint(0, 8))]
+            banks = [s % BANKS for s in slots if s is not None]
             self.assertEqual(lane_cycles(slots, lanes), offset_order_cycles(banks, lanes))
-            if len(set(slots)) == len(slots):
+            present = [s for s in slots if s is not None]
+            if len(set(present)) == len(present):
                 self.assertEqual(lane_cycles(slots, lanes, True), lane_cycles(slots, lanes))
 
     def test_lane_rule_with_shared_rows(self):
@@ -428,10 +452,23 @@ class SteppingTest(unittest.TestCase):
         self.assertEqual(lane_cycles([0x011, 0x011, 0x019], 5), 3)
         self.assertEqual(lane_cycles([0x011, 0x011, 0x019], 5, True), 2)
         self.assertEqual(lane_cycles([0x011, 0x019, 0x011], 5, True), 3)
+        self.assertEqual(lane_cycles([0x011, None, 0x011, None, 0x011], 5, True), 3)
+        self.assertEqual(lane_cycles([0x011, 0x011, 0x022, 0x011], 5, True), 2)
+        self.assertEqual(lane_cycles([0x011, 0x011, 0x022, 0x011, 0x011], 5, True), 3)
         _, base = beat_figures(random.Random(21), 8, 5, size=20000, padding=0.5)
         _, shared = beat_figures(random.Random(21), 8, 5, size=20000, padding=0.5,
                                  share_rows=True)
         self.assertLess(shared, 0.6 * base)
+
+    def test_lane_rule_follows_the_arbiter(self):
+        rng = random.Random(23)
+        for _ in range(5000):
+            lanes = rng.randint(3, 6)
+            choices = [None] + [rng.randrange(1024) for _ in range(3)] + [0x2A5, 0x2AD]
+            slots = [rng.choice(choices) for _ in range(8)]
+            for share_rows in (False, True):
+                self.assertEqual(lane_cycles(slots, lanes, share_rows),
+                                 arbiter_cycles(slots, lanes, share_rows), (slots, lanes))
 
     def test_no_drop_is_the_base(self):
         rng = random.Random(22)
