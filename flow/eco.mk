@@ -8,6 +8,10 @@
 ECO_LIBERTY := $(foreach kind,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
                  $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_TT_*.lib*))))
 ECO_MACROS  := fakeram7_128x64:rd_out fakeram_256x64:rd_out fakeregfile_128x64:rd_out
+# ECO 1 compares neighbouring 27-bit fingerprints of block_print, which
+# random patterns give equal far too rarely to tell a correct edit from a
+# wrong one, so the patterns repeat at that width.
+ECO_REPEAT  := 27
 ECO_SCRIPTS := flow/eco_netlist.py flow/slice/eco.tcl $(SLICE_SCRIPTS) $(PLACE_ROUTE_HOOKS)
 
 .PHONY: slice-eco1 slice-b0
@@ -21,7 +25,7 @@ $(BUILD)/slice-$(1)/layout/edits.tcl: $(BUILD)/slice-$(1)/synth/synth.v $(BUILD)
 	@mkdir -p $$(@D)
 	python3 flow/eco_netlist.py --base $(BUILD)/$(2)/layout/final.v --changed $$< \
 	  $$(foreach lib,$$(ECO_LIBERTY),--liberty $$(lib)) $$(foreach macro,$$(ECO_MACROS),--macro $$(macro)) \
-	  --prefix $(1) --out $$@ > $$(@D)/edits.log 2>&1 || { tail -20 $$(@D)/edits.log; exit 1; }
+	  $$(foreach width,$$(ECO_REPEAT),--repeat-period $$(width)) --prefix $(1) --out $$@ > $$(@D)/edits.log 2>&1 || { tail -20 $$(@D)/edits.log; exit 1; }
 	@tail -1 $$(@D)/edits.log
 
 $(STAMPS)/slice-$(1)-layout.sha: $(BUILD)/slice-$(1)/layout/edits.tcl FORCE

@@ -128,16 +128,42 @@ def random_bits(seed, bits):
 
 def pattern(key):
     """The same random bits for the same register, memory output or input.
-    A third of the patterns are even, a third sparse (one in sixteen bits
-    set) and a third dense, so that wide decodes and nearly constant nets
-    are seen to switch."""
+    A quarter of the patterns are even, a quarter sparse (one in sixteen bits
+    set) and a quarter dense, so that wide decodes and nearly constant nets
+    are seen to switch. The last quarter repeats words (see repeated)."""
     seed = hashlib.sha256(key.encode()).digest()
-    part = WIDTH // 3
+    part = WIDTH // 4
     draws = [random_bits(seed + bytes([index]), part) for index in range(9)]
     even = draws[0]
     sparse = draws[1] & draws[2] & draws[3] & draws[4]
     dense = draws[5] | draws[6] | draws[7] | draws[8]
-    return (even | (sparse << part) | (dense << (2 * part))) & MASK
+    return (even | (sparse << part) | (dense << (2 * part)) | (repeated(key, part) << (3 * part))) & MASK
+
+
+# A bit of a bus in the repeated part equals the bit one period further on,
+# in every group of a period that is not broken, so that compares of two
+# fields of one bus (neighbouring fingerprints, say) come out equal in some
+# patterns. Random bits give two 10-bit fields equal once in a thousand.
+REPEAT_SEGMENT = 64
+REPEAT_PERIODS = list(range(1, 97))
+BUS_BIT = re.compile(r"^(?P<bus>.*)\[(?P<index>\d+)\](?P<rest>[^\[\]]*)$")
+
+
+def repeated(key, bits):
+    match = BUS_BIT.match(key)
+    if not match:
+        return random_bits(hashlib.sha256((key + " repeated").encode()).digest(), bits)
+    bus = match["bus"]
+    index = int(match["index"])
+    value = 0
+    for segment in range(bits // REPEAT_SEGMENT):
+        period = REPEAT_PERIODS[segment % len(REPEAT_PERIODS)]
+        group = index // period
+        shared = random_bits(hashlib.sha256(f"{bus} {segment} {index % period}".encode()).digest(), REPEAT_SEGMENT)
+        own = random_bits(hashlib.sha256(f"{bus} {segment} bit {index}".encode()).digest(), REPEAT_SEGMENT)
+        broken = random_bits(hashlib.sha256(f"{bus} {segment} group {group}".encode()).digest(), REPEAT_SEGMENT)
+        value |= ((shared & ~broken) | (own & broken)) << (segment * REPEAT_SEGMENT)
+    return value
 
 
 def depths(netlist):
@@ -315,8 +341,12 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="MASTER:PIN,PIN outputs of a macro")
     parser.add_argument("--prefix", required=True, help="name prefix of added cells and nets")
     parser.add_argument("--out", required=True, help="edits as a Tcl file")
+    parser.add_argument("--repeat-period", type=int, action="append", default=[],
+                        help="field width of a bus whose fields the change compares")
     args = parser.parse_args()
 
+    if args.repeat_period:
+        REPEAT_PERIODS[:] = args.repeat_period
     functions = read_functions(args.liberty)
     compiled = {master: {pin: compile_function(text) for pin, text in outputs.items()}
                 for master, outputs in functions.items()}

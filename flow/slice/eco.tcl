@@ -206,6 +206,35 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Timing of the added cells
+# They come from a synthesis of the whole slice that met the clock by its own
+# estimate only, and on the fixed placement their cones run late. They are
+# sized, taken to a faster threshold or buffered on the placed wires. Every
+# start cell and every net that no added cell touches is left as it is, so
+# start paths that the placement estimate reads late are not changed. The
+# margin covers the routed wires.
+set eco_setup_margin 40
+set added_names [lmap inst $added {$inst getName}]
+set added_nets {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend added_nets [$net getName]
+    }
+  }
+}
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells $added_names]
+unset_dont_touch [get_nets [lsort -unique $added_nets]]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "size,vt_swap,buffer" -verbose
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+detailed_placement
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_status $name]} {
