@@ -43,7 +43,7 @@ include tools/tools.mk
 include checks/checks.mk
 include flow/handoff.mk
 
-.PHONY: all rtl-lint bench bench-four-state synth-slice synth-top eq-slice eq-top eq-slice-placed \
+.PHONY: all rtl-lint bench bench-four-state synth-slice synth-top eq-slice eq-top eq-slice-placed eq-slice-eco1 eq-slice-b0 \
         eco1-rtl b0-rtl b0-tb eco-lint eco1-bench b0-base-bench b0-bench b0-padding \
         signoff-bench signoff-early signoff-early-slice signoff-early-top signoff ci clean FORCE
 
@@ -206,6 +206,8 @@ synth-top: $(BUILD)/top/synth/synth.v
 eq-slice: $(BUILD)/slice/eq/synth.pass
 eq-top: $(BUILD)/top/eq/synth.pass
 eq-slice-placed: $(BUILD)/slice/eq/placed.pass
+eq-slice-eco1: $(BUILD)/slice-eco1/eq/final.pass
+eq-slice-b0: $(BUILD)/slice-b0/eq/final.pass
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -225,17 +227,25 @@ signoff-early-slice: $(SLICE_PLACE_TARGET)
 signoff-early-top: $(BUILD)/top/synth/synth.v
 	signoff run signoff/top.toml --early $<
 
-# Every level from the sources to GDS, then the whole sign-off of each, the
-# slice first because the top reads its report.
+# Every level of both steppings from the sources to GDS, then the whole
+# sign-off of each, the slice first because the top reads its report, and the
+# project checks on both steppings. ECO 1 alone is proved equal to its RTL.
 # Every part runs even when an earlier one fails, so one run shows every miss.
 # SIGNOFF_FLAGS adds --record for a run whose figures are to be kept.
-SIGNOFF_JOBS  ?= 6
-SIGNOFF_FLAGS ?=
-signoff: $(SLICE_FINAL_TARGET) $(TOP_FINAL_TARGET)
+SIGNOFF_JOBS    ?= 6
+SIGNOFF_FLAGS   ?=
+SIGNOFF_CONFIGS := slice top slice_b0 top_b0
+
+signoff: $(SLICE_FINAL_TARGET) $(TOP_FINAL_TARGET) slice-eco1 slice-b0 top-b0 b0-rtl b0-tb eco1-rtl
 	@status=0; \
-	signoff run signoff/slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	signoff run signoff/slice_eco1.toml -j $(SIGNOFF_JOBS) --only equiv,rtl,frozen,goals \
+	  --out $(BUILD)/signoff/slice-eco1-change || status=1; \
+	$(MAKE) --no-print-directory -k eq-slice-eco1 eq-slice-b0 || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks-b0 || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -10,13 +10,26 @@ CELL_MODELS      ?= $(PLATFORM_DIR)/verilog/stdcell
 CHECK_SLICE      ?= $(BUILD)/slice/layout
 CHECK_TOP        ?= $(BUILD)/top/layout
 CHECK_SLICE_VIEW ?= $(BUILD)/slice/final/cdpi_slice_SS.lib
+CHECK_STEPPING   ?=
+CHECK_RTL        ?= $(RTL)
+
+# The B0 copy holds the same files as rtl/, so their names are known before
+# it is made.
+B0_RTL_FILES     := $(patsubst rtl/%,$(BUILD)/b0/rtl/%,$(RTL))
 CHECK_NETLISTS   := $(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v
 CHECK_SPEFS      := $(foreach corner,SS FF,$(CHECK_SLICE)/final_$(corner).spef $(CHECK_TOP)/final_$(corner).spef)
 CHECK_DATABASES  := $(CHECK_SLICE)/final.odb $(CHECK_TOP)/final.odb
 
-.PHONY: checks check-scan-shift check-reset-x check-flat-timing check-clock-report
+.PHONY: checks checks-b0 check-scan-shift check-reset-x check-flat-timing check-clock-report
 
 checks: check-scan-shift check-reset-x check-flat-timing check-clock-report
+
+# The B0 stepping's levels and RTL, with results and stamps of their own
+checks-b0: b0-rtl
+	$(MAKE) --no-print-directory -k checks CHECK_STEPPING=-b0 CHECKS=$(BUILD)/checks-b0 \
+	  CHECK_RTL="$(B0_RTL_FILES)" \
+	  CHECK_SLICE=$(BUILD)/slice-b0/layout CHECK_TOP=$(BUILD)/top-b0/layout \
+	  CHECK_SLICE_VIEW=$(BUILD)/slice-b0/final/cdpi_slice_SS.lib
 
 check-scan-shift:   $(CHECKS)/scan_shift.pass
 check-reset-x:      $(CHECKS)/reset_x.pass
@@ -32,17 +45,17 @@ check-clock-report: $(CHECKS)/clock_report.pass
 # its own inputs and fails on one that is missing or empty.
 CHECK_LAYOUTS := $(CHECK_SLICE)/final.gds $(CHECK_TOP)/final.gds
 
-$(STAMPS)/check-scan-shift.sha: $(CHECK_LAYOUTS) FORCE
+$(STAMPS)/check-scan-shift$(CHECK_STEPPING).sha: $(CHECK_LAYOUTS) FORCE
 	$(call stamp,$(CHECK_NETLISTS) $(MODELS) checks/scan_shift.py)
 
-$(STAMPS)/check-reset-x.sha: $(CHECK_LAYOUTS) FORCE
-	$(call stamp,$(RTL) $(MODELS) $(CHECK_NETLISTS) checks/reset_x.sv checks/scan_shift.py)
+$(STAMPS)/check-reset-x$(CHECK_STEPPING).sha: $(CHECK_LAYOUTS) FORCE
+	$(call stamp,$(CHECK_RTL) $(MODELS) $(CHECK_NETLISTS) checks/reset_x.sv checks/scan_shift.py)
 
-$(STAMPS)/check-flat-timing.sha: $(CHECK_LAYOUTS) FORCE
+$(STAMPS)/check-flat-timing$(CHECK_STEPPING).sha: $(CHECK_LAYOUTS) FORCE
 	$(call stamp,$(CHECK_NETLISTS) $(CHECK_SPEFS) constraints/top_func.sdc constraints/top_shift.sdc \
 	  flow/kit.tcl checks/flat_timing.tcl)
 
-$(STAMPS)/check-clock-report.sha: $(CHECK_LAYOUTS) FORCE
+$(STAMPS)/check-clock-report$(CHECK_STEPPING).sha: $(CHECK_LAYOUTS) FORCE
 	$(call stamp,$(CHECK_DATABASES) $(CHECK_SPEFS) $(CHECK_SLICE_VIEW) constraints/slice_func.sdc \
 	  constraints/top_func.sdc flow/kit.tcl checks/clock_report.tcl)
 
@@ -71,7 +84,7 @@ endef
 # ------------------------------------------------------------------------------
 
 # The slice netlist alone, then the top with the same netlist in every slice.
-$(CHECKS)/scan_shift.pass: $(STAMPS)/check-scan-shift.sha
+$(CHECKS)/scan_shift.pass: $(STAMPS)/check-scan-shift$(CHECK_STEPPING).sha
 	@rm -rf $(@D)/scan_shift $@ && mkdir -p $(@D)/scan_shift
 	python3 checks/scan_shift.py --slice $(CHECK_SLICE)/final.v --cell-models $(CELL_MODELS) \
 	  --models $(MODELS) --out $(@D)/scan_shift/slice
@@ -86,9 +99,9 @@ $(CHECKS)/scan_shift.pass: $(STAMPS)/check-scan-shift.sha
 # ------------------------------------------------------------------------------
 
 # The RTL first, then the routed top and slices from unknown flops.
-$(CHECKS)/reset_x.pass: $(STAMPS)/check-reset-x.sha
+$(CHECKS)/reset_x.pass: $(STAMPS)/check-reset-x$(CHECK_STEPPING).sha
 	@rm -rf $(@D)/reset_x $@ && mkdir -p $(@D)/reset_x
-	@printf '%s\n' $(RTL) $(MODELS) checks/reset_x.sv > $(@D)/reset_x/rtl.f
+	@printf '%s\n' $(CHECK_RTL) $(MODELS) checks/reset_x.sv > $(@D)/reset_x/rtl.f
 	$(call check_simulation,$(@D)/reset_x/rtl.f,reset_x_tb,$(@D)/reset_x/rtl.log,RESET X PASS)
 	python3 checks/scan_shift.py --slice $(CHECK_SLICE)/final.v --top $(CHECK_TOP)/final.v \
 	  --cell-models $(CELL_MODELS) --models $(MODELS) --out $(@D)/reset_x/netlist > $(@D)/reset_x/netlist.txt \
@@ -105,7 +118,7 @@ $(CHECKS)/reset_x.pass: $(STAMPS)/check-reset-x.sha
 # verdict, so that each miss is printed.
 FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
 
-$(CHECKS)/flat_timing.pass: $(STAMPS)/check-flat-timing.sha
+$(CHECKS)/flat_timing.pass: $(STAMPS)/check-flat-timing$(CHECK_STEPPING).sha
 	@rm -rf $(@D)/flat_timing $@ && mkdir -p $(@D)/flat_timing
 	@for session in $(FLAT_SESSIONS); do \
 	  corner=$${session%_*}; \
@@ -130,7 +143,7 @@ $(CHECKS)/flat_timing.pass: $(STAMPS)/check-flat-timing.sha
 # Clock and outline report
 # ------------------------------------------------------------------------------
 
-$(CHECKS)/clock_report.pass: $(STAMPS)/check-clock-report.sha
+$(CHECKS)/clock_report.pass: $(STAMPS)/check-clock-report$(CHECK_STEPPING).sha
 	@rm -rf $(@D)/clock_report $@ && mkdir -p $(@D)/clock_report
 	$(call check_session,$(@D)/clock_report/slice.log,CHECK_LEVEL=slice CHECK_OUT=$(@D)/clock_report/slice.txt \
 	  CHECK_DATABASE=$(CHECK_SLICE)/final.odb CHECK_SPEF=$(CHECK_SLICE)/final_SS.spef,checks/clock_report.tcl)
