@@ -43,4 +43,5 @@ R11    sign-off, layout checks   top    +26.0        0         +9.8       0     
 R12    tree, route, GDS, drop    top    +22.4        0         +15.1      0         0      die 183,750      ``r12_top_feed.rst``
 R13    ECO 1, tree to GDS        slice  -502.3       -9,836    +16.0      0         0      core 23,730      ``r13_eco1.rst``
 R14    hand-off views            top    +22.4        0         +15.2      --        --     die 183,750      ``r14_handoff_views.rst``
+R15    ECO 1, tree to GDS        slice  +31.3        0         +15.0      0         0      core 23,730      ``r15_eco1_neighbours.rst``
 =====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================
