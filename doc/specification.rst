@@ -608,13 +608,18 @@ from the mean clock arrival at the port registers.
 13 B0 stepping
 ==============
 
-Both changes of the B0 stepping are provided for in the base layout. Each
-slice keeps spare cells and spare scan flops on existing clock leaves and
-chains, and free rows next to the lookup arbiter and the candidate queue.
-The top keeps a smaller set next to the record merge. The drop mode bit is
-reached over the table-load bus, so no pin changes, and the match record
-has the uninspected bit. Both changes lie inside the slice, and the top is
-the same in both steppings.
+Both changes of the B0 stepping are made on the routed base slice. The
+base keeps two areas of rows at 30% density (10.8 by 2.16 um each), one at
+the north mouth of the crossbar next to the lookup arbiter and one east of
+the banks next to the candidate queue. It holds no spare cells. Each change
+adds its gates as new cells, placed next to the cells that they connect to,
+and the gates that it leaves without loads stay in place as spares. A new
+register becomes a scan flop on the clock leaf of a neighbouring base
+register of the same clock and follows that register on its scan chain. The
+drop mode bit is reached over the table-load bus, so no pin changes, and
+the match record has the uninspected bit. Both changes lie inside the
+slice, and the top's own netlist and layout are the same in both
+steppings.
 
 The base RTL in ``rtl/`` stays as frozen (section 14). Each change is a
 unified patch in ``eco/``, which make applies to a copy of ``rtl/``. A patch

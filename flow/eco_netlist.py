@@ -457,7 +457,7 @@ def main():
             base.loads.setdefault(data, []).append((cell, "D", 0))
             added[cell][1]["D"] = data
             shared = [load for load, pin, _ in changed.loads.get(pins["CLK"][0], [])
-                      if pin == "CLK" and load in base.cells and load not in added]
+                      if pin == "CLK" and load in base.cells and load not in added and base.is_register(load)]
             if not shared:
                 sys.exit(f"no base register shares the clock of {cell}")
             added[cell][1]["CLK"] = base.cells[shared[0]][1]["CLK"][0]
