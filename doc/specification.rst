@@ -614,8 +614,8 @@ the north mouth of the crossbar next to the lookup arbiter and one east of
 the banks next to the candidate queue. It holds no spare cells. Each change
 adds its gates as new cells, placed next to the cells that they connect to,
 and the gates that it leaves without loads stay in place as spares. A new
-register becomes a scan flop on the clock leaf of a neighbouring base
-register of the same clock and follows that register on its scan chain. The
+register becomes a scan flop on the clock leaf of a base register behind
+the same clock gate and follows that register on its scan chain. The
 drop mode bit is reached over the table-load bus, so no pin changes, and
 the match record has the uninspected bit. Both changes lie inside the
 slice, and the top's own netlist and layout are the same in both
