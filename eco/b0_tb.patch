@@ -12,7 +12,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
  // ============================================================================
  
  `timescale 1ns/1ps
-@@ -339,6 +339,8 @@
+@@ -340,6 +340,8 @@
      for (int flow = 0; flow < 2048; flow++) begin
        dropped += expected[flow].size();
        expected[flow].delete();
@@ -21,7 +21,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
        restart_stream(flow);
        segment_position[flow] = 0;
      end
-@@ -350,6 +352,7 @@
+@@ -351,6 +353,7 @@
      expected_total      = 0;
      beats_since_reset   = 0;
      records_since_reset = 0;
@@ -29,15 +29,15 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
      if (dropped != 0) begin
        $display("%s cycle %0d: core reset drops %0d expected records", test, cycle, dropped);
      end
-@@ -396,6 +399,7 @@
+@@ -397,6 +400,7 @@
        spread     = byte_value ^ (byte_value << 9) ^ (byte_value << 19);
        print      = print ^ rotate27(spread, (7 * j) % 27);
      end
 +    b0_slot = int'(print[9:0]);
      row   = slice_table[slice][{2'b00, print[2:0], print[9:3]}];
      entry = print[10] ? row[63:32] : row[31:0];
-     if (entry[31] && entry[30:15] == print[26:11]) begin
-@@ -420,6 +424,7 @@
+     if (track_on && print == key_print) begin
+@@ -424,6 +428,7 @@
  
      index    = stream_length[flow];
      position = segment_position[flow];
@@ -45,15 +45,15 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
  
      // pair hash
      previous_byte = 12'((index > 0) ? history[flow][(index - 1) & 63] : 8'd0);
-@@ -442,6 +447,7 @@
+@@ -446,6 +451,7 @@
      end
      if (selection != last_selection[flow]) begin
        selection_hit[flow]  = model_lookup(flow, slice, selection, selection - last_selection[flow]);
-+      b0_block_end(slice, selection_hit[flow]);
++      b0_block_end(slice, position, selection_hit[flow]);
        last_selection[flow] = selection;
      end
      windows_seen++;
-@@ -463,6 +469,7 @@
+@@ -467,6 +473,7 @@
            logic [63:0] record;
            record = {1'b0, 22'b0, 2'(slice), 16'(position), pattern_rule[p], 11'(flow)};
            expected[flow].push_back(record);
@@ -61,7 +61,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
            expected_total++;
            if (keep_lists) begin
              model_records.push_back(record);
-@@ -484,6 +491,7 @@
+@@ -492,6 +499,7 @@
        if (segment_open[slice]) begin
          rule_broken[slice] = 1'b1;
        end
@@ -69,7 +69,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
        segment_open[slice]    = 1'b1;
        segment_flow[slice]    = int'(flow);
        segment_position[flow] = 0;
-@@ -497,11 +505,13 @@
+@@ -505,11 +513,13 @@
  
      count = eof ? int'(last_bytes) + 1 : 32;
      bytes_taken[slice] += count;
@@ -83,7 +83,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
      end
    endfunction
  
-@@ -530,9 +540,13 @@
+@@ -538,9 +548,13 @@
      if (int'(record[40:39]) != slice_of(record[10:0])) begin
        fail($sformatf("record %s: slice field is not the slice of its flow", record_text(record)));
      end
@@ -95,10 +95,10 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
 +      check_drop_record(record);
 +      return;
 +    end
- 
-     // in order within a flow; a skipped record is reported as missing
-     found = -1;
-@@ -547,10 +561,10 @@
+     if (track_on && (record[22:11] == pattern_rule[track_key] || record[22:11] == pattern_rule[track_step])) begin
+       note_tracked_record(record);
+       return;
+@@ -559,10 +573,10 @@
      end
      for (int k = 0; k < found; k++) begin
        fail($sformatf("record %s missing, %s came first", record_text(expected[flow][0]), record_text(record)));
@@ -111,7 +111,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
      expected_total--;
    endfunction
  
-@@ -682,6 +696,11 @@
+@@ -694,6 +708,11 @@
      if (errors == earlier_errors) begin
        $display("%s: the bench model gives the case's %0d records in the case's order", test, expect_count);
      end
@@ -123,7 +123,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
      compare_lists("engine", received_records, from_file);
      $display("%s: %0d records compared with the case's expected records", test, received_records.size());
    endfunction
-@@ -1266,6 +1285,12 @@
+@@ -1281,6 +1300,12 @@
      while (!sender_empty() || expected_total != 0) begin
        @(posedge clk);
        if (cycle - last_activity > quiet_cycles) begin
@@ -136,8 +136,8 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
          fail($sformatf("no progress for %0d cycles: %0d beats unsent, %0d records outstanding",
                         quiet_cycles, slice_queue[0].size() + slice_queue[1].size() + slice_queue[2].size() +
                         slice_queue[3].size() + ordered_queue.size(), expected_total));
-@@ -1429,6 +1454,695 @@
-   endfunction
+@@ -1924,6 +1949,733 @@
+   endtask
  
    // ==========================================================================
 +  // B0 stepping
@@ -154,6 +154,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
 +  // lane rule, per slice beat
 +  int     b0_slot;
 +  int     word_slots [4][$];
++  int     word_offsets [4][$];
 +  int     word_open [4];
 +  int     word_hits [4];
 +  longint rule_cycles [4][2];
@@ -221,19 +222,21 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
 +  // Lane rule
 +  // --------------------------------------------------------------------------
 +
-+  // Cycles of one slice beat from the slots (f[9:0]) of its block ends in
-+  // offset order. A beat finishes in a cycle that starts with its remaining
-+  // ends fitting the lanes in distinct banks, so under the B0 rule a beat
-+  // whose last ends share a row takes one cycle more.
-+  function automatic int lane_cycles(int slots[$], bit share_rows);
++  // Cycles of one slice beat from the offsets and slots (f[9:0]) of its
++  // block ends in offset order. Under the B0 rule an end shares the read of
++  // the end one offset below when both remain and their slots are equal.
++  // A beat finishes in a cycle that starts with its remaining ends fitting
++  // the lanes in distinct banks, so under the B0 rule a beat whose last ends
++  // share a row takes one cycle more.
++  function automatic int lane_cycles(int slots[$], int offsets[$], bit share_rows);
 +    int cycles;
 +    int index;
 +    bit finished;
 +    bit distinct;
 +    bit used [8];
 +    bit taken [8];
-+    int taken_row [8];
 +    int bank;
++    bit shared;
 +    bit blocked;
 +    cycles   = 0;
 +    index    = 0;
@@ -256,12 +259,13 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
 +      blocked = 1'b0;
 +      for (int lane = 0; lane < LANES; lane++) begin
 +        if (!blocked && index < slots.size()) begin
-+          bank = slots[index] % 8;
-+          if (taken[bank] && (taken_row[bank] != slots[index] / 8 || !share_rows)) begin
++          bank   = slots[index] % 8;
++          shared = share_rows && lane > 0 && offsets[index - 1] == offsets[index] - 1
++                   && slots[index - 1] == slots[index];
++          if (taken[bank] && !shared) begin
 +            blocked = 1'b1;
 +          end else begin
-+            taken[bank]     = 1'b1;
-+            taken_row[bank] = slots[index] / 8;
++            taken[bank] = 1'b1;
 +            index++;
 +          end
 +        end
@@ -270,12 +274,10 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
 +    return cycles;
 +  endfunction
 +
-+  function automatic bit shares_row(int slots[$]);
-+    foreach (slots[j]) begin
-+      for (int k = 0; k < j; k++) begin
-+        if (slots[k] == slots[j]) begin
-+          return 1'b1;
-+        end
++  function automatic bit shares_row(int slots[$], int offsets[$]);
++    for (int k = 1; k < slots.size(); k++) begin
++      if (offsets[k - 1] == offsets[k] - 1 && slots[k - 1] == slots[k]) begin
++        return 1'b1;
 +      end
 +    end
 +    return 1'b0;
@@ -285,10 +287,10 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
 +    if (word_open[slice] < 0) begin
 +      return;
 +    end
-+    rule_cycles[slice][RULE_BASE] += longint'(lane_cycles(word_slots[slice], 1'b0));
-+    rule_cycles[slice][RULE_B0]   += longint'(lane_cycles(word_slots[slice], 1'b1));
++    rule_cycles[slice][RULE_BASE] += longint'(lane_cycles(word_slots[slice], word_offsets[slice], 1'b0));
++    rule_cycles[slice][RULE_B0]   += longint'(lane_cycles(word_slots[slice], word_offsets[slice], 1'b1));
 +    counted_words[slice]++;
-+    shared_words[slice] += longint'(shares_row(word_slots[slice]));
++    shared_words[slice] += longint'(shares_row(word_slots[slice], word_offsets[slice]));
 +    if (word_hits[slice] == 8) begin
 +      open_flood_run[slice]++;
 +      if (open_flood_run[slice] > open_flood_longest[slice]) begin
@@ -298,6 +300,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
 +      open_flood_run[slice] = 0;
 +    end
 +    word_slots[slice].delete();
++    word_offsets[slice].delete();
 +    word_hits[slice] = 0;
 +    word_open[slice] = -1;
 +  endfunction
@@ -314,8 +317,9 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
 +    end
 +  endfunction
 +
-+  function automatic void b0_block_end(int slice, bit hit);
++  function automatic void b0_block_end(int slice, int position, bit hit);
 +    word_slots[slice].push_back(b0_slot);
++    word_offsets[slice].push_back(position % 8);
 +    if (hit) begin
 +      word_hits[slice]++;
 +      open_hits[slice]++;
@@ -379,6 +383,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
 +    for (int slice = 0; slice < 4; slice++) begin
 +      slice_table[slice][12'hC00] = 64'b0;
 +      word_slots[slice].delete();
++      word_offsets[slice].delete();
 +      word_open[slice] = -1;
 +      word_hits[slice] = 0;
 +    end
@@ -655,6 +660,9 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
 +    real   b0_rule;
 +    longint words;
 +    longint shared;
++    Segment segment;
++    byte unsigned first;
++    byte unsigned second;
 +    rule_text = "b0";
 +    void'($value$plusargs("lane_rule=%s", rule_text));
 +    rule = (rule_text == "base") ? RULE_BASE : RULE_B0;
@@ -688,6 +696,36 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
 +    $display("FIGURE padding_b0_rule_bytes_per_cycle %0.2f", b0_rule);
 +    $display("FIGURE padding_shared_row_beats_percent %0.1f", 100.0 * real'(shared) / real'((words > 0) ? words : 1));
 +    check_intake("padding", rule, 0.95, 1.02, 4'b1111);
++    check_counters();
++
++    // Two alternating bytes end a block at every other offset, each with
++    // the same two bytes, so four ends of a slice beat read one row without
++    // being neighbours. Both lane rules serve them one a cycle. The part is
++    // 16 KB a slice, so that the four beats of the input buffer stay below
++    // 1% of the intake.
++    first  = 8'h41;
++    second = 8'h42;
++    while (pair_hash(first, second) == pair_hash(second, first)) begin
++      second++;
++    end
++    clear_intake();
++    for (int slice = 0; slice < 4; slice++) begin
++      for (int k = 0; k < 16; k++) begin
++        segment = new_segment(flow_in_slice(slice, 900 + 16 * slice + k), 1'b1, 0);
++        for (int m = 0; m < 1024; m++) begin
++          segment.data.push_back((m % 2 == 0) ? first : second);
++        end
++        plan.push_back(segment);
++      end
++    end
++    queue_plan();
++    send_and_drain(4000);
++    measured = 0.0;
++    for (int slice = 0; slice < 4; slice++) begin
++      measured += measured_rate(slice);
++    end
++    $display("FIGURE padding_alternating_bytes_per_cycle %0.2f", measured);
++    check_intake("alternating bytes", rule, 0.95, 1.02, 4'b1111);
 +    check_counters();
 +  endtask
 +
@@ -832,7 +870,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
    // Runs
    // ==========================================================================
  
-@@ -2119,12 +2833,15 @@
+@@ -3220,12 +3972,15 @@
        end
      end
  
@@ -846,10 +884,10 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
      check_counters();
      write_register(broadcast_address(12'hC00), 64'h0);
 +    stop_drop_rules();
+     run_table_updates();
    endtask
  
-   // Broken sender rules: a stray beat is dropped, a first beat closes the
-@@ -2233,14 +2950,24 @@
+@@ -3335,14 +4090,24 @@
      case (test)
        "basic":     test_basic();
        "span":      test_span();
