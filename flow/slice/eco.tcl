@@ -107,26 +107,19 @@ proc eco_place {inst} {
 }
 
 # A new register becomes a scan flop of the same drive and threshold, takes
-# the clock and scan enable of the register named beside it and follows it
-# on its chain.
+# the clock and scan enable of the register named beside it and goes ahead of
+# it on its chain, so that it also serves the last flop of a chain.
 proc eco_register {inst near_name} {
-  set block [ord::get_db_block]
   set near [eco_find Inst $near_name]
-  foreach pin {SE} {
-    [$inst findITerm $pin] connect [[$near findITerm $pin] getNet]
+  [$inst findITerm SE] connect [[$near findITerm SE] getNet]
+  set near_input [$near findITerm SI]
+  set chain [$near_input getNet]
+  if {$chain eq "NULL"} {
+    error "$near_name has no scan input"
   }
-  set chain [[$near findITerm QN] getNet]
-  foreach iterm [$chain getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set next $iterm
-    }
-  }
-  if {![info exists next]} {
-    error "$near_name drives no scan input"
-  }
-  $next disconnect
-  $next connect [[$inst findITerm QN] getNet]
+  $near_input disconnect
   [$inst findITerm SI] connect $chain
+  $near_input connect [[$inst findITerm QN] getNet]
   lappend ::touched [$chain getName] [[[$inst findITerm QN] getNet] getName]
 }
 
