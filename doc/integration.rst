@@ -401,12 +401,16 @@ are those of the base. At the ports it differs in two ways:
   slice, and a segment that dropped ends with one record whose uninspected
   bit (63) is set.
 
-The B0 views are not built yet. The first gate change for ECO 1 on the
-routed base slice exceeded its budget of 250 cells and missed setup at SS
-(run R13). ECO 1 was then narrowed to neighbouring block ends, and its gate
-change has not been made again. No B0 layout of either level has been
-signed off. The items stand in ``signoff/pending`` under keys that begin
-with ``b0_``.
+The B0 stepping is not built at either level yet, so it has no hand-off
+views. ECO 1 is made on the routed base slice (run R15): it adds 118 cells,
+keeps the base's sign-off slack (setup +31.3 ps at SS, hold +15.0 ps at FF)
+and is proved equal to its RTL. The first gate change for ECO 2 (run R17)
+routed with 151 cells and missed setup at SS by 360 ps in the flow's own
+report, on the candidate counter. Its RTL now holds the dropped count for
+one cycle, and the gate change for that RTL has not been made. The top's own
+netlist and layout are the same in both steppings (``make top-b0`` streams
+the routed base top with the B0 slices). The items stand in
+``signoff/pending`` under keys that begin with ``b0_``.
 
 10 Open items
 =============

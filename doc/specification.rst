@@ -714,13 +714,15 @@ exactly as with ECO 1 alone.
 
 With the bit at 1, a compare result whose hits do not all fit in the free
 entries of the candidate queue no longer holds the lookup. Its hits enter
-the queue in window order while entries are free, and the rest are
-dropped. A result that holds a segment-end marker is not cut. It waits for
-room for all its entries as in the base, so no marker is ever dropped and
-the slice can still stall in the cycles before a segment ends. The bit is
-read in every cycle, so a segment in flight while it changes can lose
-candidates only after the change to 1 and none after the change to 0.
-Dropped candidates are counted in the candidate counter.
+the queue in window order while entries are free, and the rest are dropped.
+A result that holds a segment-end marker is not cut. It waits for room for
+all its entries as in the base, so no marker is ever dropped and the slice
+can still stall in the cycles before a segment ends. The bit is read in
+every cycle, so a segment in flight while it changes can lose candidates
+only after the change to 1 and none after the change to 0. Dropped
+candidates are counted in the candidate counter, one cycle after they are
+dropped, because their count is held in a register of its own ahead of the
+counter's adder.
 
 A dropped candidate is not walked, and the occurrences that its walk would
 have reported can be missing. Only occurrences that overlap the segment

@@ -230,14 +230,25 @@ diff -ruN a/rtl/cdpi_slice.sv b/rtl/cdpi_slice.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        drop_mode <= 1'b0;
-@@ -372,8 +375,8 @@
+@@ -369,11 +372,19 @@
+     end
+   end
+ 
++  // Dropped candidates reach the counter a cycle late, because their count
++  // comes at the end of the candidate queue's adders.
++  logic [2:0] lost_held;
++
    always_ff @(posedge clk) begin
      if (!rst_n) begin
++      lost_held  <= '0;
        candidates <= '0;
 -    end else if (cand_pulse) begin
 -      candidates <= candidates + 32'd1;
-+    end else if (cand_pulse || (cand_lost != 3'd0)) begin
-+      candidates <= candidates + 32'(cand_pulse) + 32'(cand_lost);
++    end else begin
++      lost_held <= cand_lost;
++      if (cand_pulse || (lost_held != 3'd0)) begin
++        candidates <= candidates + 32'(cand_pulse) + 32'(lost_held);
++      end
      end
    end
  
