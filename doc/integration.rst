@@ -415,10 +415,11 @@ the routed base top with the B0 slices). The items stand in
 10 Open items
 =============
 
-The engine is not signed off. Every open item stands in ``signoff/pending``
-with its figure and cause. The rows that concern the chip are those of the
-top level (``top:``), in particular the static drop (``top:ir``), which
-depends on the supply feed of section 8, and the flat timing across the
-hierarchy (``flat_timing``). In the build named in section 1, the
-project's flat timing check passes in both modes at SS and FF, with 24.1 ps
-of setup slack at SS and 6.7 ps of hold slack at FF.
+The engine is not signed off. The slice passed its whole sign-off run from
+a clean checkout (run R16), and the top's whole run of R16 had passed every
+check that had ended when these notes were written. On the R16 layouts the
+project's flat timing check passes in both modes at SS and FF, with 22.4 ps
+of setup slack at SS and 15.1 ps of hold slack at FF. Every other open item
+stands in ``signoff/pending`` with its figure and cause. Those that concern
+the chip are the B0 stepping's rows (section 9): no B0 layout, sign-off or
+hand-off view exists yet.
