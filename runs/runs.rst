@@ -45,6 +45,6 @@ R13    ECO 1, tree to GDS        slice  -502.3       -9,836    +16.0      0     
 R14    hand-off views            top    +22.4        0         +15.2      --        --     die 183,750      ``r14_handoff_views.rst``
 R15    ECO 1, tree to GDS        slice  +31.3        0         +15.0      0         0      core 23,730      ``r15_eco1_neighbours.rst``
 R16    whole sign-off            slice  +31.2        0         +15.0      0         0      core 23,730      ``r16_clean_signoff.rst``
-R16    whole sign-off            top    TOPSETUP        0         TOPHOLD       0         0      die 183,750      ``r16_clean_signoff.rst``
+R16    tree, route, GDS          top    +22.4        0         +42.7      0         0      die 183,750      ``r16_clean_signoff.rst``
 R17    ECO 2, tree to GDS        slice  -360.4       -4,532    +42.1      0         0      core 23,730      ``r17_eco2.rst``
 =====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================
