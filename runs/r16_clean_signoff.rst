@@ -43,10 +43,12 @@ goals           die area 24,425 um2 against 24,430
 
 The top's whole run started after the slice's and had not ended when this
 record was written. The checks that had ended are listed in the following
-table. The rest (lvs, placement, parasitics, electrical, slack, corners,
-clocks, sdc, grid, routing, power, ir, drc, gatesim, mutants, macros,
-goals, levels and record) were still running, and ``runs/signoff.csv``
-holds the top's figures of R10 until a whole run records new ones.
+table. The rest (placement, parasitics, electrical, slack, corners,
+clocks, sdc, routing, power, ir, drc, macros, goals, levels and record)
+were still running, and ``runs/signoff.csv`` holds the top's figures of
+R10 until a whole run records new ones. A run of ``--only
+slack,electrical,clocks`` on the working build's identical top had not
+ended either.
 
 ==============  ================================================================
 Check           Result
@@ -57,6 +59,10 @@ design          14 of 14 items
 bench           16 of 16 items
 crossings       6 of 6 items
 coverage        3 of 3 items
+grid            7 of 7 items
+gatesim         24 of 24 items
+lvs             7 of 7 items
+mutants         2 of 2 items (the top's draw and its control draw)
 ==============  ================================================================
 
 4 Project checks
