@@ -36,7 +36,7 @@ threshold step of ``flow/slice/eco.tcl`` left 30 endpoints failing, all in
 the counter. Holding the dropped count for one cycle takes the adders out
 of the counter's path, and the counter then counts a dropped candidate one
 cycle after the drop. The B0 testbench passes all twelve runs on that RTL
-in the four-state simulator (``poppy sim``, the files of ``make b0-bench``).
+in the four-state simulator, with the files of ``make b0-bench``.
 
 The derivation of attempt 2 mended one to four differing sinks a round at
 about three minutes a round on the shared machine, where attempt 1 had
