@@ -715,7 +715,11 @@ room for all its entries as in the base, so no marker is ever dropped and
 the slice can still stall in the cycles before a segment ends. The bit is
 read in every cycle, so a segment in flight while it changes can lose
 candidates only after the change to 1 and none after the change to 0.
-Dropped candidates are counted in the candidate counter.
+Dropped candidates are counted in the candidate counter. The queue gives
+the number that a result loses to the counter in the next cycle, while the
+candidates that enter the queue are still counted one a cycle as in the
+base. A flood can give more than one candidate a cycle for as long as it
+lasts, so dropped candidates must never wait for a count of one a cycle.
 
 A dropped candidate is not walked, and the occurrences that its walk would
 have reported can be missing. Only occurrences that overlap the segment
@@ -772,16 +776,16 @@ Each change may add or move at most 250 cells in the slice. The netlist
 ECOs have not been made for the present patches, so the figures below are
 estimates from synthesis before layout, with the libraries and settings of
 ``make synth-slice`` and five lanes. Synthesis of the whole slice
-(``make synth-slice`` and ``make build/slice-eco1/synth/synth.v``) is given
-in the following table.
+(``make synth-slice``, ``make build/slice-eco1/synth/synth.v`` and ``make
+build/slice-b0/synth/synth.v``) is given in the following table.
 
 =======================  ==========  ==========  ==========
 Slice                    Base        ECO 1       B0
 =======================  ==========  ==========  ==========
-cells                    24,301      24,526      24,440
+cells                    24,301      24,526      24,526
 registers                6,127       6,127       6,130
-SLVT share               3.3%        4.4%        4.5%
-clock margin estimated   2 ps        1 ps        0 ps
+SLVT share               3.3%        4.4%        2.9%
+clock margin estimated   2 ps        1 ps        1 ps
 =======================  ==========  ==========  ==========
 
 Whole syntheses of nearly equal RTL differ by up to about 200 cells in
@@ -797,16 +801,27 @@ from and to the clock edge. The results are given in the following table.
 Module                 Base        ECO 1       B0          Change
 =====================  ==========  ==========  ==========  ==================
 ``cdpi_lookup``        3,516       3,618       3,618       +102 (ECO 1)
-``cdpi_candq``         1,714       1,714       1,737       +23 (ECO 2)
-``cdpi_walk_ctrl``     2,686       2,686       2,710       +24 (ECO 2)
+``cdpi_candq``         1,703       1,703       1,726       +23 (ECO 2)
+``cdpi_walk_ctrl``     2,643       2,643       2,698       +55 (ECO 2)
 ``cdpi_record_queue``  343         343         345         +2 (ECO 2)
+candidate counter      150         150         158         +8 (ECO 2)
 =====================  ==========  ==========  ==========  ==================
 
 ECO 1 adds seven compares of f[9:0] between neighbouring block ends and
 one input to each stage of the grant chain, about 100 cells against the
-250 allowed. ECO 2 adds about 50 cells and three flops: the drop flag of
-the candidate queue, the flag of the stream head in the verifier and the
-flag of the record queue's head. The drop mode bit itself is in the base.
+250 allowed.
+
+ECO 2 adds about 90 cells and three flops: the drop flag of the candidate
+queue, the flag of the stream head in the verifier and the flag of the
+record queue's head. The drop mode bit itself is in the base. The
+candidate counter row is the counter register and adder of ``cdpi_slice``,
+synthesized as a module of their own. Of these cells, 6 in the queue and 8
+in the counter give the counter the number of dropped candidates (section
+13.2). The first form of ECO 2 paid dropped candidates out one a cycle
+through the queue's 5-bit count, which a flood overran, so the counter
+came short by multiples of 32. The path from the queue's count through the
+dropped number into the counter's carry chain keeps 4 ps of slack in the
+whole B0 slice before layout, which the netlist ECO must hold.
 
 ECO 1 was first made with every pair of lanes compared (ten pairs for five
 lanes) after the lane multiplexers. As a gate change on the routed slice it

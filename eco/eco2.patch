@@ -13,7 +13,15 @@ diff -ruN a/rtl/cdpi_candq.sv b/rtl/cdpi_candq.sv
    output logic                   hold,
  
    input  logic [LANES-1:0]       compare_hit,
-@@ -62,6 +63,7 @@
+@@ -28,6 +29,7 @@
+   output logic [5:0]             cq_ahead,
+   output logic [1:0]             head_own,
+   output logic                   cand_pulse,
++  output logic [2:0]             cand_lost,
+   output logic [1:0]             pf_seq,
+   output logic [15:0]            pf_bound
+ );
+@@ -62,6 +64,7 @@
    logic [1:0]              result_seq;
    logic [12:0]             result_index;
    logic                    result_clk;
@@ -21,7 +29,7 @@ diff -ruN a/rtl/cdpi_candq.sv b/rtl/cdpi_candq.sv
  
    assign arriving = {compare_mark, compare_hit};
  
-@@ -100,11 +102,13 @@
+@@ -100,11 +103,13 @@
      result_index <= compare_index;
    end
  
@@ -36,7 +44,7 @@ diff -ruN a/rtl/cdpi_candq.sv b/rtl/cdpi_candq.sv
    end
  
    // ==========================================================================
-@@ -112,13 +116,17 @@
+@@ -112,13 +117,17 @@
    // ==========================================================================
  
    // The room ignores a read in the same cycle, which costs a cycle when the
@@ -57,7 +65,7 @@ diff -ruN a/rtl/cdpi_candq.sv b/rtl/cdpi_candq.sv
  
    // ==========================================================================
    // Entries
-@@ -170,17 +178,33 @@
+@@ -170,17 +179,33 @@
  
    logic [3:0] count_kept;
    logic [3:0] count_grown;
@@ -93,6 +101,19 @@ diff -ruN a/rtl/cdpi_candq.sv b/rtl/cdpi_candq.sv
      end
    end
  
+@@ -200,8 +225,11 @@
+   logic [4:0] owed_kept;
+   logic [4:0] owed_grown;
+ 
++  // Dropped hits leave the count and go to the counter at once, because in
++  // drop mode the lookup can go on finding more than one hit a cycle.
++  assign cand_lost  = {3{lost}} & count_grown[2:0];
+   assign owed_kept  = owed - 5'(owed != 5'd0);
+-  assign owed_grown = owed + 5'(hits) - 5'(owed != 5'd0);
++  assign owed_grown = owed + 5'(hits) - 5'(cand_lost) - 5'(owed != 5'd0);
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
 diff -ruN a/rtl/cdpi_prefilter.sv b/rtl/cdpi_prefilter.sv
 --- a/rtl/cdpi_prefilter.sv
 +++ b/rtl/cdpi_prefilter.sv
@@ -104,7 +125,15 @@ diff -ruN a/rtl/cdpi_prefilter.sv b/rtl/cdpi_prefilter.sv
  
    output logic        cq_valid,
    input  logic        cq_ready,
-@@ -188,6 +189,7 @@
+@@ -38,6 +39,7 @@
+   output logic [63:0] tb_rdata,
+ 
+   output logic        cand_pulse,
++  output logic [2:0]  cand_lost,
+   output logic [1:0]  pf_seq,
+   output logic [15:0] pf_bound
+ );
+@@ -188,6 +190,7 @@
      .clk           (clk),
      .rst_n         (rst_n),
      .scan_en       (scan_en),
@@ -112,6 +141,14 @@ diff -ruN a/rtl/cdpi_prefilter.sv b/rtl/cdpi_prefilter.sv
      .hold          (hold),
      .compare_hit   (compare_hit),
      .compare_pos   (compare_pos),
+@@ -206,6 +209,7 @@
+     .cq_ahead      (cq_ahead),
+     .head_own      (head_own),
+     .cand_pulse    (cand_pulse),
++    .cand_lost     (cand_lost),
+     .pf_seq        (pf_seq),
+     .pf_bound      (pf_bound)
+   );
 diff -ruN a/rtl/cdpi_record_queue.sv b/rtl/cdpi_record_queue.sv
 --- a/rtl/cdpi_record_queue.sv
 +++ b/rtl/cdpi_record_queue.sv
@@ -151,15 +188,16 @@ diff -ruN a/rtl/cdpi_record_queue.sv b/rtl/cdpi_record_queue.sv
 diff -ruN a/rtl/cdpi_slice.sv b/rtl/cdpi_slice.sv
 --- a/rtl/cdpi_slice.sv
 +++ b/rtl/cdpi_slice.sv
-@@ -197,6 +197,7 @@
+@@ -197,6 +197,8 @@
    logic        tv_done;
    logic [63:0] tv_rdata;
    logic        cand_pulse;
++  logic [2:0]  cand_lost;
 +  logic        drop_mode;
  
    logic        vr_valid;
    logic        vr_ready;
-@@ -223,6 +224,7 @@
+@@ -223,6 +225,7 @@
      .pf_from_slot (pf_from_slot),
      .pf_slot      (pf_slot),
      .pf_own_slot  (pf_own_slot),
@@ -167,7 +205,15 @@ diff -ruN a/rtl/cdpi_slice.sv b/rtl/cdpi_slice.sv
      .cq_valid     (cq_valid),
      .cq_ready     (cq_ready),
      .cq_end       (cq_end),
-@@ -330,7 +332,6 @@
+@@ -238,6 +241,7 @@
+     .tb_done      (tb_done),
+     .tb_rdata     (tb_rdata),
+     .cand_pulse   (cand_pulse),
++    .cand_lost    (cand_lost),
+     .pf_seq       (pf_seq),
+     .pf_bound     (pf_bound)
+   );
+@@ -330,7 +334,6 @@
    logic        to_signature;
    logic        to_verifier;
    logic        local_access;
@@ -175,7 +221,7 @@ diff -ruN a/rtl/cdpi_slice.sv b/rtl/cdpi_slice.sv
    logic [31:0] candidates;
    logic [63:0] local_rdata;
  
-@@ -360,7 +361,7 @@
+@@ -360,7 +363,7 @@
      end
    end
  
@@ -184,6 +230,17 @@ diff -ruN a/rtl/cdpi_slice.sv b/rtl/cdpi_slice.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        drop_mode <= 1'b0;
+@@ -372,8 +375,8 @@
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       candidates <= '0;
+-    end else if (cand_pulse) begin
+-      candidates <= candidates + 32'd1;
++    end else if (cand_pulse || (cand_lost != 3'd0)) begin
++      candidates <= candidates + 32'(cand_pulse) + 32'(cand_lost);
+     end
+   end
+ 
 diff -ruN a/rtl/cdpi_verifier.sv b/rtl/cdpi_verifier.sv
 --- a/rtl/cdpi_verifier.sv
 +++ b/rtl/cdpi_verifier.sv
