@@ -59,3 +59,26 @@ clock by its estimate only by restructuring the ranks together with the
 compares, which a change of a few hundred gates on a fixed placement cannot
 do. Comparing the rows of block ends before the ranks would take 28 pairs
 instead of ten, about 280 cells against the 250 allowed.
+
+5 Fix
+=====
+
+ECO 1 was narrowed after this run. A block end shares the read of the end
+one offset below when both remain and give the same f[9:0], and every
+other end keeps the base rule (specification section 13.1). The compares
+read only ``block_print``, so only one AND with ``block_left`` and one more
+term of each grant chain stage join the loop. The gate change for the
+narrowed rule has not been made. The estimates from ``cdpi_lookup``
+synthesized alone (specification section 13.4) are compared in the
+following table.
+
+======================================  ==========  ==========  ==========
+Figure                                  Base        Ten pairs   Narrowed
+======================================  ==========  ==========  ==========
+cells                                   3,516       3,651       3,618
+slack, ``block_left`` to ``served``     218 ps      37 ps       204 ps
+worst slack, lane bank registers        -89 ps      -95 ps      -18 ps
+======================================  ==========  ==========  ==========
+
+The worst slack lies on the base's path through the ranks and the lane
+multiplexers in all three, and its spread is that of synthesis alone.
