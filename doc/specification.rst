@@ -854,7 +854,7 @@ Result                                      Base        ECO 1       B0
 ==========================================  ==========  ==========  ==========
 runs passed                                 12 of 12    12 of 12    11 of 12
 stream run, rate of slice 0 on zero bytes   0.99        2.68        2.68
-stream run, cycles                          28,340      24,611      24,611
+stream run, cycles                          70,012      66,283      66,283
 workload run, rate                          26.59       26.59       26.59
 ==========================================  ==========  ==========  ==========
 
@@ -866,7 +866,7 @@ record, and five records of the base are missing, each of a flow with an
 uninspected record. No other record differs. This is drop mode as
 specified, and the B0 testbench runs that part under the rules of drop mode.
 The B0 testbench and its results are described in ``tb/README.rst``
-(section 5).
+(section 6).
 
 14 RTL freeze
 =============
