@@ -723,6 +723,10 @@ only after the change to 1 and none after the change to 0. Dropped
 candidates are counted in the candidate counter, one cycle after they are
 dropped, because their count is held in a register of its own ahead of the
 counter's adder.
+The candidates that enter the queue are still counted one a cycle as in
+the base. A flood can give more than one candidate a cycle for as long as
+it lasts, so the number that a result loses is added in one step and never
+waits for a count of one a cycle.
 
 A dropped candidate is not walked, and the occurrences that its walk would
 have reported can be missing. Only occurrences that overlap the segment
@@ -775,20 +779,19 @@ counted in RECORDS like any other.
 13.4 Size and timing
 --------------------
 
-Each change may add or move at most 250 cells in the slice. The netlist
-ECOs have not been made for the present patches, so the figures below are
-estimates from synthesis before layout, with the libraries and settings of
+Each change may add or move at most 250 cells in the slice. The figures
+below are estimates from synthesis before layout, with the libraries and settings of
 ``make synth-slice`` and five lanes. Synthesis of the whole slice
-(``make synth-slice`` and ``make build/slice-eco1/synth/synth.v``) is given
-in the following table.
+(``make synth-slice``, ``make build/slice-eco1/synth/synth.v`` and ``make
+build/slice-b0/synth/synth.v``) is given in the following table.
 
 =======================  ==========  ==========  ==========
 Slice                    Base        ECO 1       B0
 =======================  ==========  ==========  ==========
-cells                    24,301      24,526      24,440
+cells                    24,301      24,526      24,526
 registers                6,127       6,127       6,130
-SLVT share               3.3%        4.4%        4.5%
-clock margin estimated   2 ps        1 ps        0 ps
+SLVT share               3.3%        4.4%        2.9%
+clock margin estimated   2 ps        1 ps        1 ps
 =======================  ==========  ==========  ==========
 
 Whole syntheses of nearly equal RTL differ by up to about 200 cells in
@@ -804,16 +807,33 @@ from and to the clock edge. The results are given in the following table.
 Module                 Base        ECO 1       B0          Change
 =====================  ==========  ==========  ==========  ==================
 ``cdpi_lookup``        3,516       3,618       3,618       +102 (ECO 1)
-``cdpi_candq``         1,714       1,714       1,737       +23 (ECO 2)
-``cdpi_walk_ctrl``     2,686       2,686       2,710       +24 (ECO 2)
+``cdpi_candq``         1,703       1,703       1,726       +23 (ECO 2)
+``cdpi_walk_ctrl``     2,643       2,643       2,698       +55 (ECO 2)
 ``cdpi_record_queue``  343         343         345         +2 (ECO 2)
+candidate counter      150         150         158         +8 (ECO 2)
 =====================  ==========  ==========  ==========  ==================
 
 ECO 1 adds seven compares of f[9:0] between neighbouring block ends and
 one input to each stage of the grant chain, about 100 cells against the
-250 allowed. ECO 2 adds about 50 cells and three flops: the drop flag of
-the candidate queue, the flag of the stream head in the verifier and the
-flag of the record queue's head. The drop mode bit itself is in the base.
+250 allowed.
+
+ECO 2 adds about 90 cells and six flops: the drop flag of the candidate
+queue, the flag of the stream head in the verifier, the flag of the record
+queue's head and the three bits of the dropped count held ahead of the
+candidate counter (section 13.2). The drop mode bit itself is in the base.
+The figures of both tables were synthesized before the held count was
+added, so its three flops and their loads are not in them. The
+candidate counter row is the counter register and adder of ``cdpi_slice``,
+synthesized as a module of their own. Of these cells, 6 in the queue and 8
+in the counter give the counter the number of dropped candidates (section
+13.2). The first form of ECO 2 paid dropped candidates out one a cycle
+through the queue's 5-bit count, which a flood overran, so the counter
+came short by multiples of 32. Without the held count, the path from the
+queue's count through the dropped number into the counter's carry chain
+kept 4 ps of slack in the whole B0 slice before layout, and the gate change
+on the routed slice missed setup on it at SS by 360.4 ps in the flow's
+report (run R17, attempt 1). The held count ends that path at its own
+register.
 
 ECO 1 was first made with every pair of lanes compared (ten pairs for five
 lanes) after the lane multiplexers. As a gate change on the routed slice it
@@ -831,8 +851,8 @@ The latest path of the module is the base's, from ``block_left`` through the
 ranks and the lane multiplexers to the lane bank registers, in all three.
 The throughput model gives the same padding figures for both forms of the
 rule to the third decimal of cycles a beat, and the same rates for case
-padding to 0.01 byte a cycle. The gate change for the narrowed rule has not
-been made yet.
+padding to 0.01 byte a cycle. The gate change for the narrowed rule on
+the routed slice added 118 cells (run R15).
 
 13.5 Verification
 -----------------
@@ -846,7 +866,7 @@ Result                                      Base        ECO 1       B0
 ==========================================  ==========  ==========  ==========
 runs passed                                 12 of 12    12 of 12    11 of 12
 stream run, rate of slice 0 on zero bytes   0.99        2.68        2.68
-stream run, cycles                          28,340      24,611      24,611
+stream run, cycles                          70,012      66,283      66,283
 workload run, rate                          26.59       26.59       26.59
 ==========================================  ==========  ==========  ==========
 
@@ -858,7 +878,7 @@ record, and five records of the base are missing, each of a flow with an
 uninspected record. No other record differs. This is drop mode as
 specified, and the B0 testbench runs that part under the rules of drop mode.
 The B0 testbench and its results are described in ``tb/README.rst``
-(section 5).
+(section 6).
 
 14 RTL freeze
 =============
