@@ -187,7 +187,15 @@ report_timing_summary $layout_dir/cts_before_repair.rpt
 
 set hold_margin 10
 
+# The scan enable is a constant in the timing of both modes, so the design
+# repair sees no slew on its tree unless the case analysis is lifted, as the
+# placement stage does; sign-off checks that slew all the same. Repaired
+# with the constant in place, the tree of the first clean sign-off left a
+# two-drive buffer and eight corridor flops on the pin of slice 1: 0.41 ns
+# at SS against the slice view's 0.178 ns.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
