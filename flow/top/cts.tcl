@@ -187,15 +187,44 @@ report_timing_summary $layout_dir/cts_before_repair.rpt
 
 set hold_margin 10
 
-# The scan enable is a constant in the timing of both modes, so the design
-# repair sees no slew on its tree unless the case analysis is lifted, as the
-# placement stage does; sign-off checks that slew all the same. Repaired
-# with the constant in place, the tree of the first clean sign-off left a
-# two-drive buffer and eight corridor flops on the pin of slice 1: 0.41 ns
-# at SS against the slice view's 0.178 ns.
+# The scan enable is a constant in the timing of both modes, so the repairs
+# see no slew on its tree unless the case analysis is lifted; sign-off checks
+# that slew all the same. In the first clean sign-off the setup repair had
+# removed buffers of the tree and sized the rest for area, which left a
+# two-drive buffer and eight corridor flops on the pin of slice 1: 0.41 ns at
+# SS against the slice view's 0.178 ns. The tree is therefore repaired with
+# the constant lifted and then held, buffers and nets, from the port to the
+# scan inputs, before the timing repairs run.
+proc hold_enable_tree {block} {
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set held 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential]
+          || ![regexp {^(BUF|INV)} [$master getName]]} {
+        continue
+      }
+      $inst setDoNotTouch 1
+      incr held
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $held
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+puts "scan: [hold_enable_tree $block] buffers of the scan enable tree held"
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
