@@ -25,7 +25,8 @@ $(BUILD)/slice-$(1)/layout/edits.tcl: $(BUILD)/slice-$(1)/synth/synth.v $(BUILD)
 	@mkdir -p $$(@D)
 	python3 flow/eco_netlist.py --base $(BUILD)/$(2)/layout/final.v --changed $$< \
 	  $$(foreach lib,$$(ECO_LIBERTY),--liberty $$(lib)) $$(foreach macro,$$(ECO_MACROS),--macro $$(macro)) \
-	  $$(foreach width,$$(ECO_REPEAT),--repeat-period $$(width)) --prefix $(1) --out $$@ > $$(@D)/edits.log 2>&1 || { tail -20 $$(@D)/edits.log; exit 1; }
+	  $$(foreach width,$$(ECO_REPEAT),--repeat-period $$(width)) --jobs $(LAYOUT_THREADS) \
+	  --prefix $(1) --out $$@ > $$(@D)/edits.log 2>&1 || { tail -20 $$(@D)/edits.log; exit 1; }
 	@tail -1 $$(@D)/edits.log
 
 $(STAMPS)/slice-$(1)-layout.sha: $(BUILD)/slice-$(1)/layout/edits.tcl FORCE

@@ -6,6 +6,7 @@
 import argparse
 import gzip
 import hashlib
+import multiprocessing
 import re
 import sys
 from pathlib import Path
@@ -333,6 +334,15 @@ class _View(dict):
         return self.base_values.get(key, default)
 
 
+# Trials of one round run in forked workers, which see the round's state as
+# the parent held it when the pool started.
+_TRIAL = None
+
+
+def _run_trial(item):
+    return _TRIAL(item)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="routed base netlist")
@@ -343,6 +353,7 @@ def main():
     parser.add_argument("--out", required=True, help="edits as a Tcl file")
     parser.add_argument("--repeat-period", type=int, action="append", default=[],
                         help="field width of a bus whose fields the change compares")
+    parser.add_argument("--jobs", type=int, default=1, help="worker processes for the trials of a round")
     args = parser.parse_args()
 
     if args.repeat_period:
@@ -417,9 +428,31 @@ def main():
             else:
                 base.loads.setdefault(net, []).append((name, pin, 0))
 
+    # Nets that the substitution of a round is about to change: the replaced
+    # net and its combinational fan-out. Logic built in that round must not
+    # read them, or the moved loads would close a loop through it.
+    forbidden = set()
+
+    def downstream(net):
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for cell, pin, bit in base.loads.get(current, []):
+                if base.is_register(cell) or base.is_macro(cell):
+                    continue
+                master, pins = base.cells[cell]
+                for out_pin, nets in pins.items():
+                    if base.is_output(master, out_pin):
+                        stack.extend(nets)
+        return seen
+
     def realize(net):
         """A net of the edited base that carries the changed netlist's net."""
-        if net in made:
+        if net in made and made[net] not in forbidden:
             return made[net]
         value = changed_values[net]
         driver = changed.driver.get(net)
@@ -432,11 +465,13 @@ def main():
             values[out] = value
             made[net] = out
             return out
-        if value in table[0] and (driver is None or usable(net, table[0][value])):
+        if value in table[0] and table[0][value] not in forbidden \
+                and (driver is None or usable(net, table[0][value])):
             made[net] = table[0][value]
             return made[net]
         inverse = ~value & MASK
-        if inverse in table[0] and (driver is None or not changed.cells[driver[0]][0].startswith("INV")) \
+        if inverse in table[0] and table[0][inverse] not in forbidden \
+                and (driver is None or not changed.cells[driver[0]][0].startswith("INV")) \
                 and (driver is None or usable(net, table[0][inverse])):
             out = new_name("net")
             add_cell(new_name("cell"), "INVx1_ASAP7_75t_R", {"A": table[0][inverse], "Y": out})
@@ -542,30 +577,57 @@ def main():
                       if net in base.driver and not base.is_register(base.driver[net][0])
                       and not base.is_macro(base.driver[net][0])]
         priced = sorted((cost(net, set()), net) for net in new_nets)
+
+        # The trials are batched in price order and judged in that order,
+        # so the pick is the same for any number of workers.
+        def trial(item):
+            new, net = item
+            overlay = propagate(base, compiled, values, {net: changed_values[new]})
+            view = _View(values, overlay)
+            now_wrong = {key for key in targets
+                         if sink_nets[key] in overlay and view.get(sink_nets[key]) != targets[key]}
+            was_wrong = {key for key in wrong if sink_nets[key] in overlay}
+            fixed = was_wrong - now_wrong
+            broken = now_wrong - was_wrong
+            return len(fixed) if fixed and not broken else 0
+
+        global _TRIAL
+        _TRIAL = trial
+        pool = multiprocessing.get_context("fork").Pool(args.jobs) if args.jobs > 1 else None
         best = None
-        for price, new in priced:
-            if best is not None and price > 2 * best[4] + 2:
-                break
-            target = changed_values[new]
-            ranked = sorted(candidates, key=lambda net: (values[net] ^ target).bit_count())[:3]
-            for net in ranked:
-                if (values[net] ^ target).bit_count() > WIDTH // 4:
-                    continue
-                overlay = propagate(base, compiled, values, {net: target})
-                view = _View(values, overlay)
-                now_wrong = {key for key in targets
-                             if sink_nets[key] in overlay and view.get(sink_nets[key]) != targets[key]}
-                was_wrong = {key for key in wrong if sink_nets[key] in overlay}
-                fixed = was_wrong - now_wrong
-                broken = now_wrong - was_wrong
-                if fixed and not broken:
-                    score = len(fixed) / (1 + price)
+        position = 0
+        stop = False
+        while position < len(priced) and not stop:
+            batch = priced[position:position + 2 * max(args.jobs, 1)]
+            position += len(batch)
+            items = []
+            for price, new in batch:
+                target = changed_values[new]
+                ranked = sorted(candidates, key=lambda net: (values[net] ^ target).bit_count())[:3]
+                for net in ranked:
+                    if (values[net] ^ target).bit_count() <= WIDTH // 4:
+                        items.append((price, new, net))
+            work = [(new, net) for _, new, net in items]
+            results = pool.map(_run_trial, work) if pool else [trial(item) for item in work]
+            for (price, new, net), count in zip(items, results):
+                if best is not None and price > 2 * best[4] + 2:
+                    stop = True
+                    break
+                if count:
+                    score = count / (1 + price)
                     if best is None or score > best[0]:
-                        best = (score, net, new, overlay, price, len(fixed))
+                        best = (score, net, new, None, price, count)
+        if pool:
+            pool.close()
+            pool.join()
         if best is None:
             break
-        score, net, new, overlay, price, count = best
+        score, net, new, _, price, count = best
+        overlay = propagate(base, compiled, values, {net: changed_values[new]})
+        forbidden.clear()
+        forbidden.update(downstream(net))
         built = realize(new)
+        forbidden.clear()
         move_loads(net, built)
         values.update(overlay)
         values[built] = changed_values[new]
