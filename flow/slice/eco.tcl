@@ -203,7 +203,8 @@ detailed_placement
 # Timing of the added cells
 # They come from a synthesis of the whole slice that met the clock by its own
 # estimate only, and on the fixed placement their cones run late. They are
-# sized, taken to a faster threshold or buffered on the placed wires. Every
+# sized or taken to a faster threshold on the placed wires, but not buffered,
+# since buffers count against the change's budget of cells. Every
 # start cell and every net that no added cell touches is left as it is, so
 # start paths that the placement estimate reads late are not changed. The
 # margin covers the routed wires.
@@ -223,7 +224,7 @@ set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $added_names]
 unset_dont_touch [get_nets [lsort -unique $added_nets]]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $eco_setup_margin -sequence "size,vt_swap,buffer" -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "size,vt_swap" -verbose
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 detailed_placement
@@ -263,6 +264,35 @@ detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
 
 set violations [layout_route_violations $layout_dir/eco_drc.rpt]
 puts "eco: $violations violations after routing"
+
+# ------------------------------------------------------------------------------
+# Threshold swaps on the routed change
+# ------------------------------------------------------------------------------
+
+# An added cell can feed a long path that the start keeps, where sizing the
+# added cells is not enough (ECO 2's dropped count enters the carry chain of
+# the candidate counter). With the routed wires extracted, the logic cells
+# of the paths that still fail take a faster threshold. A swap keeps the
+# footprint, the pins and the wires, so nothing moves or is routed again.
+# Registers, clock gates and nets stay as they are.
+set eco_swap_margin 10
+set swap_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match CORE* [$master getType]] && ![$master isSequential]
+      && ![regexp {^(ICG|TAPCELL|TIE)} [$master getName]]} {
+    lappend swap_cells [$inst getName]
+  }
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/routed.spef
+read_spef $layout_dir/routed.spef
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells $swap_cells]
+repair_timing -setup -setup_margin $eco_swap_margin -sequence "vt_swap" -verbose
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 write_stage $layout_dir held
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
