@@ -241,8 +241,10 @@ signoff: $(SLICE_FINAL_TARGET) $(TOP_FINAL_TARGET) slice-eco1 slice-b0 top-b0 b0
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	signoff run signoff/slice_eco1.toml -j $(SIGNOFF_JOBS) --only equiv,rtl,frozen,goals \
+	signoff run signoff/slice_eco1.toml -j $(SIGNOFF_JOBS) --only equiv,rtl,frozen,placement,goals \
 	  --out $(BUILD)/signoff/slice-eco1-change || status=1; \
+	signoff run signoff/slice_eco2.toml -j $(SIGNOFF_JOBS) --only frozen,placement,goals \
+	  --out $(BUILD)/signoff/slice-eco2-change || status=1; \
 	$(MAKE) --no-print-directory -k eq-slice-eco1 eq-slice-b0 || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-b0 || status=1; \

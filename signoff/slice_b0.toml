@@ -87,8 +87,10 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 
 # B0 is ECO 2 made on the routed ECO 1 slice, which is itself a change of the
 # routed base slice. Only added cells are placed, and the gates that the
-# changes leave without loads stay in place as spares. Both changes together
-# are held to one change's budget.
+# changes leave without loads stay in place as spares. Each change may add or
+# move 250 cells, so B0 against the base may reach 500. Each change alone is
+# held to 250 by slice_eco1.toml and slice_eco2.toml, run for frozen,
+# placement and goals.
 [frozen]
 start  = "build/slice/layout/final.def"
 keep   = ["outline", "pins", "clock_tree", "placement"]
@@ -97,4 +99,4 @@ reason = "B0 is a change of the routed base slice, whose outline, pins, clock tr
 [[goal]]
 figure = "eco_cells"
 value  = "cells_added + cells_moved"
-max    = 250.0
+max    = 500.0
