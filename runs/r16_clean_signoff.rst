@@ -41,19 +41,28 @@ goals           die area 24,425 um2 against 24,430
 3 Top
 =====
 
-The top's whole run started after the slice's and had not ended when this
-record was written. The checks that had ended are listed in the following
-table. The rest (placement, parasitics, electrical, slack, corners,
-clocks, sdc, routing, power, ir, drc, macros, goals, levels and record)
-were still running, and ``runs/signoff.csv`` holds the top's figures of
-R10 until a whole run records new ones. A run of ``--only
-slack,electrical,clocks`` on the working build's identical top had not
-ended either.
+The top's whole run started after the slice's. It was stopped after
+11,224 s, before it ended, with the checks of the following table ended.
+Electrical failed: the scan enable pin of slice 1 read 0.413 ns of slew at SS against
+the slice view's 0.178 ns, and eight corridor flops on the same net 0.41 ns
+against 0.32 ns (ten pins at SS, one pin at TT and FF, in both modes).
+The buffer in front of that pin had been sized down to a two-drive buffer
+by the design repair after the clock trees, which saw the scan enable as
+a constant. That repair now lifts the constant as the placement stage does
+(R18). Clocks, sdc, routing, power, ir, drc, goals, levels and record did
+not run, and ``runs/signoff.csv`` holds the top's figures of R10 until a
+whole run records new ones.
 
 ==============  ================================================================
 Check           Result
 ==============  ================================================================
 equiv, rtl      proved, with ``scan_en`` = 0
+electrical      7 of 13 items: slew of ``scan_en`` at slice 1 (fail)
+placement       4 of 4 items
+parasitics      3 of 3 items
+slack           36 of 36 items
+corners         11 of 11 items
+macros          15 of 15 items
 structure       6 of 6 items
 design          14 of 14 items
 bench           16 of 16 items
