@@ -94,7 +94,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 [frozen]
 start  = "build/slice/layout/final.def"
 keep   = ["outline", "pins", "clock_tree", "placement"]
-reason = "B0 is a change of the routed base slice, whose outline, pins, clock tree and placement stay"
+except = ["lost_held*", "u_prefilter.u_candq.dropped*", "u_verifier.u_ctrl.head_lost*", "u_verifier.u_records.uninspected*"]
+reason = "B0 is a change of the routed base slice, whose outline, pins, clock tree and placement stay; the six flops that ECO 2 adds join existing clock leaves as the specification asks, so they are the clock tree's only new sinks"
 
 [[goal]]
 figure = "eco_cells"

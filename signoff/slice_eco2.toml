@@ -92,7 +92,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 [frozen]
 start  = "build/slice-eco1/layout/final.def"
 keep   = ["outline", "pins", "clock_tree", "placement"]
-reason = "ECO 2 is a change of the routed ECO 1 slice, whose outline, pins, clock tree and placement stay"
+except = ["lost_held*", "u_prefilter.u_candq.dropped*", "u_verifier.u_ctrl.head_lost*", "u_verifier.u_records.uninspected*"]
+reason = "ECO 2 is a change of the routed ECO 1 slice, whose outline, pins, clock tree and placement stay; the six flops that ECO 2 adds join existing clock leaves as the specification asks, so they are the clock tree's only new sinks"
 
 [[goal]]
 figure = "eco_cells"

@@ -293,6 +293,72 @@ unset_dont_touch [get_cells $swap_cells]
 repair_timing -setup -setup_margin $eco_swap_margin -sequence "vt_swap" -verbose
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+
+# ------------------------------------------------------------------------------
+# Repair of the added cells on the routed change
+# ------------------------------------------------------------------------------
+
+# Where the routed wires leave an added cell too weak, or a path through
+# added cells too short for hold (a new register's reset taken from rst_n
+# near the port), the added cells are sized against the extracted wires and
+# the hold paths buffered. Buffers for setup are left out: on the B0 slice
+# the repair put in over 100 of them, past the change's budget of cells. The cells that changed or moved are then legalized
+# among the locked start cells, and their nets are routed again.
+set eco_hold_margin 10
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells $added_names]
+unset_dont_touch [get_nets [lsort -unique $added_nets]]
+repair_timing -setup -setup_margin $eco_swap_margin -sequence "size,vt_swap" -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+connect_supplies
+
+set repaired 0
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr repaired
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $repaired cells sized, buffered or moved on the routed change, [dict size $rerouted] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
+set violations [layout_route_violations $layout_dir/eco_drc.rpt]
+puts "eco: $violations violations after the second routing"
 write_stage $layout_dir held
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
