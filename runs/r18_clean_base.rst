@@ -31,21 +31,22 @@ timing repairs run. The routed top then has no slew violator at SS with the
 case analysis lifted, and the scan enable of slice 1 reads 95 ps at SS. The
 flow's figures are given in the following table.
 
-===========================  ==============  ==============
-Figure                       R16             R18
-===========================  ==============  ==============
-setup slack, SS              +22.4 ps        +22.7 ps
-hold slack, FF               +42.7 ps        +46.7 ps
-slew at ``u_slice1/scan_en``  413 ps          95 ps
-===========================  ==============  ==============
+=============================  ==============  ==============
+Figure                         R16             R18
+=============================  ==============  ==============
+setup slack, SS                +22.4 ps        +22.7 ps
+hold slack, FF                 +42.7 ps        +46.7 ps
+slew at ``u_slice1/scan_en``   413 ps          95 ps
+=============================  ==============  ==============
 
 3 Clean run
 ===========
 
 The layouts were rebuilt from a fresh clone of commit 44da581 with an
-empty build folder and an empty home folder (``make slice-final top-final
-LAYOUT_THREADS=8`` and ``make -k checks``), in a folder with the lock
-beside it. The whole sign-off of each level was then run side by side
+empty build folder and an empty home folder (``make slice-final
+LAYOUT_THREADS=4``, ``make top-final LAYOUT_THREADS=8`` and ``make -k
+checks``), in a folder with the lock beside it. The slice layout is the
+same at 4 and 8 threads (R16 built it at 8). The whole sign-off of each level was then run side by side
 (``signoff run signoff/slice.toml -j 6 --record`` and the same for
 ``signoff/top.toml``). The flow rebuilt the working build's layouts
 exactly (the top's DEF files are equal byte for byte).
