@@ -23,7 +23,9 @@ The figures in these notes were read from the layouts built at commit
 336d551 and from the hand-off views of that build. The figures of the
 abstracts and the timing models in sections 3, 7.2 and 8 were read from
 the layouts built at commit 7bcdb9c and the views that the scripts of
-commit 461f392 wrote from them (run R14). Figures on paths through an SRAM
+commit 461f392 wrote from them (run R14), and the slacks of section 2 from
+the base layouts of commit 5bd52e6 (run R18), whose top differs from the
+earlier ones only in its scan enable tree. Figures on paths through an SRAM
 rest on the memories' typical-only timing views, which the constraints
 derate by 10%, and are estimates.
 
@@ -82,22 +84,21 @@ file back at its corner and fails unless it gives the worst setup and hold
 slack of the project's own constraints there to 0.01 ps, for the whole
 engine and for its input and output paths alone.
 
-The worst slacks of the engine with the project's constraints and with the
-written files are listed in the following table, on the layouts of commit
-7bcdb9c with the files that commit 461f392 wrote. The slice's six files
-give its own figures in the same way.
+The worst slacks of the engine with the written files are listed in the
+following table, on the base layouts of commit 5bd52e6 (run R18), where
+the target found them equal to those of the project's own constraints. The
+slice's six files give its own figures in the same way.
 
-=========================  ===========  ===========  ===========  ===========
-File                       Setup (ps)   Setup (ps)   Hold (ps)    Hold (ps)
-                           own          written      own          written
-=========================  ===========  ===========  ===========  ===========
-``cdpi_top_func_SS.sdc``   22.35        22.35        42.95        42.95
-``cdpi_top_func_TT.sdc``   141.59       141.59       24.22        24.22
-``cdpi_top_func_FF.sdc``   199.53       199.53       15.19        15.19
-``cdpi_top_shift_SS.sdc``  641.98       641.98       42.95        42.95
-``cdpi_top_shift_TT.sdc``  736.03       736.03       24.22        24.22
-``cdpi_top_shift_FF.sdc``  784.66       784.66       15.19        15.19
-=========================  ===========  ===========  ===========  ===========
+=========================  ===========  ===========
+File                       Setup (ps)   Hold (ps)
+=========================  ===========  ===========
+``cdpi_top_func_SS.sdc``   14.71        47.18
+``cdpi_top_func_TT.sdc``   142.69       28.97
+``cdpi_top_func_FF.sdc``   206.48       13.44
+``cdpi_top_shift_SS.sdc``  661.74       47.18
+``cdpi_top_shift_TT.sdc``  749.87       28.97
+``cdpi_top_shift_FF.sdc``  794.36       13.44
+=========================  ===========  ===========
 
 The corners are listed in the following table.
 
@@ -401,13 +402,13 @@ are those of the base. At the ports it differs in two ways:
   slice, and a segment that dropped ends with one record whose uninspected
   bit (63) is set.
 
-The B0 stepping is not built at either level yet, so it has no hand-off
-views. ECO 1 is made on the routed base slice (run R15): it adds 118 cells,
-keeps the base's sign-off slack (setup +31.3 ps at SS, hold +15.0 ps at FF)
-and is proved equal to its RTL. The first gate change for ECO 2 (run R17)
-routed with 151 cells and missed setup at SS by 360 ps in the flow's own
-report, on the candidate counter. Its RTL now holds the dropped count for
-one cycle, and the gate change for that RTL has not been made. The top's own
+The B0 stepping is not signed off, so no B0 hand-off view is given. ECO 1
+is made on the routed base slice: it adds 118 cells, keeps the base's
+sign-off slack (setup +31.3 ps at SS, hold +15.0 ps at FF) and is proved
+equal to its RTL. ECO 2 is made on the routed ECO 1 slice (run R19) with
+193 cells. Its flow report misses setup at SS by 4.2 ps on the path from
+the held dropped count to the candidate counter, and sign-off finds the
+next states of counter bits 29 to 31 unequal to the B0 RTL. The top's own
 netlist and layout are the same in both steppings (``make top-b0`` streams
 the routed base top with the B0 slices). The items stand in
 ``signoff/pending`` under keys that begin with ``b0_``.
@@ -415,11 +416,10 @@ the routed base top with the B0 slices). The items stand in
 10 Open items
 =============
 
-The engine is not signed off. The slice passed its whole sign-off run from
-a clean checkout (run R16), and the top's whole run of R16 had passed every
-check that had ended when these notes were written. On the R16 layouts the
-project's flat timing check passes in both modes at SS and FF, with 22.4 ps
-of setup slack at SS and 15.1 ps of hold slack at FF. Every other open item
-stands in ``signoff/pending`` with its figure and cause. Those that concern
-the chip are the B0 stepping's rows (section 9): no B0 layout, sign-off or
-hand-off view exists yet.
+The base stepping is signed off. A clean build of both levels passed the
+whole sign-off of each (run R18: SIGNOFF PASS for the slice and the top),
+and the project's checks pass on it, with 15.4 ps of flat setup slack at SS
+and 12.2 ps of flat hold slack at FF. The open items concern the B0
+stepping alone (section 9) and stand in ``signoff/pending`` with their
+figures and causes: no B0 level is signed off and no B0 hand-off view is
+given.
