@@ -101,6 +101,87 @@ present bench, a known weakness of the bench.
 
 Both runs recorded their figures in ``runs/signoff.csv``.
 
+The run used the layout targets and the sign-off command directly, with the
+same steps as the base part of ``make signoff``, because that target also
+builds the B0 stepping and runs the configurations one after another. The
+verdict lines of both runs were the following (times left out).
+
+.. code-block:: text
+
+   Slice:
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  power        3 of 3 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   Top:
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  crossings    6 of 6 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 4 Project checks
 ================
 
