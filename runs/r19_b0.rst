@@ -78,11 +78,17 @@ Check                    Result
 structure                pass, no loop
 frozen                   pass against the base and against the ECO 1 slice; the six
                          new flops are the clock tree's only new sinks
-goals                    ECO 2 alone 193 cells (at most 250), ECO 1 alone 118
-placement                pass
+goals                    ECO 2 alone 193 cells (at most 250), ECO 1 alone 118, B0
+                         against the base 311 (at most 500)
+placement, corners       pass
 equiv                    fail: next states of ``candidates[29]`` to ``[31]`` differ
                          from the synthesized B0 netlist
-slack, electrical        not ended when this record was written
+slack                    fail: setup -5.2 ps at SS, ``rst_n`` to ``candidates[18]``;
+                         hold +14.9 ps
+electrical               fail: 13 pins of added cells over the 0.32 ns slew limit at
+                         SS (worst 0.381 ns), and ``rst_n`` meets logic with no buffer
+parasitics               fail: 9 nets (one start net, eight added) have no or partial
+                         parasitics, so their routing is open or incomplete
 bench, coverage,         stopped: the mutants' bench compile passed its time-out
 mutants                  under load, and the run was stopped before the bench ended
 =======================  =============================================================
