@@ -93,6 +93,10 @@ bench, coverage,         stopped: the mutants' bench compile passed its time-out
 mutants                  under load, and the run was stopped before the bench ended
 =======================  =============================================================
 
+The flow's own equivalence run (``make eq-slice-b0``) ended undecided at
+its 1,200 s budget, with 152 points resting on registers without a partner,
+which counts as a failure.
+
 The top of the B0 stepping (``make top-b0``) and the project checks on B0
 (``make -k checks-b0``) were run on attempt 5. Scan shift passes on every
 chain of both levels, and no control output is unknown after reset. The
