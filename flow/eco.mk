@@ -12,6 +12,10 @@ ECO_MACROS  := fakeram7_128x64:rd_out fakeram_256x64:rd_out fakeregfile_128x64:r
 # random patterns give equal far too rarely to tell a correct edit from a
 # wrong one, so the patterns repeat at that width.
 ECO_REPEAT  := 27
+# ECO 2 adds up to eight dropped candidates to the 32-bit candidate counter,
+# whose carry into its top bits random patterns never give, so its patterns
+# hold runs of ones and zeros from bit 0 of each bus as well.
+ECO_OPTIONS_b0 := --carry-runs
 ECO_SCRIPTS := flow/eco_netlist.py flow/slice/eco.tcl $(SLICE_SCRIPTS) $(PLACE_ROUTE_HOOKS)
 
 .PHONY: slice-eco1 slice-b0
@@ -25,7 +29,7 @@ $(BUILD)/slice-$(1)/layout/edits.tcl: $(BUILD)/slice-$(1)/synth/synth.v $(BUILD)
 	@mkdir -p $$(@D)
 	python3 flow/eco_netlist.py --base $(BUILD)/$(2)/layout/final.v --changed $$< \
 	  $$(foreach lib,$$(ECO_LIBERTY),--liberty $$(lib)) $$(foreach macro,$$(ECO_MACROS),--macro $$(macro)) \
-	  $$(foreach width,$$(ECO_REPEAT),--repeat-period $$(width)) --jobs $(LAYOUT_THREADS) \
+	  $$(foreach width,$$(ECO_REPEAT),--repeat-period $$(width)) --jobs $(LAYOUT_THREADS) $$(ECO_OPTIONS_$(1)) \
 	  --prefix $(1) --out $$@ > $$(@D)/edits.log 2>&1 || { tail -20 $$(@D)/edits.log; exit 1; }
 	@tail -1 $$(@D)/edits.log
 

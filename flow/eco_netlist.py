@@ -12,11 +12,14 @@ import sys
 from pathlib import Path
 
 # Nets are compared by their values over random patterns of the registers,
-# the memories' outputs and the inputs, taken as bit vectors of this width.
-# Two nets with the same values are taken as the same logic. The proof of
-# the edited netlist against the changed RTL then settles it.
-WIDTH = 24576
+# the memories' outputs and the inputs, taken as bit vectors of this width
+# (four parts, or five with --carry-runs). Two nets with the same values are
+# taken as the same logic. The proof of the edited netlist against the
+# changed RTL then settles it.
+PART = 6144
+WIDTH = 4 * PART
 MASK = (1 << WIDTH) - 1
+CARRY_RUNS = False
 
 REGISTER = re.compile(r"^(DFFHQN|SDFH)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -129,16 +132,20 @@ def random_bits(seed, bits):
 
 def pattern(key):
     """The same random bits for the same register, memory output or input.
-    A quarter of the patterns are even, a quarter sparse (one in sixteen bits
-    set) and a quarter dense, so that wide decodes and nearly constant nets
-    are seen to switch. The last quarter repeats words (see repeated)."""
+    A part of the patterns is even, one sparse (one in sixteen bits set) and
+    one dense, so that wide decodes and nearly constant nets are seen to
+    switch. The fourth repeats words (see repeated), and the fifth, with
+    --carry-runs, gives buses runs from bit 0 (see runs)."""
     seed = hashlib.sha256(key.encode()).digest()
-    part = WIDTH // 4
+    part = PART
     draws = [random_bits(seed + bytes([index]), part) for index in range(9)]
     even = draws[0]
     sparse = draws[1] & draws[2] & draws[3] & draws[4]
     dense = draws[5] | draws[6] | draws[7] | draws[8]
-    return (even | (sparse << part) | (dense << (2 * part)) | (repeated(key, part) << (3 * part))) & MASK
+    value = even | (sparse << part) | (dense << (2 * part)) | (repeated(key, part) << (3 * part))
+    if CARRY_RUNS:
+        value |= runs(key, part) << (4 * part)
+    return value & MASK
 
 
 # A bit of a bus in the repeated part equals the bit one period further on,
@@ -164,6 +171,31 @@ def repeated(key, bits):
         own = random_bits(hashlib.sha256(f"{bus} {segment} bit {index}".encode()).digest(), REPEAT_SEGMENT)
         broken = random_bits(hashlib.sha256(f"{bus} {segment} group {group}".encode()).digest(), REPEAT_SEGMENT)
         value |= ((shared & ~broken) | (own & broken)) << (segment * REPEAT_SEGMENT)
+    return value
+
+
+# In the run part, each group of patterns gives every bus a run of equal
+# bits from bit 0 up to a drawn length, ones or zeros, and random bits
+# above it. A counter's carry or borrow then reaches its top bits, which
+# random bits give once in 2**29 patterns for bit 29.
+RUN_LENGTHS = 48
+
+
+def runs(key, bits):
+    match = BUS_BIT.match(key)
+    if not match:
+        return random_bits(hashlib.sha256((key + " runs").encode()).digest(), bits)
+    bus = match["bus"]
+    index = int(match["index"])
+    every = (1 << REPEAT_SEGMENT) - 1
+    value = 0
+    for segment in range(bits // REPEAT_SEGMENT):
+        draw = hashlib.sha256(f"{bus} {segment} run".encode()).digest()
+        if index < draw[0] % RUN_LENGTHS:
+            word = every if draw[1] & 1 else 0
+        else:
+            word = random_bits(hashlib.sha256(f"{bus} {segment} run bit {index}".encode()).digest(), REPEAT_SEGMENT)
+        value |= word << (segment * REPEAT_SEGMENT)
     return value
 
 
@@ -354,7 +386,15 @@ def main():
     parser.add_argument("--repeat-period", type=int, action="append", default=[],
                         help="field width of a bus whose fields the change compares")
     parser.add_argument("--jobs", type=int, default=1, help="worker processes for the trials of a round")
+    parser.add_argument("--carry-runs", action="store_true",
+                        help="add a part of patterns with runs of equal bits from bit 0 of each bus")
     args = parser.parse_args()
+
+    global WIDTH, MASK, CARRY_RUNS
+    if args.carry_runs:
+        CARRY_RUNS = True
+        WIDTH = 5 * PART
+        MASK = (1 << WIDTH) - 1
 
     if args.repeat_period:
         REPEAT_PERIODS[:] = args.repeat_period
@@ -401,13 +441,73 @@ def main():
         counter[0] += 1
         return f"{args.prefix}_{kind}_{counter[0]}"
 
+    # Base nets by value. A driven net goes ahead of an input port of the
+    # same value, so that new logic takes a buffered copy of an input (the
+    # reset's tree) and adds no load to the port, which the top times against
+    # the slice's view. Among equal nets the earliest in logic levels comes
+    # first; realize then picks among them by neighbourhood (see choose).
+    def rank(net):
+        return (net in base.inputs, base_level.get(net, 0.0), net)
+
     def by_value_table():
         table = {}
+        equal[0] = {}
         for net, value in values.items():
             if (net in base.driver or net in base.inputs) and net not in CONSTANT_INPUTS:
-                if value not in table or base_level.get(net, 0.0) < base_level.get(table[value], 0.0):
-                    table[value] = net
+                equal[0].setdefault(value, []).append(net)
+        for value, nets in equal[0].items():
+            nets.sort(key=rank)
+            table[value] = nets[0]
         return table
+
+    equal = [{}]
+
+    # Cells near the logic that a round changes: the loads of the replaced
+    # net and their loads, or a rebuilt sink's cell and the two levels of
+    # cells ahead of it. Of several equal base nets, new logic reads the one
+    # that feeds most of these cells, a sibling of the logic that it joins,
+    # rather than the first of a buffer tree that is placed elsewhere.
+    context = set()
+
+    def near_cells(net, sink_cell=None):
+        cells = set()
+        if sink_cell is not None:
+            cells.add(sink_cell)
+            frontier = [net]
+            for _ in range(2):
+                ahead = []
+                for current in frontier:
+                    driver = base.driver.get(current)
+                    if driver is None or base.is_register(driver[0]) or base.is_macro(driver[0]):
+                        continue
+                    cells.add(driver[0])
+                    master, pins = base.cells[driver[0]]
+                    ahead.extend(n for pin, nets in pins.items() if not base.is_output(master, pin) for n in nets)
+                frontier = ahead
+            return cells
+        frontier = [net]
+        for _ in range(2):
+            ahead = []
+            for current in frontier:
+                for cell, pin, bit in base.loads.get(current, []):
+                    cells.add(cell)
+                    if base.is_register(cell) or base.is_macro(cell):
+                        continue
+                    master, pins = base.cells[cell]
+                    ahead.extend(n for out, nets in pins.items() if base.is_output(master, out) for n in nets)
+            frontier = ahead
+        return cells
+
+    def choose(value, net=None):
+        """The base net of this value that new logic for net should read."""
+        found = [n for n in equal[0].get(value, []) if n not in forbidden]
+        if net is not None and changed.driver.get(net) is not None:
+            found = [n for n in found if usable(net, n)]
+        if not found:
+            return None
+        driven = [n for n in found if n not in base.inputs] or found
+        return max(driven, key=lambda n: (sum(1 for cell, pin, bit in base.loads.get(n, []) if cell in context),
+                                          -base_level.get(n, 0.0), [-ord(c) for c in n]))
 
     # A base net stands in for a net of the changed netlist only if it is
     # not later in logic levels, so that the added logic keeps the changed
@@ -465,16 +565,15 @@ def main():
             values[out] = value
             made[net] = out
             return out
-        if value in table[0] and table[0][value] not in forbidden \
-                and (driver is None or usable(net, table[0][value])):
-            made[net] = table[0][value]
+        same = choose(value, net)
+        if same is not None:
+            made[net] = same
             return made[net]
         inverse = ~value & MASK
-        if inverse in table[0] and table[0][inverse] not in forbidden \
-                and (driver is None or not changed.cells[driver[0]][0].startswith("INV")) \
-                and (driver is None or usable(net, table[0][inverse])):
+        opposite = choose(inverse, net)
+        if opposite is not None and (driver is None or not changed.cells[driver[0]][0].startswith("INV")):
             out = new_name("net")
-            add_cell(new_name("cell"), "INVx1_ASAP7_75t_R", {"A": table[0][inverse], "Y": out})
+            add_cell(new_name("cell"), "INVx1_ASAP7_75t_R", {"A": opposite, "Y": out})
             values[out] = value
             made[net] = out
             return out
@@ -626,6 +725,8 @@ def main():
         overlay = propagate(base, compiled, values, {net: changed_values[new]})
         forbidden.clear()
         forbidden.update(downstream(net))
+        context.clear()
+        context.update(near_cells(net))
         built = realize(new)
         forbidden.clear()
         move_loads(net, built)
@@ -640,6 +741,9 @@ def main():
     # Sinks that no substitution mends take the changed netlist's logic
     for key in sorted(wrong):
         cell, pin, bit = key
+        context.clear()
+        if cell != "port":
+            context.update(near_cells(sink_nets[key], cell))
         built = realize(changed.aliases.get(pin, pin) if cell == "port" else changed.cells[cell][1][pin][bit])
         if cell == "port":
             moved.append(("port", pin, 0, built))

@@ -35,6 +35,7 @@ global_route -start_incremental
 
 set touched {}
 set added {}
+set registers [dict create]
 
 # Names in the edits are the netlist's. The database escapes the brackets
 # of a flattened name, so both forms are tried.
@@ -71,19 +72,28 @@ proc eco_connect {inst pin net_name} {
 }
 
 # A cell is placed at the middle of the placed cells that it connects to.
-# It returns 0 while none of them is placed yet.
+# It returns 0 while none of them is placed yet. A register is placed by its
+# data only: its scan input, scan enable and clock follow from where it lands
+# (see eco_attach).
 proc eco_place {inst} {
   set sum_x 0
   set sum_y 0
   set count 0
+  set register [[$inst getMaster] isSequential]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+    if {$register && [lsearch -exact {SI SE} [[$iterm getMTerm] getName]] >= 0} {
+      continue
+    }
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      if {[lsearch -exact {SI SE} [[$other getMTerm] getName]] >= 0} {
         continue
       }
       lassign [$cell getLocation] x y
@@ -104,6 +114,73 @@ proc eco_place {inst} {
   $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   $inst setPlacementStatus PLACED
   return 1
+}
+
+# The clock tree's root of a clock net, through its buffers and inverters,
+# with the number of inversions on the way.
+proc eco_clock_root {net} {
+  set inversions 0
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list [$net getName] $inversions]
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(CKINV|CKBUF|BUF|INV|HB)} $master]} {
+      return [list [$driver getName] $inversions]
+    }
+    if {[regexp {INV} $master]} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# A new register, once placed, takes the clock leaf of the nearest register
+# on the same clock (same root, same sense) as the one that the edits name,
+# and goes ahead of that register on its scan chain.
+proc eco_attach {inst near_name} {
+  set block [ord::get_db_block]
+  set near [eco_find Inst $near_name]
+  if {$near eq "NULL"} {
+    error "no instance $near_name"
+  }
+  set root [eco_clock_root [[$near findITerm CLK] getNet]]
+  lassign [$inst getLocation] x y
+  set best $near
+  set best_distance ""
+  set roots [dict create]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [lsearch -exact $::added $other] >= 0 || ![[$other getMaster] isSequential]} {
+      continue
+    }
+    set clock [$other findITerm CLK]
+    set scan [$other findITerm SI]
+    if {$clock eq "NULL" || $scan eq "NULL" || [$clock getNet] eq "NULL" || [$scan getNet] eq "NULL"} {
+      continue
+    }
+    set net [$clock getNet]
+    set name [$net getName]
+    if {![dict exists $roots $name]} {
+      dict set roots $name [eco_clock_root $net]
+    }
+    if {[dict get $roots $name] ne $root} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  eco_connect $inst CLK [[[$best findITerm CLK] getNet] getName]
+  eco_register $inst [$best getName]
 }
 
 # A new register becomes a scan flop of the same drive and threshold, takes
@@ -132,12 +209,18 @@ proc eco_add {name master pins near} {
   if {$cell eq "NULL"} {
     error "no master $master"
   }
-  set inst [odb::dbInst_create $block $cell $name]
+  # The database holds a netlist's brackets escaped, as the start's own
+  # registers show; an unescaped name does not match its pins in the
+  # extracted parasitics.
+  set inst [odb::dbInst_create $block $cell [string map {[ \\[ ] \\]} $name]]
   foreach {pin net} $pins {
-    eco_connect $inst $pin $net
+    # A new register's clock is joined once it is placed.
+    if {$near eq "" || $pin ne "CLK"} {
+      eco_connect $inst $pin $net
+    }
   }
   if {$near ne ""} {
-    eco_register $inst $near
+    dict set ::registers $inst $near
   }
   lappend ::added $inst
 }
@@ -192,6 +275,9 @@ while {[llength $unplaced] > 0} {
     error "[llength $left] added cells connect to no placed cell"
   }
   set unplaced $left
+}
+dict for {inst near} $registers {
+  eco_attach $inst $near
 }
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] ne "NONE"} {
@@ -298,12 +384,14 @@ unset_dont_touch [get_nets *]
 # Repair of the added cells on the routed change
 # ------------------------------------------------------------------------------
 
-# Where the routed wires leave an added cell too weak, or a path through
-# added cells too short for hold (a new register's reset taken from rst_n
-# near the port), the added cells are sized against the extracted wires and
-# the hold paths buffered. Buffers for setup are left out: on the B0 slice
-# the repair put in over 100 of them, past the change's budget of cells. The cells that changed or moved are then legalized
-# among the locked start cells, and their nets are routed again.
+# Where the routed wires leave an added net over the slew, capacitance or
+# fanout limits, or an added cell too weak, or a path through added cells
+# too short for hold, the added nets are buffered or their cells sized
+# against the extracted wires, and the hold paths buffered. Buffers for
+# setup are left out: on the B0 slice the repair put in over 100 of them,
+# past the change's budget of cells. The cells that changed or moved are
+# then legalized among the locked start cells, and their nets are routed
+# again.
 set eco_hold_margin 10
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -314,6 +402,7 @@ set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $added_names]
 unset_dont_touch [get_nets [lsort -unique $added_nets]]
+repair_design -verbose
 repair_timing -setup -setup_margin $eco_swap_margin -sequence "size,vt_swap" -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 unset_dont_touch [get_cells *]
