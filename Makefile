@@ -228,18 +228,26 @@ signoff-early-top: $(BUILD)/top/synth/synth.v
 	signoff run signoff/top.toml --early $<
 
 # Every level of both steppings from the sources to GDS, then the whole
-# sign-off of each, the slice first because the top reads its report, and the
-# project checks on both steppings. ECO 1 alone is proved equal to its RTL.
-# Every part runs even when an earlier one fails, so one run shows every miss.
+# sign-off of each, the project checks on both steppings, and the proofs of
+# both changes. The slices are judged first, because each top reads its
+# slice's report; the two steppings of a level run side by side, each with
+# its log in build/signoff. ECO 1 alone is proved equal to its RTL. Every
+# part runs even when an earlier one fails, so one run shows every miss.
 # SIGNOFF_FLAGS adds --record for a run whose figures are to be kept.
 SIGNOFF_JOBS    ?= 6
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS := slice top slice_b0 top_b0
+SIGNOFF_WAVES   := "slice slice_b0" "top top_b0"
 
 signoff: $(SLICE_FINAL_TARGET) $(TOP_FINAL_TARGET) slice-eco1 slice-b0 top-b0 b0-rtl b0-tb eco1-rtl
-	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	for wave in $(SIGNOFF_WAVES); do \
+	  pids=""; \
+	  for config in $$wave; do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for config in $$wave; do echo "== $$config"; tail -n 1 $(BUILD)/signoff/$$config.log; done; \
 	done; \
 	signoff run signoff/slice_eco1.toml -j $(SIGNOFF_JOBS) --only equiv,rtl,frozen,placement,goals \
 	  --out $(BUILD)/signoff/slice-eco1-change || status=1; \
