@@ -279,6 +279,99 @@ while {[llength $unplaced] > 0} {
 dict for {inst near} $registers {
   eco_attach $inst $near
 }
+
+# An added cell that reads an input port's buffer tree (the reset) takes the
+# net of that tree, of the same sense, whose driver lies nearest to it. The
+# derivation knows no placement and gives every such cell the tree's first
+# net, where 34 new loads on the B0 slice slowed the reset's path from the
+# port by 75 ps, which the top reads in the slice's timing view.
+proc eco_tree_root {net} {
+  set inversions 0
+  while 1 {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list $net $inversions]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return {}
+    }
+    if {[regexp {^INV} [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc eco_tree_nets {root} {
+  set found [list [list $root 0]]
+  set queue [list [list $root 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net inversions
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [lsearch -exact $::added $inst] >= 0
+          || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      set next [list $out [expr {$inversions + [regexp {^INV} [[$inst getMaster] getName]]}]]
+      lappend found $next
+      lappend queue $next
+    }
+  }
+  return $found
+}
+
+set retapped 0
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set root [eco_tree_root $net]
+    if {$root eq ""} {
+      continue
+    }
+    lassign $root root_net sense
+    if {[[lindex [$root_net getBTerms] 0] getIoType] ne "INPUT"} {
+      continue
+    }
+    set best ""
+    set best_distance ""
+    foreach entry [eco_tree_nets $root_net] {
+      lassign $entry candidate inversions
+      if {$candidate eq $root_net || ($inversions % 2) != ($sense % 2)} {
+        continue
+      }
+      foreach other [$candidate getITerms] {
+        if {[$other isOutputSignal]} {
+          lassign [[$other getInst] getLocation] ox oy
+          set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best ne "" && $best ne $net} {
+      eco_connect $inst [[$iterm getMTerm] getName] [$best getName]
+      incr retapped
+    }
+  }
+}
+puts "eco: $retapped inputs of added cells moved to the nearest net of their input's buffer tree"
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] ne "NONE"} {
     $inst setPlacementStatus LOCKED
@@ -373,6 +466,16 @@ foreach inst [$block getInsts] {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/routed.spef
 read_spef $layout_dir/routed.spef
+
+# The routed base top delivers rst_n to slice 1 about 0.46 of a period after
+# the clock's mean arrival at SS, later than the 0.4 that the slice's port
+# budget allows; the base slice absorbs it with its short reset paths (R20).
+# On the routed change, whose extracted wires give the real delays, a path
+# from rst_n is timed against 0.48, so that the top, which keeps its layout,
+# still meets the changed slice's timing view. Before routing, the estimates
+# put hundreds of the start's reset paths over that, which would drown the
+# repair of the added cells.
+set_input_delay {*}[at_mean_arrival clk] -max [expr {0.48 * [get_property [get_clocks clk] period]}] [get_ports rst_n]
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $swap_cells]
