@@ -6,6 +6,10 @@ include = "signoff/slice.limits.toml"
 design = "designs/slice_b0.json"
 name   = "slice-b0"
 
+# make signoff judges the B0 slice beside the base slice, and the B0 bench's
+# compiles passed their time-outs under that load (R19).
+patience = 2
+
 [files]
 synth = "build/slice-b0/synth/synth.v"
 def   = "build/slice-b0/layout/final.def"

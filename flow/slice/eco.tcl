@@ -551,6 +551,21 @@ global_route -end_incremental
 detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
 set violations [layout_route_violations $layout_dir/eco_drc.rpt]
 puts "eco: $violations violations after the second routing"
+
+# The repair and the second routing change some wires, so the threshold
+# swaps are made once more on the wires as they end, with the same margin.
+# On the B0 slice this took a path from the candidate queue's count into an
+# added gate from -0.1 ps to a pass; where no path lies under the margin
+# (ECO 1), nothing changes.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/routed.spef
+read_spef $layout_dir/routed.spef
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells $swap_cells]
+repair_timing -setup -setup_margin $eco_swap_margin -sequence "vt_swap" -verbose
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 write_stage $layout_dir held
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
