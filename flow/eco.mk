@@ -82,4 +82,6 @@ $(TOP_B0_LAYOUT)/final.gds: $(STAMPS)/top-b0-layout.sha
 	$(call layout_stage,flow/top/finish.tcl,$(TOP_B0_LAYOUT),$(TOP_B0_ENV) LAYOUT_CORNER=FF,finish_FF)
 	$(call layout_stream,$(TOP_B0_LAYOUT)/final.def,$@,$(SLICE_B0_VIEWS)/cdpi_slice.lef,$(BUILD)/slice-b0/layout/final.gds)
 	@cmp -s $(TOP_B0_LAYOUT)/final.v $(TOP_LAYOUT)/final.v || { echo "the B0 top's netlist differs from the base top's"; exit 1; }
+	@cmp -s $(TOP_B0_LAYOUT)/final.def $(TOP_LAYOUT)/final.def || { echo "the B0 top's layout differs from the base top's"; exit 1; }
+	@echo "the B0 top's own netlist and layout are the base top's: no cell added, moved or resized"
 	@grep -E "^(worst slack|tns)" $(TOP_B0_LAYOUT)/final_SS.rpt $(TOP_B0_LAYOUT)/final_FF.rpt

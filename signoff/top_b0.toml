@@ -99,6 +99,12 @@ reason = "the read data is stable while the acknowledge is high and is loaded on
 
 # Both changes of B0 lie inside the slice. The top keeps its routed base
 # database and netlist, and only its slices' views and GDS are those of B0.
+# Both changes lie inside the slices, so the B0 top's own DEF is the routed
+# base top's byte for byte. The frozen check refuses such a start ("frozen.
+# start is the final layout itself"), and it cannot read the flow's .odb
+# (a newer schema), so frozen, and with it the goal on changed cells, stay
+# open under a 'tool:' row in signoff/pending. make top-b0 compares the B0
+# top's netlist and DEF with the base top's and stops on any difference.
 [frozen]
 start  = "build/top/layout/final.def"
 keep   = ["netlist", "outline", "pins", "clock_tree", "placement"]
