@@ -35,9 +35,12 @@ flow's figures are given in the following table.
 Figure                         R16             R18
 =============================  ==============  ==============
 setup slack, SS                +22.4 ps        +22.7 ps
-hold slack, FF                 +42.7 ps        +46.7 ps
+hold slack, FF                 +15.1 ps        +8.3 ps
 slew at ``u_slice1/scan_en``   413 ps          95 ps
 =============================  ==============  ==============
+
+The hold figures were first given here as +42.7 and +46.7 ps, which are
+the hold slacks of the SS report; the FF report's are given above.
 
 3 Clean run
 ===========

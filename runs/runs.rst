@@ -45,9 +45,11 @@ R13    ECO 1, tree to GDS        slice  -502.3       -9,836    +16.0      0     
 R14    hand-off views            top    +22.4        0         +15.2      --        --     die 183,750      ``r14_handoff_views.rst``
 R15    ECO 1, tree to GDS        slice  +31.3        0         +15.0      0         0      core 23,730      ``r15_eco1_neighbours.rst``
 R16    whole sign-off            slice  +31.2        0         +15.0      0         0      core 23,730      ``r16_clean_signoff.rst``
-R16    tree, route, GDS          top    +22.4        0         +42.7      0         0      die 183,750      ``r16_clean_signoff.rst``
+R16    tree, route, GDS          top    +22.4        0         +15.1      0         0      die 183,750      ``r16_clean_signoff.rst``
 R17    ECO 2, tree to GDS        slice  -360.4       -4,532    +42.1      0         0      core 23,730      ``r17_eco2.rst``
 R18    whole sign-off            slice  +31.2        0         +15.0      0         0      core 23,730      ``r18_clean_base.rst``
-R18    tree, route, GDS          top    +22.7        0         +46.7      0         0      die 183,750      ``r18_clean_base.rst``
+R18    tree, route, GDS          top    +22.7        0         +8.3       0         0      die 183,750      ``r18_clean_base.rst``
 R19    ECO 2, tree to GDS        slice  -4.2         -7.0      +17.0      0         0      core 23,730      ``r19_b0.rst``
+R20    ECO 2, tree to GDS        slice  +2.6         0         +17.0      0         0      core 23,730      ``r20_b0_closure.rst``
+R20    B0 top, fill to GDS       top    +11.7        0         +8.3       0         0      die 183,750      ``r20_b0_closure.rst``
 =====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================
