@@ -230,13 +230,14 @@ signoff-early-top: $(BUILD)/top/synth/synth.v
 # Every level of both steppings from the sources to GDS, then the whole
 # sign-off of each, the project checks on both steppings, and the proofs of
 # both changes. The slices are judged first, because each top reads its
-# slice's report; the two steppings of a level run side by side, each with
-# its log in build/signoff. ECO 1 alone is proved equal to its RTL. Every
+# slice's report. The two slices run side by side, and each top runs alone,
+# because a whole run of the top takes most of the machine's memory. Each
+# run has its log in build/signoff. ECO 1 alone is proved equal to its RTL. Every
 # part runs even when an earlier one fails, so one run shows every miss.
 # SIGNOFF_FLAGS adds --record for a run whose figures are to be kept.
 SIGNOFF_JOBS    ?= 6
 SIGNOFF_FLAGS   ?=
-SIGNOFF_WAVES   := "slice slice_b0" "top top_b0"
+SIGNOFF_WAVES   := "slice slice_b0" top top_b0
 
 signoff: $(SLICE_FINAL_TARGET) $(TOP_FINAL_TARGET) slice-eco1 slice-b0 top-b0 b0-rtl b0-tb eco1-rtl
 	@mkdir -p $(BUILD)/signoff; status=0; \
