@@ -23,11 +23,14 @@ ECO_SCRIPTS := flow/eco_netlist.py flow/slice/eco.tcl $(SLICE_SCRIPTS) $(PLACE_R
 slice-eco1: $(BUILD)/slice-eco1/layout/final.gds
 slice-b0: $(BUILD)/slice-b0/layout/final.gds
 
+# The derivation orders its choices by name and price. Its hash seed is
+# pinned as well, so that no order of a set can change an edit from one run
+# to the next.
 # stepping, start layout folder
 define eco_slice
 $(BUILD)/slice-$(1)/layout/edits.tcl: $(BUILD)/slice-$(1)/synth/synth.v $(BUILD)/$(2)/layout/final.gds flow/eco_netlist.py
 	@mkdir -p $$(@D)
-	python3 flow/eco_netlist.py --base $(BUILD)/$(2)/layout/final.v --changed $$< \
+	PYTHONHASHSEED=0 python3 flow/eco_netlist.py --base $(BUILD)/$(2)/layout/final.v --changed $$< \
 	  $$(foreach lib,$$(ECO_LIBERTY),--liberty $$(lib)) $$(foreach macro,$$(ECO_MACROS),--macro $$(macro)) \
 	  $$(foreach width,$$(ECO_REPEAT),--repeat-period $$(width)) --jobs $(LAYOUT_THREADS) $$(ECO_OPTIONS_$(1)) \
 	  --prefix $(1) --out $$@ > $$(@D)/edits.log 2>&1 || { tail -20 $$(@D)/edits.log; exit 1; }

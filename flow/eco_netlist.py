@@ -672,9 +672,11 @@ def main():
     rounds = 0
     while wrong and rounds < 400:
         rounds += 1
-        candidates = [net for net in fan_in(sink_nets[key] for key in wrong)
-                      if net in base.driver and not base.is_register(base.driver[net][0])
-                      and not base.is_macro(base.driver[net][0])]
+        # In name order, so that ties in the ranking below fall the same way
+        # in every run, whatever order a set of names takes in this process.
+        candidates = sorted(net for net in fan_in(sink_nets[key] for key in wrong)
+                            if net in base.driver and not base.is_register(base.driver[net][0])
+                            and not base.is_macro(base.driver[net][0]))
         priced = sorted((cost(net, set()), net) for net in new_nets)
 
         # The trials are batched in price order and judged in that order,
