@@ -102,11 +102,13 @@ File                       Setup (ps)   Hold (ps)
 
 The B0 views are built the same way into ``build/handoff/top-b0/`` and
 ``build/handoff/slice-b0/`` (``make handoff HANDOFF_STEPPINGS="base b0"``),
-and the target passed on both B0 levels of run R20 (15 views each, 516
-ports at the top, 675 at the slice). With the B0 slice views, the written
-files of the top give 11.68 ps of setup and 47.18 ps of hold at SS in
-``func``; at TT and FF and in ``shift`` the top's figures are those of the
-base in the table above.
+and the target passed on both B0 levels of run R21 (15 views each, 516
+ports at the top, 675 at the slice; base views rebuilt beside them with the
+same figures as above). With the B0 slice views, the written files of the
+top give 10.90 ps of setup and 47.18 ps of hold at SS in ``func``; at TT
+and FF and in ``shift`` the top's figures are those of the base in the
+table above. The B0 slice's own files give 2.87 ps of setup and 42.24 ps
+of hold at SS in ``func``.
 
 The corners are listed in the following table.
 
@@ -412,7 +414,7 @@ are those of the base. At the ports it differs in two ways:
 
 Both changes are made inside the slice. ECO 1 is made on the routed base
 slice with 118 cells and ECO 2 on the routed ECO 1 slice with 219 cells
-(run R20), against 250 allowed for each. Both netlists are proved equal to
+(run R21), against 250 allowed for each. Both netlists are proved equal to
 their RTL by the flow's equivalence tool (``make eq-slice-eco1`` and ``make
 eq-slice-b0``) and by sign-off's equiv check. The six flops that ECO 2 adds
 take existing clock leaves and join existing scan chains; scan shift passes
@@ -424,20 +426,21 @@ stops if the top's netlist or DEF differ from the base top's. The B0 slice
 delivers its reset paths later than the base slice. The base top gives
 ``rst_n`` to slice 1 about 0.46 of a period after the clock's mean arrival,
 later than the 0.4 of the slice's port budget, and the B0 top's slack on
-that pin is +11.7 ps at SS in the flow's report, against +32.6 ps with the
-base slice. A chip that drives the engine's ``rst_n`` keeps the base's
+that pin is +10.9 ps at SS in the flow's report, against +32.6 ps with the
+base slice (run R20). A chip that drives the engine's ``rst_n`` keeps the base's
 budget (section 5.2); the difference lies inside the engine.
 
-The B0 figures are listed in the following table (run R20, attempt 6b,
-unless named).
+The B0 figures are listed in the following table (run R21, a clean build
+of commit 090efda).
 
 ==================================  ==============================  =============================
 Figure                              B0                              Source
 ==================================  ==============================  =============================
-Flat setup slack, SS                +2.6 ps                         own flat timing
+Flat setup slack, SS                +2.9 ps                         own flat timing
 Flat hold slack, FF                 +12.3 ps                        own flat timing
-Slice sign-off slack                setup +14.2 ps, hold +14.9 ps   sign-off slack, attempt 6a
-Top setup slack on ``rst_n`` of     +11.7 ps                        flow report, SS
+Slice sign-off slack                setup +15.2 ps, hold +14.8 ps   sign-off slack
+Slice sign-off verdict              SIGNOFF PASS, 29 checks         whole sign-off run
+Top setup slack on ``rst_n`` of     +10.9 ps                        flow report, SS
 slice 1
 Cells of ECO 1, ECO 2, B0 against   118, 219, 337 (at most 250,     sign-off goals
 the base                            250, 500)
@@ -452,13 +455,18 @@ The base stepping is signed off. A clean build of both levels passed the
 whole sign-off of each (run R18: SIGNOFF PASS for the slice and the top),
 and the project's checks pass on it, with 15.4 ps of flat setup slack at SS
 and 12.2 ps of flat hold slack at FF. The B0 stepping is built at both
-levels (section 9) and its hand-off views build. The open items stand in
-``signoff/pending`` with their figures and causes:
+levels (section 9), the B0 slice is signed off (run R21), and the hand-off
+views of both steppings build. The open items stand in ``signoff/pending``
+with their figures and causes:
 
 * Sign-off's frozen check cannot judge the B0 top, whose own layout is the
   base top's byte for byte, and the goal on the top's changed cells takes
   its figures from that check. These are listed as tool items; the flow's
   own comparison of the two tops stands in.
-* The whole sign-off runs of the B0 levels are recorded in run R20.
+* The whole sign-off run of the B0 top is recorded in run R21.
 * Release 1.0 is not tagged, because ``make signoff`` with both steppings
-  has not run from a clean checkout.
+  has not run to its end from a clean checkout: run R21 left out the base
+  top's whole run for time.
+* The B0 slice keeps little setup margin in the flow's own report (+2.9 ps
+  at SS), which depends on the nets that the ECO derivation picks (run
+  R21, section 6).

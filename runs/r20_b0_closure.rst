@@ -118,4 +118,4 @@ build folder. Up to then the slice's run had passed lock, size, structure,
 design, frozen, placement, equiv, lvs, grid, parasitics, electrical, slack
 and corners, and the top's run had passed lock, size, structure, design,
 equiv and rtl. These are partial results of runs that did not end, not a
-verdict. Both steppings were rebuilt from the committed files (section 6).
+verdict. Both steppings were rebuilt from the committed files in run R21.

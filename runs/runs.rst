@@ -52,4 +52,8 @@ R18    tree, route, GDS          top    +22.7        0         +8.3       0     
 R19    ECO 2, tree to GDS        slice  -4.2         -7.0      +17.0      0         0      core 23,730      ``r19_b0.rst``
 R20    ECO 2, tree to GDS        slice  +2.6         0         +17.0      0         0      core 23,730      ``r20_b0_closure.rst``
 R20    B0 top, fill to GDS       top    +11.7        0         +8.3       0         0      die 183,750      ``r20_b0_closure.rst``
+R21    ECO 2, tree to GDS        slice  +2.9         0         +16.9      0         0      core 23,730      ``r21_clean_steppings.rst``
+R21    B0 top, fill to GDS       top    +10.9        0         +8.3       0         0      die 183,750      ``r21_clean_steppings.rst``
+R21    whole sign-off            slice  +31.2        0         +15.0      0         0      core 23,730      ``r21_clean_steppings.rst``
+R21    whole sign-off, B0        slice  +15.2        0         +14.8      0         0      core 23,730      ``r21_clean_steppings.rst``
 =====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================

@@ -19,6 +19,33 @@ slice,setup_slack_ns,0.031248
 slice,synth_cells,24301
 slice,timed_endpoints,26976
 slice,wire_length_um,307519
+slice-b0,bench_bytes_per_cycle,26.59
+slice-b0,bench_candidates_per_kbyte,2.06
+slice-b0,bench_cycles,6639
+slice-b0,bench_drop_flood_bytes_per_cycle,2.672
+slice-b0,bench_floor_bytes_per_cycle,24.36
+slice-b0,bench_floor_window_hit_percent,1.03
+slice-b0,bench_padding_alternating_bytes_per_cycle,8.12
+slice-b0,bench_padding_b0_rule_bytes_per_cycle,15.22
+slice-b0,bench_padding_base_rule_bytes_per_cycle,6.85
+slice-b0,bench_padding_bytes_per_cycle,15.16
+slice-b0,bench_padding_shared_row_beats_percent,52.6
+slice-b0,bench_steady_from_ns,30020
+slice-b0,bench_steady_to_ns,35104
+slice-b0,bench_window_hit_percent,1.07
+slice-b0,cell_area_um2,5012.71
+slice-b0,core_area_um2,23730.2
+slice-b0,die_area_um2,24424.6
+slice-b0,eco_cells,337
+slice-b0,excepted_endpoints,0
+slice-b0,exceptions,2
+slice-b0,hold_slack_ns,0.01476
+slice-b0,period_ns,0.909
+slice-b0,power_mw,73.7713
+slice-b0,setup_slack_ns,0.015169
+slice-b0,synth_cells,24515
+slice-b0,timed_endpoints,27000
+slice-b0,wire_length_um,314023
 top,bench_bytes_per_cycle,26.59
 top,bench_candidates_per_kbyte,2.06
 top,bench_cycles,6639
