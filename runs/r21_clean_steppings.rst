@@ -88,6 +88,12 @@ at FF. ``make handoff HANDOFF_STEPPINGS="base b0" LAYOUT_THREADS=2``
 passed on all four (15 views each). The written constraints of the B0 top
 give +10.90 ps of setup at SS in ``func``.
 
+In the clean build, the last steps of ``make signoff`` were run by hand
+after the sign-off runs had been started (``make -k checks checks-b0
+eq-slice-eco1 eq-slice-b0``), and all passed: scan shift and reset on both
+steppings, flat timing +15.4 ps setup at SS and +12.2 ps hold at FF on the
+base and +2.9 ps and +12.3 ps on B0, and both proofs EQUIVALENT.
+
 5 Sign-off
 ==========
 
