@@ -88,3 +88,18 @@ $(TOP_B0_LAYOUT)/final.gds: $(STAMPS)/top-b0-layout.sha
 	@cmp -s $(TOP_B0_LAYOUT)/final.def $(TOP_LAYOUT)/final.def || { echo "the B0 top's layout differs from the base top's"; exit 1; }
 	@echo "the B0 top's own netlist and layout are the base top's: no cell added, moved or resized"
 	@grep -E "^(worst slack|tns)" $(TOP_B0_LAYOUT)/final_SS.rpt $(TOP_B0_LAYOUT)/final_FF.rpt
+
+# ------------------------------------------------------------------------------
+# Picture of the changes
+# ------------------------------------------------------------------------------
+
+# The B0 slice with the cells of ECO 1 (red) and of ECO 2 (blue) marked
+# over the memories. doc/images/slice_b0_changes.png is made by this target.
+.PHONY: slice-b0-map
+
+slice-b0-map: $(BUILD)/slice-b0/layout/changes.png
+
+$(BUILD)/slice-b0/layout/changes.png: $(BUILD)/slice-b0/layout/final.gds flow/eco_map.py
+	python3 flow/eco_map.py --def $(BUILD)/slice-b0/layout/final.def --prefix eco1_ --prefix b0_ \
+	  $(foreach macro,fakeram7_128x64 fakeram_256x64 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --out $@

@@ -71,6 +71,14 @@ B0 top setup, SS                        +10.9 ps
 B0 top hold, FF                         +8.3 ps
 ======================================  ==================
 
+.. image:: ../doc/images/slice_b0_changes.png
+   :alt: the B0 slice of run R21 with the cells of both changes marked
+
+The picture (``make slice-b0-map``, run R21) shows the B0 slice with its
+memories in grey, the 118 cells of ECO 1 in red and the 213 gates of ECO
+2 in blue (its six new registers, which keep their RTL names, are not
+marked).
+
 The line for ``rst_n`` is the ECO stage's own report, which times the
 slice's reset paths against 0.48 of a period (R20, section 2); the slice's
 views and sign-off time them against the port budget of 0.4.
@@ -130,6 +138,47 @@ an entry of the queue at SS, and its worst hold path is the base slice's.
 The bench's figures on B0 include 15.22 bytes a cycle on the padding-run
 workload with the B0 rule against 6.85 with the base rule, and 2.67 bytes
 a cycle on the flooding pattern with drop mode on.
+
+The verdict lines of the B0 slice's run were the following (times left out).
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  power        3 of 3 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS slice-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 
 The two partial runs of ``make signoff`` on the changes alone then ran by
 hand in the same build, each with its own output folder: ECO 1 against the
