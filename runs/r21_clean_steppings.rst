@@ -193,7 +193,15 @@ slices' runs were going (``signoff run signoff/top_b0.toml -j 6
 --record``). The base top's whole run was left out: its layout is that of
 R18, which gave SIGNOFF PASS, byte for byte.
 
-TOPB0
+When this record was written, the B0 top's run had been going for two
+hours and had passed lock, size, structure, design, equiv, rtl, grid, bench
+(16 items), coverage, gatesim, crossings, mutants (28 of 30 caught, control
+draw 18 of 20, as the base top in R18) and lvs, with frozen open under its
+tool row in ``signoff/pending``. Its timing, placement, routing, power,
+drop, DRC, goals, levels and record checks had not ended, so the B0 top has
+no verdict from this run. Most of the run's first two hours went to
+compiling the top's gate-level and mutant benches, one compiler process at
+a time.
 
 6 Weaknesses
 ============
