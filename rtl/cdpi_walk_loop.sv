@@ -69,8 +69,12 @@ module cdpi_walk_loop (
   logic [1:0] readout_target;
 
   logic chain_active;
+  logic chain_stalled;
 
-  assign access = request_pending && !run && !chain_active;
+  // An access may also go out while an output chain waits for room in the
+  // record queue, which can last as long as rec_ready is low. The chain then
+  // holds for one cycle while its rule row is read again.
+  assign access = request_pending && !run && (!chain_active || chain_stalled);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,30 +235,38 @@ module cdpi_walk_loop (
   // goes on with its rows ready. A visit waits without room for its record.
   logic        chain_wait;
   logic        chain_visit;
+  logic        chain_reread;
+  logic        chain_go;
   logic [8:0]  chain_ptr;
   logic [31:0] chain_entry;
   logic [31:0] link_entry;
   logic [8:0]  chain_next;
   logic        chain_issue;
 
-  assign chain_entry  = chain_ptr[0] ? rule_rdata[63:32] : rule_rdata[31:0];
-  assign link_entry   = chain_visit ? chain_entry : rule_entry;
-  assign chain_next   = link_entry[9] ? link_entry[8:0] : link_entry[18:10];
-  assign chain_more   = chain_start || chain_wait || (chain_visit && chain_entry[28]);
-  assign chain_issue  = chain_more && chain_room;
-  assign chain_active = chain_start || chain_wait || chain_visit;
-  assign chain_busy   = chain_wait || chain_visit;
+  // In the cycle after an access the rule row is the access's, so the chain
+  // keeps its state and takes its own row again.
+  assign chain_entry   = chain_ptr[0] ? rule_rdata[63:32] : rule_rdata[31:0];
+  assign link_entry    = chain_visit ? chain_entry : rule_entry;
+  assign chain_next    = link_entry[9] ? link_entry[8:0] : link_entry[18:10];
+  assign chain_more    = chain_start || chain_wait || (chain_visit && (chain_entry[28] || chain_reread));
+  assign chain_go      = chain_room && !chain_reread;
+  assign chain_issue   = chain_more && chain_go;
+  assign chain_active  = chain_start || chain_wait || chain_visit;
+  assign chain_busy    = chain_wait || chain_visit;
+  assign chain_stalled = chain_busy && !chain_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entered_chain <= 1'b0;
       chain_wait    <= 1'b0;
       chain_visit   <= 1'b0;
+      chain_reread  <= 1'b0;
       chain_report  <= 1'b0;
     end else begin
       entered_chain <= run && any_hit && hit_chain;
-      chain_wait    <= (chain_start || chain_wait) && !chain_room;
-      chain_visit   <= chain_more && (chain_room || chain_visit);
+      chain_wait    <= (chain_start || chain_wait) && !chain_go;
+      chain_visit   <= chain_more && (chain_go || chain_visit);
+      chain_reread  <= access && chain_busy;
       chain_report  <= chain_issue;
     end
   end
