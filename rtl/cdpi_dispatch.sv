@@ -44,7 +44,7 @@ module cdpi_dispatch (
   output logic              beat_taken
 );
 
-  localparam int CREDITS   = 4;
+  localparam int CREDITS   = 5;
   localparam int MAX_BEATS = 512;
 
   // --------------------------------------------------------------------------

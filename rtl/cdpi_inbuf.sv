@@ -56,7 +56,12 @@ module cdpi_inbuf (
   output logic [63:0]  rr_data1
 );
 
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = 5;
+  localparam int ENTRY_W = $clog2(ENTRIES);
+
+  function automatic logic [ENTRY_W-1:0] next_entry(input logic [ENTRY_W-1:0] entry);
+    return (entry == ENTRY_W'(ENTRIES - 1)) ? '0 : entry + 1'b1;
+  endfunction
 
   // ==========================================================================
   // Beat storage
@@ -70,7 +75,7 @@ module cdpi_inbuf (
   logic [ENTRIES-1:0][10:0]  beat_flow;
   logic [ENTRIES-1:0][76:0]  beat_ctx;
 
-  logic [1:0]         write_entry;
+  logic [ENTRY_W-1:0] write_entry;
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] ringed_low;
   logic [ENTRIES-1:0] ringed_all;
@@ -166,7 +171,7 @@ module cdpi_inbuf (
     if (!rst_n) begin
       write_entry <= '0;
     end else if (in_valid) begin
-      write_entry <= write_entry + 1'b1;
+      write_entry <= next_entry(write_entry);
     end
   end
 
@@ -174,7 +179,7 @@ module cdpi_inbuf (
   // History ring writer
   // ==========================================================================
 
-  logic [1:0]   ring_entry;
+  logic [ENTRY_W-1:0] ring_entry;
   logic         ring_half;
   logic [7:0]   ring_word;
   logic         prot_valid;
@@ -235,7 +240,7 @@ module cdpi_inbuf (
     end else if (ring_go) begin
       ring_word <= ring_pair ? ring_word_plus2 : ring_word_plus1;
       if (ring_last) begin
-        ring_entry <= ring_entry + 1'b1;
+        ring_entry <= next_entry(ring_entry);
         ring_half  <= 1'b0;
       end else begin
         ring_half  <= 1'b1;
@@ -302,8 +307,8 @@ module cdpi_inbuf (
   // Slice beats to the prefilter
   // ==========================================================================
 
-  logic [1:0]   read_entry;
-  logic [1:0]   read_entry_next;
+  logic [ENTRY_W-1:0] read_entry;
+  logic [ENTRY_W-1:0] read_entry_next;
   logic [1:0]   read_word;
   logic [10:0]  head_flow;
   logic         head_new;
@@ -351,7 +356,7 @@ module cdpi_inbuf (
   // Flow of the head entry, registered for the slot compare. It follows the
   // read pointer a cycle ahead, and it is current whenever the head can be
   // sent, because a beat is ringed no earlier than one edge after its write.
-  assign read_entry_next = read_entry + 2'(advance && send_word && head_last);
+  assign read_entry_next = (advance && send_word && head_last) ? next_entry(read_entry) : read_entry;
 
   always_ff @(posedge clk) begin
     head_flow <= beat_flow[read_entry_next];
@@ -375,7 +380,7 @@ module cdpi_inbuf (
         segment_open <= !head_end;
         segment_word <= segment_word + 8'd1;
         if (head_last) begin
-          read_entry <= read_entry + 1'b1;
+          read_entry <= next_entry(read_entry);
           read_word  <= '0;
         end else begin
           read_word  <= read_word + 1'b1;
