@@ -44,16 +44,23 @@ set_load -pin_load 15 [all_outputs]
 # Corridor ports
 # ------------------------------------------------------------------------------
 
-# Every slice port is registered on both sides of the boundary. The corridor
-# register and its wire take 40% of the period, the slice the rest.
+# Every slice port but rst_n is registered on both sides of the boundary. The
+# corridor register and its wire take 40% of the period, the slice the rest.
 source /opt/signoff/sdc.tcl
 set core    [at_mean_arrival clk]
 set outside [expr {0.4 * $period}]
 
-set inputs [get_ports {rst_n scan_in* in_valid in_data* in_sof in_eof in_new in_bytes* in_flow* in_ctx* in_done
+set inputs [get_ports {scan_in* in_valid in_data* in_sof in_eof in_new in_bytes* in_flow* in_ctx* in_done
                        ctx_credit rec_credit cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set_input_delay {*}$core -max $outside $inputs
 set_input_delay {*}$core -min 0        $inputs
+
+# rst_n runs from the top's reset tree straight to every resettable register.
+# The routed top delivers it to the farthest slice about 0.46 of a period
+# after the mean arrival, so the slice is given 0.48.
+set reset_outside [expr {0.48 * $period}]
+set_input_delay {*}$core -max $reset_outside [get_ports rst_n]
+set_input_delay {*}$core -min 0              [get_ports rst_n]
 
 set outputs [all_outputs]
 set_output_delay {*}$core -max $outside $outputs

@@ -14,6 +14,11 @@ read_db $::env(LAYOUT_START)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+
+# Until the change is routed, rst_n is timed against 0.4 of a period, not the
+# constraint's 0.48. The placement estimates put hundreds of the start's
+# reset paths over 0.48, which would drown the repair of the added cells.
+set_input_delay {*}[at_mean_arrival clk] -max [expr {0.4 * [get_property [get_clocks clk] period]}] [get_ports rst_n]
 read_kit_parasitics
 set_kit_dont_use
 set_routing_layers -signal $slice_min_layer-$slice_max_layer -clock M4-$slice_max_layer
@@ -467,14 +472,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/routed.spef
 read_spef $layout_dir/routed.spef
 
-# The routed base top delivers rst_n to slice 1 about 0.46 of a period after
-# the clock's mean arrival at SS, later than the 0.4 that the slice's port
-# budget allows; the base slice absorbs it with its short reset paths (R20).
-# On the routed change, whose extracted wires give the real delays, a path
-# from rst_n is timed against 0.48, so that the top, which keeps its layout,
-# still meets the changed slice's timing view. Before routing, the estimates
-# put hundreds of the start's reset paths over that, which would drown the
-# repair of the added cells.
+# The routed change, whose extracted wires give the real delays, is timed
+# with rst_n at the constraint's 0.48 of a period again.
 set_input_delay {*}[at_mean_arrival clk] -max [expr {0.48 * [get_property [get_clocks clk] period]}] [get_ports rst_n]
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
