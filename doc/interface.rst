@@ -359,6 +359,7 @@ Table write during traffic       Lookups pause for one or two cycles and walks f
                                  follow the rows that each lookup and step saw (section 7.1). A
                                  signature access waits while the slice's lookup is held by a full
                                  candidate queue, which can last as long as ``rec_ready`` is low.
+                                 A transition or rule table access does not wait for ``rec_ready``.
 Counter read during traffic      BEATS, RECORDS and candidates are sampled once during the access.
                                  The value read lies between the counts at the rise of ``reg_req``
                                  and at the rise of ``reg_ack``. A STATUS flag set in the cycle of a
@@ -411,18 +412,18 @@ free for the beats between them.
 Table                          Old row                              New row
 =============================  ===================================  ===================================
 Signature banks                lookups of every beat that the       lookups of every beat taken after
-                               slice took before its last ten       ``reg_ack`` rises
+                               slice took before its last eleven    ``reg_ack`` rises
                                beats ahead of the rise of
                                ``reg_req``
 Transition store, rule table   steps for every byte of a beat that  steps for every byte of a beat
-                               the slice took before its last 260   taken after ``reg_ack`` rises
+                               the slice took before its last 261   taken after ``reg_ack`` rises
                                beats ahead of the rise of
                                ``reg_req``
 =============================  ===================================  ===================================
 
-The ten beats are the four input buffer beats and six slice beats in the
+The eleven beats are the five input buffer beats and six slice beats in the
 prefilter stages, which is all that a slice can hold ahead of its lookup.
-The 260 beats are the 256 words of the history ring and the four input
+The 261 beats are the 256 words of the history ring and the five input
 buffer beats. A step never reads a word that the ring may overwrite, and
 every beat fills at least one word. Both bounds hold while the slice is
 stalled, because a stalled slice takes no more beats.
@@ -441,9 +442,12 @@ table.
 ---------
 
 Each slice (``cdpi_slice``) runs on ``clk`` alone. Its parameter ``LANES``
-sets the lookup lanes, 3 to 6, set to 5 by the first synthesis. Every slice port is registered on both sides of the boundary, and 40%
-of the period (0.36 ns) is given to the corridor outside the slice. The ports
-are listed in the following table.
+sets the lookup lanes, 3 to 6, set to 5 by the first synthesis. Every slice
+port but ``rst_n`` is registered on both sides of the boundary, and 40% of
+the period (0.36 ns) is given to the corridor outside the slice. ``rst_n``
+runs from the top's reset pipeline straight to the slice's resettable
+registers and is given 0.48 of the period (0.436 ns) outside the slice. The
+ports are listed in the following table.
 
 ===============  ====  =====  ==========================================================
 Port             Dir   Width  Meaning
@@ -490,7 +494,7 @@ with each credit pulse. The credits are listed in the following table.
 ==========  =======  ================  ================  ==============================
 Stream      Credits  Sender            Credit pulse      Buffer behind the credits
 ==========  =======  ================  ================  ==============================
-``in_*``    4        top (dispatcher)  ``in_credit``     slice input buffer, 4 beats
+``in_*``    5        top (dispatcher)  ``in_credit``     slice input buffer, 5 beats
 ``ctx_*``   2        slice             ``ctx_credit``    store write-back queue, 2
 ``rec_*``   8        slice             ``rec_credit``    merge receive queue, 8 records
 ==========  =======  ================  ================  ==============================

@@ -295,7 +295,7 @@ pattern length. Records of different slices interleave in any order.
 6.1 Data path
 -------------
 
-The slice takes 256-bit beats into a four-beat input buffer. Every beat is
+The slice takes 256-bit beats into a five-beat input buffer. Every beat is
 written into the history ring as soon as it arrives (two 64-bit words a
 cycle), ahead of the lookup. A segment starts at a fresh ring word, so
 position p lies in ring word base + p/8. The ring holds 256 words (2 KB) in
@@ -599,9 +599,13 @@ loop. Synthesized alone with all three
 flavours, the verifier met the loop with +10 ps before placement, with
 6% SLVT cells.
 
-Every slice input and output is registered at the slice boundary. The slice
-constraints give each port 40% of the period outside the slice and load
-each output with 15 fF, the top wire from a slice pin into the corridor. At
+Every slice input and output but ``rst_n`` is registered at the slice
+boundary. The slice constraints give each of them 40% of the period outside
+the slice and load each output with 15 fF, the top wire from a slice pin
+into the corridor. ``rst_n`` runs from the top's reset pipeline straight to
+the slice's resettable registers. The top's reset tree delivers it to the
+farthest slice about 0.46 of a period after the mean clock arrival, so the
+slice constraints give it 0.48 of the period (0.436 ns) outside the slice. At
 the top the ports follow the external delays of the requirements, counted
 from the mean clock arrival at the port registers.
 
