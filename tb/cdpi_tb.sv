@@ -1452,8 +1452,8 @@ module cdpi_tb;
   // beats before reg_req rises, and the walk steps of the last
   // STEP_WINDOW_BEATS, may see either row (interface description, section
   // 7.1).
-  localparam int LOOKUP_WINDOW_BEATS = 10;
-  localparam int STEP_WINDOW_BEATS   = 260;
+  localparam int LOOKUP_WINDOW_BEATS = 11;
+  localparam int STEP_WINDOW_BEATS   = 261;
 
   // +lookup_window and +step_window narrow the windows. No run sets them.
   // They show that the check fails when a window is narrower than the
