@@ -146,8 +146,12 @@ def prepare(slices, image, window, lanes, share_rows=False):
 class SliceState:
     def __init__(self, index, works):
         self.index = index
-        self.latency = index + 2
         self.works = works
+
+        # A beat also passes the dispatcher's port register, store stage and
+        # east register before the corridor.
+        self.latency = index + 2
+        self.arrival = index + 5
 
         # sender side
         self.beats = deque((s, b) for s in range(len(works)) for b in range(works[s].beats))
@@ -217,7 +221,7 @@ class Simulation:
             size = min(BEAT_BYTES, work.size - beat * BEAT_BYTES)
             self.accepted_bytes += size
             self.last_accept = self.cycle
-            self.at(state.latency, lambda s=state, g=segment, b=beat, n=size: self.arrive(s, g, b, n))
+            self.at(state.arrival, lambda s=state, g=segment, b=beat, n=size: self.arrive(s, g, b, n))
             return beat == 0 and not work.new
         return False
 
