@@ -177,9 +177,10 @@ Bits     Field        Meaning
 =======  ===========  ========================================================
 
 Every occurrence of a loaded pattern is reported once, as defined in
-specification section 5.3. Records of one flow leave in segment order and,
-within a segment, in the order of their end positions. Records of different
-slices are merged round-robin and interleave in any order. No other order is
+specification section 5.3. Records of one flow leave in segment order,
+within a segment in the order of their end positions, and at one end
+position in order of decreasing pattern length. Records of different slices
+are merged round-robin and interleave in any order. No other order is
 promised. Drop mode in the B0 stepping can leave records out and adds the
 uninspected record (section 9.2).
 
@@ -206,11 +207,11 @@ rises and a slice address after six to eight, with ``clk`` at 1.1 GHz. A
 signature bank access can wait longer (section 7). A read of ID is drawn
 below, one column a ``reg_clk`` edge::
 
-   edge         0   1   2   3   4   5   6   7   8
-   reg_req    __/---------------------------\__________
-   reg_addr   __X===========================X__________
-   reg_ack    ______________________/-----------\______
-   reg_rdata  ======================X==================
+   edge         0   1   2   3   4   5   6   7   8   9
+   reg_req    __/---------------------------\_____________
+   reg_addr   __X===========================X_____________
+   reg_ack    ______________________/---------------\_____
+   reg_rdata  ======================X=====================
                                     ID value from here
 
 Every access is idempotent, so an access that a core reset interrupts can be
