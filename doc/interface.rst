@@ -159,7 +159,8 @@ hold until the record is taken. ``rec_ready`` may change in any cycle and
 may stay low for any time. No record is lost while it is low, because the
 record queue, the slices and finally ``pl_ready`` stall behind it. The port
 carries at most one record a cycle, and ``rec_data`` is undefined while
-``rec_valid`` is low.
+``rec_valid`` is low. With ``rec_ready`` high the port carries at most four
+records in five cycles.
 
 The record format is given in the following table (specification section
 5.4).
@@ -362,8 +363,10 @@ Table write during traffic       Lookups pause for one or two cycles and walks f
                                  candidate queue, which can last as long as ``rec_ready`` is low.
 Counter read during traffic      BEATS, RECORDS and candidates are sampled once during the access.
                                  The value read lies between the counts at the rise of ``reg_req``
-                                 and at the rise of ``reg_ack``. A STATUS flag set in the cycle of a
-                                 clearing write stays set.
+                                 and at the rise of ``reg_ack``. A candidates read counts every
+                                 candidate of the beats that the slice took before its last ten
+                                 beats ahead of the rise of ``reg_req``. A STATUS flag set in the
+                                 cycle of a clearing write stays set.
 Context read against write-back  The slice's own pending copy wins. Reads and write confirmations
                                  reach the slice in the store's order, and a segment takes the
                                  pending copy of its flow while that write is unconfirmed. A beat that
@@ -481,6 +484,9 @@ Port             Dir   Width  Meaning
 ``cfg_rdata``    out   64     with ``cfg_done``: read data
 ===============  ====  =====  ==========================================================
 
+The slice takes a beat and a table access from the first cycle after
+``rst_n`` rises.
+
 8.2 Flow control
 ----------------
 
@@ -500,14 +506,18 @@ The top filters the beats before they reach a slice. A beat without
 ``in_sof`` always continues the open segment, and an ``in_sof`` beat while a
 segment is open ends that segment at its last byte received. Table accesses
 are made one at a time, and the top sends no ``cfg_valid`` before the
-``cfg_done`` of the access before it.
+``cfg_done`` of the access before it. The bounds of section 7.1 hold at the
+slice's ports too, with the beats counted at ``in_valid``, ``cfg_valid`` in
+place of the rise of ``reg_req`` and ``cfg_done`` in place of the rise of
+``reg_ack``.
 
 ``in_done`` travels in the same register pipeline as ``in_*``, so the slice
 sees context reads and write confirmations in the store's order. A first beat
 without ``in_new`` that arrives after an ``in_done`` was read after that
 write, and one that arrives before it was read before the write. The two
 never arrive in the same cycle. Confirmations come in the order of the
-slice's ``ctx_*`` writes.
+slice's ``ctx_*`` writes. A write-back's ``ctx_credit`` reaches the slice
+before its ``in_done``.
 
 9 B0 stepping
 =============
@@ -520,14 +530,15 @@ defines. Everything not named here is as in sections 1 to 8.
 --------------------
 
 A block end of a slice beat shares the read of the block end at the byte
-offset just below it when both are still to be served and read the same
-row of a signature bank (specification section 13.1). A beat that the base
-serves in several cycles because of that bank can therefore take fewer.
-Records, their order and the registers are the same as in the base. Only
-how soon ``pl_ready`` returns changes. A beat whose eight block ends all
-read one row, as on a run of one byte value, takes three cycles instead of
-eight, so a slice takes such padding at about 2.7 bytes a cycle instead of
-one. Block ends of one row at offsets that are not neighbours are served
+offset just below it when both are still to be served and read the same row
+of a signature bank (specification section 13.1). The offset of a block end
+is the offset in the slice beat of the window end that emits it. A beat that
+the base serves in several cycles because of that bank can therefore take
+fewer. Records, their order and the registers are the same as in the base.
+Only how soon ``pl_ready`` returns changes. A beat whose eight block ends
+all read one row, as on a run of one byte value, takes three cycles instead
+of eight, so a slice takes such padding at about 2.7 bytes a cycle instead
+of one. Block ends of one row at offsets that are not neighbours are served
 as in the base. On random payload the rate is that of section 3.
 
 9.2 Drop mode

@@ -245,13 +245,14 @@ walk) and one state S:
 3. At the segment end the saved state must come from a walk that covers
    position E - 23 (or the segment start, if E < 23) without a gap from a
    root start or from the segment-start state. If the running walk began at
-   or before that position and has reached it, it continues to E. Otherwise
-   a new walk starts at the root at E - 23 (from the segment-start state at
-   position 0 if E < 23) and runs to E. Reports are suppressed at positions
-   that this segment has walked before. A segment without candidates near
-   its end therefore costs at most 24 consumed bytes, whatever its length,
-   plus one cycle for each failure link (at most 47 cycles) and the cycles
-   of the output chains met (section 5.1).
+   or before that position and p > E - 23, it continues to E. Otherwise a
+   new walk starts at the root at E - 23 (from the segment-start state at
+   position 0 if E < 23) and runs to E, so a walk that stopped at or before
+   E - 23 is not continued. Reports are suppressed at positions that this
+   segment has walked before. A segment without candidates near its end
+   therefore costs at most 24 consumed bytes, whatever its length, plus one
+   cycle for each failure link (at most 47 cycles) and the cycles of the
+   output chains met (section 5.1).
 4. The state after E is written back with the walk flag set.
 
 Each position of a segment reports at most once, so each occurrence of a
@@ -661,12 +662,13 @@ Target              Result
 
 ECO 1 changes the lane rule of section 6.1 and nothing else. The remaining
 block ends of a beat are still served in offset order, and lane k takes the
-k-th of them. A remaining block end at byte offset k (1 to 7) shares the
-read of the block end at offset k - 1 when that end also remains and both
-fingerprints give the same bank and row (equal f[9:0]). Each of them takes
-its own entry (f[10]) from the row. Every other end keeps the base rule. An
-end that meets a bank read by an earlier remaining end of the cycle waits,
-and so do all later ends.
+k-th of them. A remaining block end at byte offset k (1 to 7), the offset in
+the slice beat of the window end that emits it, shares the read of the block
+end at offset k - 1 when that end also remains and both fingerprints give
+the same bank and row (equal f[9:0]). Each of them takes its own entry
+(f[10]) from the row. Every other end keeps the base rule. An end that meets
+a bank read by an earlier remaining end of the cycle waits, and so do all
+later ends.
 
 The rule never lets two lanes of one cycle read different rows of one bank.
 The grant chain only closes, so every remaining end ahead of a granted end
@@ -768,13 +770,15 @@ Bits       Field         Value
 63         uninspected   one
 =========  ============  ======================================================
 
-It is the last record of its segment. It leaves after every other record
-of the segment, those that end at E included, and before every record of
-the flow's next segment. The verifier emits it once the segment's walks,
-its tail walk and its output chains are done and its own record queue is
-empty. The segment's context write-back waits for it. A record with rule 0
-and bit 63 at 0 is an ordinary match of rule 0. The uninspected record is
-counted in RECORDS like any other.
+It is the last record of its segment. It leaves after every other record of
+the segment, those that end at E included, and before every record of the
+flow's next segment. The verifier emits it once the segment's walks, its
+tail walk and its output chains are done and its own record queue is empty.
+The segment's context write-back waits until the record is in the
+verifier's record queue, not until it leaves the slice, so at the slice's
+ports ``ctx_valid`` can come before the record's ``rec_valid``. A record
+with rule 0 and bit 63 at 0 is an ordinary match of rule 0. The uninspected
+record is counted in RECORDS like any other.
 
 13.4 Size and timing
 --------------------
