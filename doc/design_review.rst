@@ -88,7 +88,7 @@ fix or the reason for none, are listed in the following table.
 ID     Severity  Failing case                             Fix or reason                            Covered by
 =====  ========  =======================================  =======================================  ==========================
 R-1    high      Read as 1% of byte positions (0.01       Open. A window hits when its selected    bench ``test=workload``
-                 candidates a byte) with 64-byte          block end hits, and a block end is       (patterns of 17 to 48
+                 candidates a byte) with 64-byte          block end hits, and a block end is       (14 patterns of 17 to 42
                  patterns, the verifier needs more than   looked up once, so the specification     bytes)
                  one step a byte and the engine falls to  reads 1% of windows as 1% of lookups.
                  about 7 bytes a cycle.                   It now states that reading and the

@@ -109,7 +109,7 @@ sender offers a beat in every cycle for some slice whose ready bit is high,
 with segments of different slices interleaved so that all four slices have
 work. The figure assumes that about 1% of the block lookups hit, that
 ``rec_ready`` is high and that the average segment is no shorter than the
-figure below.
+floor that the tables below give for the patterns and their placement.
 
 A slice takes one slice beat (8 bytes) a cycle, unless the beat has more
 block ends than lookup lanes (five) or two block ends meet in one bank. On
@@ -132,23 +132,63 @@ Bytes a cycle            8.4    14.0   18.2   21.4   23.6   25.2   27.0   28.1  
 =======================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The RTL starts each walk a few cycles later than the model, so it runs
-below the model at short segments, where the verifier sets the rate. Its
-rates on the same kind of traffic (16 flows a slice, segment lengths
-uniform over half to one and a half times the average, one pattern
-occurrence every 490 bytes, 1.00% to 1.05% of the windows hitting) are
-given in the following table, each the mean of eight payloads measured by
-the testbench.
+below the model at short segments, where the verifier sets the rate. The
+testbench measures the RTL in the floor part of its stream run, with the
+traffic listed in the following table.
+
+=================  ============================================================
+Item               Floor traffic
+=================  ============================================================
+flows              16 a slice, six segments each, ``pl_new`` on the first only
+segment lengths    uniform over half to one and a half times the average, in
+                   pairs that add up to twice the average
+patterns           the 14 patterns of the testbench's workload case, 17 to 42
+                   bytes long, 27 on average
+placement          a pattern starts every 490 bytes of a flow's random payload,
+                   the 14 in turn, the first at a random offset
+windows hitting    1.00% to 1.05%
+sender             a beat in every cycle, round robin over the slices whose
+                   ready bit is high
+``rec_ready``      high
+rate               payload bytes over all four slices divided by the cycles
+                   from 200 cycles after the sender starts until the first
+                   slice has no beat left to send
+=================  ============================================================
+
+The rates are given in the following table. Each is the mean of the line
+``FIGURE floor_bytes_per_cycle`` of the stream run (``+test=stream``) over
+``+seed=1`` to ``+seed=8``, with ``+floor_bytes`` set to the average
+segment.
 
 =======================  =====  =====  =====  =====  =====  =====
 Average segment (bytes)  335    360    370    384    420    460
 Bytes a cycle            23.0   23.8   24.0   24.5   25.3   25.9
 =======================  =====  =====  =====  =====  =====  =====
 
-The shortest average segment at which 24 bytes a cycle hold is about 370
-bytes. Segments of 370 bytes on average sent back to back give 24 bytes a
-cycle within 1.5% (at least 23.64). The tolerance covers the spread of the
-rate between payloads of one average segment, which is about 1%. Below
-about 500 bytes the verifier sets the rate.
+With this traffic the shortest average segment at which 24 bytes a cycle
+hold is about 370 bytes. The stream run sends it at 370 bytes and fails
+below 23.64 bytes a cycle (24 within 1.5%). Below about 500 bytes the
+verifier sets the rate.
+
+Occurrences at random positions give lower rates. The rates in the
+following table were measured with 16 flows a slice, segment lengths
+uniform over half to one and a half times the average, one occurrence
+every 490 bytes at random positions, 1.00% to 1.05% of the windows
+hitting, a beat offered in every cycle and ``rec_ready`` high. No run of
+the testbench sends this traffic.
+
+===================================  =======================  ==============
+Patterns                             Average segment (bytes)  Bytes a cycle
+===================================  =======================  ==============
+drawn uniformly from 17 to 48 bytes  370                      21.6 to 22.0
+drawn uniformly from 17 to 48 bytes  460                      23.8
+drawn uniformly from 17 to 48 bytes  512                      23.8
+drawn uniformly from 17 to 48 bytes  1,024                    26.5
+the 14 of the workload case          370                      23.4
+===================================  =======================  ==============
+
+The range at 370 bytes covers four payloads. The floor of 370 bytes is
+stated for the floor traffic alone.
 
 4 Match record port
 ===================

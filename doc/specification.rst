@@ -29,9 +29,11 @@ when 1% of the windows hit and the sender keeps to the rules of section 9.
 A window hits when the block end that it selects hits. Consecutive windows
 often select the same block end, and a block end is looked up once, so 1%
 of the windows hitting is 1% of the block lookups hitting (about 0.0023
-candidates a byte), not 1% of the byte positions. The figure holds for
-patterns of 17 to 48 bytes, the mix of the sustained workload. Longer
-patterns lengthen every walk (section 5.3).
+candidates a byte), not 1% of the byte positions. The figure is measured
+on the sustained workload of the testbench, whose 14 patterns are 17 to 42
+bytes long. Shorter segments and other patterns or placements can lower it
+(Conegliano-DPI Engine Interface, section 3), and longer patterns lengthen
+every walk (section 5.3).
 
 The engine is delivered in two steppings. The B0 stepping is the base with
 two late changes (section 13): lanes that read one row of a bank share the
