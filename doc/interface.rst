@@ -243,7 +243,7 @@ The port is a four-phase handshake on ``reg_clk``:
 4. A new request may be raised once ``reg_ack`` is low.
 
 The requester must not lower ``reg_req`` before ``reg_ack`` rises. A top
-register is acknowledged about five ``reg_clk`` cycles after ``reg_req``
+register is acknowledged at the fifth ``reg_clk`` edge after ``reg_req``
 rises and a slice address after six to eight, with ``clk`` at 1.1 GHz. A
 signature bank access can wait longer (section 7). A read of ID is drawn
 below, one column a ``reg_clk`` edge::
@@ -332,7 +332,8 @@ pl_*         ``pl_ready`` falls at the first ``clk`` edge     no effect
              that edge is dropped with every beat in
              flight, and open segments are lost.
              ``pl_ready`` stays low until the context clear
-             ends, about 2,060 cycles after release.
+             ends, 2,057 to 2,060 cycles after the first
+             ``clk`` edge that samples ``rst_n`` high.
 rec_*        ``rec_valid`` can stay high for up to six        no effect
              cycles after the first edge that samples
              ``rst_n`` low, because the reset reaches the
@@ -356,9 +357,12 @@ tables       kept                                             kept
 ===========  ===============================================  ================================================
 
 A request raised in the first ``reg_clk`` cycle after ``rst_n`` rises is
-acknowledged once, after the context clear (about 1.9 us). A request raised
-in the first cycle after ``reg_rst_n`` rises waits about eleven ``reg_clk``
-cycles for the register side to leave its reset and is then served once. A
+acknowledged once, after the context clear. For a top register ``reg_ack``
+rises 1.897 to 1.903 us after ``rst_n`` rises, and for a slice address one
+to three ``reg_clk`` cycles later (section 5.1). A request raised in the
+first cycle after ``reg_rst_n`` rises is served once. Its ``reg_ack`` rises
+at the 16th ``reg_clk`` edge after the first edge that samples ``reg_rst_n``
+high for a top register, and at the 17th to 19th for a slice address. A
 beat offered in the first cycle after ``rst_n`` rises is taken when
 ``pl_ready`` rises.
 
