@@ -109,7 +109,7 @@ sender offers a beat in every cycle for some slice whose ready bit is high,
 with segments of different slices interleaved so that all four slices have
 work. The figure assumes that about 1% of the block lookups hit, that
 ``rec_ready`` is high and that the average segment is no shorter than the
-figure below.
+floor that the tables below give for the patterns and their placement.
 
 A slice takes one slice beat (8 bytes) a cycle, unless the beat has more
 block ends than lookup lanes (five) or two block ends meet in one bank. On
@@ -132,23 +132,63 @@ Bytes a cycle            8.4    14.0   18.2   21.4   23.6   25.2   27.0   28.1  
 =======================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The RTL starts each walk a few cycles later than the model, so it runs
-below the model at short segments, where the verifier sets the rate. Its
-rates on the same kind of traffic (16 flows a slice, segment lengths
-uniform over half to one and a half times the average, one pattern
-occurrence every 490 bytes, 1.00% to 1.05% of the windows hitting) are
-given in the following table, each the mean of eight payloads measured by
-the testbench.
+below the model at short segments, where the verifier sets the rate. The
+testbench measures the RTL in the floor part of its stream run, with the
+traffic listed in the following table.
+
+=================  ============================================================
+Item               Floor traffic
+=================  ============================================================
+flows              16 a slice, six segments each, ``pl_new`` on the first only
+segment lengths    uniform over half to one and a half times the average, in
+                   pairs that add up to twice the average
+patterns           the 14 patterns of the testbench's workload case, 17 to 42
+                   bytes long, 27 on average
+placement          a pattern starts every 490 bytes of a flow's random payload,
+                   the 14 in turn, the first at a random offset
+windows hitting    1.00% to 1.05%
+sender             a beat in every cycle, round robin over the slices whose
+                   ready bit is high
+``rec_ready``      high
+rate               payload bytes over all four slices divided by the cycles
+                   from 200 cycles after the sender starts until the first
+                   slice has no beat left to send
+=================  ============================================================
+
+The rates are given in the following table. Each is the mean of the line
+``FIGURE floor_bytes_per_cycle`` of the stream run (``+test=stream``) over
+``+seed=1`` to ``+seed=8``, with ``+floor_bytes`` set to the average
+segment.
 
 =======================  =====  =====  =====  =====  =====  =====
 Average segment (bytes)  335    360    370    384    420    460
 Bytes a cycle            23.0   23.8   24.0   24.5   25.3   25.9
 =======================  =====  =====  =====  =====  =====  =====
 
-The shortest average segment at which 24 bytes a cycle hold is about 370
-bytes. Segments of 370 bytes on average sent back to back give 24 bytes a
-cycle within 1.5% (at least 23.64). The tolerance covers the spread of the
-rate between payloads of one average segment, which is about 1%. Below
-about 500 bytes the verifier sets the rate.
+With this traffic the shortest average segment at which 24 bytes a cycle
+hold is about 370 bytes. The stream run sends it at 370 bytes and fails
+below 23.64 bytes a cycle (24 within 1.5%). Below about 500 bytes the
+verifier sets the rate.
+
+Occurrences at random positions give lower rates. The rates in the
+following table were measured with 16 flows a slice, segment lengths
+uniform over half to one and a half times the average, one occurrence
+every 490 bytes at random positions, 1.00% to 1.05% of the windows
+hitting, a beat offered in every cycle and ``rec_ready`` high. No run of
+the testbench sends this traffic.
+
+===================================  =======================  ==============
+Patterns                             Average segment (bytes)  Bytes a cycle
+===================================  =======================  ==============
+drawn uniformly from 17 to 48 bytes  370                      21.6 to 22.0
+drawn uniformly from 17 to 48 bytes  460                      23.8
+drawn uniformly from 17 to 48 bytes  512                      23.8
+drawn uniformly from 17 to 48 bytes  1,024                    26.5
+the 14 of the workload case          370                      23.4
+===================================  =======================  ==============
+
+The range at 370 bytes covers four payloads. The floor of 370 bytes is
+stated for the floor traffic alone.
 
 4 Match record port
 ===================
@@ -159,7 +199,8 @@ hold until the record is taken. ``rec_ready`` may change in any cycle and
 may stay low for any time. No record is lost while it is low, because the
 record queue, the slices and finally ``pl_ready`` stall behind it. The port
 carries at most one record a cycle, and ``rec_data`` is undefined while
-``rec_valid`` is low.
+``rec_valid`` is low. With ``rec_ready`` high the port carries at most four
+records in five cycles.
 
 The record format is given in the following table (specification section
 5.4).
@@ -177,9 +218,10 @@ Bits     Field        Meaning
 =======  ===========  ========================================================
 
 Every occurrence of a loaded pattern is reported once, as defined in
-specification section 5.3. Records of one flow leave in segment order and,
-within a segment, in the order of their end positions. Records of different
-slices are merged round-robin and interleave in any order. No other order is
+specification section 5.3. Records of one flow leave in segment order,
+within a segment in the order of their end positions, and at one end
+position in order of decreasing pattern length. Records of different slices
+are merged round-robin and interleave in any order. No other order is
 promised. Drop mode in the B0 stepping can leave records out and adds the
 uninspected record (section 9.2).
 
@@ -201,16 +243,16 @@ The port is a four-phase handshake on ``reg_clk``:
 4. A new request may be raised once ``reg_ack`` is low.
 
 The requester must not lower ``reg_req`` before ``reg_ack`` rises. A top
-register is acknowledged about five ``reg_clk`` cycles after ``reg_req``
+register is acknowledged at the fifth ``reg_clk`` edge after ``reg_req``
 rises and a slice address after six to eight, with ``clk`` at 1.1 GHz. A
 signature bank access can wait longer (section 7). A read of ID is drawn
 below, one column a ``reg_clk`` edge::
 
-   edge         0   1   2   3   4   5   6   7   8
-   reg_req    __/---------------------------\__________
-   reg_addr   __X===========================X__________
-   reg_ack    ______________________/-----------\______
-   reg_rdata  ======================X==================
+   edge         0   1   2   3   4   5   6   7   8   9
+   reg_req    __/---------------------------\_____________
+   reg_addr   __X===========================X_____________
+   reg_ack    ______________________/---------------\_____
+   reg_rdata  ======================X=====================
                                     ID value from here
 
 Every access is idempotent, so an access that a core reset interrupts can be
@@ -290,7 +332,8 @@ pl_*         ``pl_ready`` falls at the first ``clk`` edge     no effect
              that edge is dropped with every beat in
              flight, and open segments are lost.
              ``pl_ready`` stays low until the context clear
-             ends, about 2,060 cycles after release.
+             ends, 2,057 to 2,060 cycles after the first
+             ``clk`` edge that samples ``rst_n`` high.
 rec_*        ``rec_valid`` can stay high for up to six        no effect
              cycles after the first edge that samples
              ``rst_n`` low, because the reset reaches the
@@ -314,9 +357,12 @@ tables       kept                                             kept
 ===========  ===============================================  ================================================
 
 A request raised in the first ``reg_clk`` cycle after ``rst_n`` rises is
-acknowledged once, after the context clear (about 1.9 us). A request raised
-in the first cycle after ``reg_rst_n`` rises waits about eleven ``reg_clk``
-cycles for the register side to leave its reset and is then served once. A
+acknowledged once, after the context clear. For a top register ``reg_ack``
+rises 1.897 to 1.903 us after ``rst_n`` rises, and for a slice address one
+to three ``reg_clk`` cycles later (section 5.1). A request raised in the
+first cycle after ``reg_rst_n`` rises is served once. Its ``reg_ack`` rises
+at the 16th ``reg_clk`` edge after the first edge that samples ``reg_rst_n``
+high for a top register, and at the 17th to 19th for a slice address. A
 beat offered in the first cycle after ``rst_n`` rises is taken when
 ``pl_ready`` rises.
 
@@ -362,8 +408,10 @@ Table write during traffic       Lookups pause for one or two cycles and walks f
                                  A transition or rule table access does not wait for ``rec_ready``.
 Counter read during traffic      BEATS, RECORDS and candidates are sampled once during the access.
                                  The value read lies between the counts at the rise of ``reg_req``
-                                 and at the rise of ``reg_ack``. A STATUS flag set in the cycle of a
-                                 clearing write stays set.
+                                 and at the rise of ``reg_ack``. A candidates read counts every
+                                 candidate of the beats that the slice took before its last ten
+                                 beats ahead of the rise of ``reg_req``. A STATUS flag set in the
+                                 cycle of a clearing write stays set.
 Context read against write-back  The slice's own pending copy wins. Reads and write confirmations
                                  reach the slice in the store's order, and a segment takes the
                                  pending copy of its flow while that write is unconfirmed. A beat that
@@ -484,6 +532,9 @@ Port             Dir   Width  Meaning
 ``cfg_rdata``    out   64     with ``cfg_done``: read data
 ===============  ====  =====  ==========================================================
 
+The slice takes a beat and a table access from the first cycle after
+``rst_n`` rises.
+
 8.2 Flow control
 ----------------
 
@@ -503,14 +554,18 @@ The top filters the beats before they reach a slice. A beat without
 ``in_sof`` always continues the open segment, and an ``in_sof`` beat while a
 segment is open ends that segment at its last byte received. Table accesses
 are made one at a time, and the top sends no ``cfg_valid`` before the
-``cfg_done`` of the access before it.
+``cfg_done`` of the access before it. The bounds of section 7.1 hold at the
+slice's ports too, with the beats counted at ``in_valid``, ``cfg_valid`` in
+place of the rise of ``reg_req`` and ``cfg_done`` in place of the rise of
+``reg_ack``.
 
 ``in_done`` travels in the same register pipeline as ``in_*``, so the slice
 sees context reads and write confirmations in the store's order. A first beat
 without ``in_new`` that arrives after an ``in_done`` was read after that
 write, and one that arrives before it was read before the write. The two
 never arrive in the same cycle. Confirmations come in the order of the
-slice's ``ctx_*`` writes.
+slice's ``ctx_*`` writes. A write-back's ``ctx_credit`` reaches the slice
+before its ``in_done``.
 
 9 B0 stepping
 =============
@@ -523,14 +578,15 @@ defines. Everything not named here is as in sections 1 to 8.
 --------------------
 
 A block end of a slice beat shares the read of the block end at the byte
-offset just below it when both are still to be served and read the same
-row of a signature bank (specification section 13.1). A beat that the base
-serves in several cycles because of that bank can therefore take fewer.
-Records, their order and the registers are the same as in the base. Only
-how soon ``pl_ready`` returns changes. A beat whose eight block ends all
-read one row, as on a run of one byte value, takes three cycles instead of
-eight, so a slice takes such padding at about 2.7 bytes a cycle instead of
-one. Block ends of one row at offsets that are not neighbours are served
+offset just below it when both are still to be served and read the same row
+of a signature bank (specification section 13.1). The offset of a block end
+is the offset in the slice beat of the window end that emits it. A beat that
+the base serves in several cycles because of that bank can therefore take
+fewer. Records, their order and the registers are the same as in the base.
+Only how soon ``pl_ready`` returns changes. A beat whose eight block ends
+all read one row, as on a run of one byte value, takes three cycles instead
+of eight, so a slice takes such padding at about 2.7 bytes a cycle instead
+of one. Block ends of one row at offsets that are not neighbours are served
 as in the base. On random payload the rate is that of section 3.
 
 9.2 Drop mode
