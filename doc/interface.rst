@@ -128,7 +128,7 @@ following rates.
 
 =======================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 Average segment (bytes)  64     128    192    256    320    384    512    1024   1460
-Bytes a cycle            8.4    14.0   18.2   21.4   23.6   25.2   27.0   28.1   28.1
+Bytes a cycle            8.4    14.1   18.2   21.4   23.6   25.2   27.0   28.1   28.2
 =======================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The RTL starts each walk a few cycles later than the model, so it runs
@@ -162,33 +162,16 @@ segment.
 
 =======================  =====  =====  =====  =====  =====  =====
 Average segment (bytes)  335    360    370    384    420    460
-Bytes a cycle            23.0   23.8   24.0   24.5   25.3   25.9
+Bytes a cycle            23.0   23.9   24.2   24.7   25.9   26.9
 =======================  =====  =====  =====  =====  =====  =====
 
-With this traffic the shortest average segment at which 24 bytes a cycle
-hold is about 370 bytes. The stream run sends it at 370 bytes and fails
-below 23.64 bytes a cycle (24 within 1.5%). Below about 500 bytes the
-verifier sets the rate.
+With this traffic 24 bytes a cycle hold from an average segment of 370
+bytes. The stream run sends it at 370 bytes and fails below 23.64 bytes a
+cycle (24 within 1.5%). Below about 500 bytes the verifier sets the rate.
 
-Occurrences at random positions give lower rates. The rates in the
-following table were measured with 16 flows a slice, segment lengths
-uniform over half to one and a half times the average, one occurrence
-every 490 bytes at random positions, 1.00% to 1.05% of the windows
-hitting, a beat offered in every cycle and ``rec_ready`` high. No run of
-the testbench sends this traffic.
-
-===================================  =======================  ==============
-Patterns                             Average segment (bytes)  Bytes a cycle
-===================================  =======================  ==============
-drawn uniformly from 17 to 48 bytes  370                      21.6 to 22.0
-drawn uniformly from 17 to 48 bytes  460                      23.8
-drawn uniformly from 17 to 48 bytes  512                      23.8
-drawn uniformly from 17 to 48 bytes  1,024                    26.5
-the 14 of the workload case          370                      23.4
-===================================  =======================  ==============
-
-The range at 370 bytes covers four payloads. The floor of 370 bytes is
-stated for the floor traffic alone.
+The floor is stated for this traffic alone. Longer patterns and
+occurrences at random positions cost the verifier more steps for each
+segment, and the rate at short segments is then lower.
 
 4 Match record port
 ===================
@@ -409,7 +392,7 @@ Table write during traffic       Lookups pause for one or two cycles and walks f
 Counter read during traffic      BEATS, RECORDS and candidates are sampled once during the access.
                                  The value read lies between the counts at the rise of ``reg_req``
                                  and at the rise of ``reg_ack``. A candidates read counts every
-                                 candidate of the beats that the slice took before its last ten
+                                 candidate of the beats that the slice took before its last eleven
                                  beats ahead of the rise of ``reg_req``. A STATUS flag set in the
                                  cycle of a clearing write stays set.
 Context read against write-back  The slice's own pending copy wins. Reads and write confirmations

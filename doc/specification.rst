@@ -753,7 +753,7 @@ therefore costs one record a segment (review finding DR-8). Drops occur
 when candidates arrive faster than the verifier takes them, as on a run of
 a byte value that is the second block of a loaded pattern (DR-4). The
 throughput model with five lanes and drop mode (``python3 -m
-cdpi_model.throughput --lanes 5 --b0``) drops 2 or 3 candidates in 256 KB
+cdpi_model.throughput --lanes 5 --b0``) drops 2 to 4 candidates in 256 KB
 of the sustained workload at average segments of 256 to 512 bytes and none
 at other lengths. With one occurrence every 80 bytes it drops about 1,600
 of about 2,600 candidates and carries 22.9 bytes a cycle at 1,024-byte
