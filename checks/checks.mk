@@ -149,7 +149,7 @@ $(CHECKS)/clock_report.pass: $(STAMPS)/check-clock-report$(CHECK_STEPPING).sha
 	  CHECK_DATABASE=$(CHECK_SLICE)/final.odb CHECK_SPEF=$(CHECK_SLICE)/final_SS.spef,checks/clock_report.tcl)
 	$(call check_session,$(@D)/clock_report/top.log,CHECK_LEVEL=top CHECK_OUT=$(@D)/clock_report/top.txt \
 	  CHECK_DATABASE=$(CHECK_TOP)/final.odb CHECK_SPEF=$(CHECK_TOP)/final_SS.spef \
-	  CHECK_BLOCK_LIB=$(CHECK_SLICE_VIEW),checks/clock_report.tcl)
+	  CHECK_BLOCK_LIB=$(CHECK_SLICE_VIEW) CHECK_BLOCK_RESET=$(@D)/clock_report/slice.txt.reset,checks/clock_report.tcl)
 	@printf '%-6s %-44s %-24s %-12s %s\n' level item value limit result
 	@cat $(@D)/clock_report/slice.txt $(@D)/clock_report/top.txt
 	@! grep -q FAIL $(@D)/clock_report/slice.txt $(@D)/clock_report/top.txt

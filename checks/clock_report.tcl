@@ -18,6 +18,7 @@ set check_inputs [dict create database $::env(CHECK_DATABASE) parasitics $::env(
   constraints constraints/${level}_func.sdc]
 if {$level eq "top"} {
   dict set check_inputs block_view $::env(CHECK_BLOCK_LIB)
+  dict set check_inputs block_reset $::env(CHECK_BLOCK_RESET)
 }
 dict for {role path} $check_inputs {
   if {![file readable $path] || [file size $path] == 0} {
@@ -195,6 +196,48 @@ if {$level eq "top"} {
   set fits [expr {[llength $blocks] == 4 && $narrowest > 0.0 && $widest <= $channel_limit_um}]
   row "channels between [llength $blocks] slices (um)" [join [lmap gap $gaps {format %.2f $gap}] ", "] \
     [format "<= %.0f" $channel_limit_um] [expr {$fits ? "pass" : "FAIL"}]
+}
+
+# ------------------------------------------------------------------------------
+# Reset arrival at the slices
+# ------------------------------------------------------------------------------
+
+# rst_n reaches the slice's registers unregistered, so the slice is timed
+# with rst_n at its own budget after the mean arrival. The slice session
+# writes that budget and its worst slack from rst_n; the top session reads
+# its slack at each slice's rst_n pin through the slice's view. The
+# difference moves the budget to the arrival that the top gives.
+proc worst_slack_ps {paths} {
+  if {[llength $paths] == 0} {
+    error "clock report: no timed path for the reset arrival"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+if {$level eq "slice"} {
+  if {![info exists ::reset_outside]} {
+    error "clock report: the slice constraints set no reset_outside"
+  }
+  set slack [worst_slack_ps [find_timing_paths -from [get_ports rst_n] -path_delay max]]
+  row "rst_n budget / worst slack from it (ps)" [format "%.1f / %.1f" $::reset_outside $slack] -- info
+  set channel [open $out.reset w]
+  puts $channel [format "%.3f %.3f" $::reset_outside $slack]
+  close $channel
+} else {
+  set channel [open [dict get $check_inputs block_reset]]
+  lassign [read $channel] budget slice_slack
+  close $channel
+  if {![string is double -strict $budget] || ![string is double -strict $slice_slack]} {
+    error "clock report: [dict get $check_inputs block_reset] holds no budget and slack"
+  }
+  foreach inst $blocks {
+    set name [$inst getName]
+    set top_slack [worst_slack_ps [find_timing_paths -to [get_pins $name/rst_n] -path_delay max]]
+    set arrival [expr {($budget + $slice_slack - $top_slack) / $period_ps}]
+    set limit [expr {$budget / $period_ps}]
+    row "rst_n at $name after the mean (periods)" [format "%.3f" $arrival] [format "<= %.3f" $limit] \
+      [expr {$arrival <= $limit ? "pass" : "FAIL"}]
+  }
 }
 
 set channel [open $out w]

@@ -56,9 +56,9 @@ set_input_delay {*}$core -max $outside $inputs
 set_input_delay {*}$core -min 0        $inputs
 
 # rst_n runs from the top's reset tree straight to every resettable register.
-# The routed top delivers it to the farthest slice about 0.46 of a period
-# after the mean arrival, so the slice is given 0.48.
-set reset_outside [expr {0.48 * $period}]
+# The routed top delivers it to the latest slice about 0.51 of a period after
+# the mean arrival, so the slice is given 0.52.
+set reset_outside [expr {0.52 * $period}]
 set_input_delay {*}$core -max $reset_outside [get_ports rst_n]
 set_input_delay {*}$core -min 0              [get_ports rst_n]
 

@@ -477,7 +477,7 @@ sets the lookup lanes, 3 to 6, set to 5 by the first synthesis. Every slice
 port but ``rst_n`` is registered on both sides of the boundary, and 40% of
 the period (0.36 ns) is given to the corridor outside the slice. ``rst_n``
 runs from the top's reset pipeline straight to the slice's resettable
-registers and is given 0.48 of the period (0.436 ns) outside the slice. The
+registers and is given 0.52 of the period (0.472 ns) outside the slice. The
 ports are listed in the following table.
 
 ===============  ====  =====  ==========================================================

@@ -607,8 +607,10 @@ boundary. The slice constraints give each of them 40% of the period outside
 the slice and load each output with 15 fF, the top wire from a slice pin
 into the corridor. ``rst_n`` runs from the top's reset pipeline straight to
 the slice's resettable registers. The top's reset tree delivers it to the
-farthest slice about 0.46 of a period after the mean clock arrival, so the
-slice constraints give it 0.48 of the period (0.436 ns) outside the slice. At
+latest slice about 0.51 of a period after the mean clock arrival, so the
+slice constraints give it 0.52 of the period (0.472 ns) outside the slice.
+The project's clock report holds the top's arrival at every slice to that
+budget. At
 the top the ports follow the external delays of the requirements, counted
 from the mean clock arrival at the port registers.
 

@@ -34,8 +34,8 @@ sdc  = ["constraints/slice_shift.sdc"]
 # Every slice port but rst_n is registered on both sides, and the corridor
 # register with its wire takes 40% of the period (0.36 ns of 0.909). rst_n
 # reaches the resettable registers straight from the top's reset tree, which
-# delivers it about 0.46 of a period after the mean arrival, and is given 0.48
-# (0.436 ns).
+# delivers it to the latest slice about 0.51 of a period after the mean
+# arrival, and is given 0.52 (0.472 ns).
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -47,7 +47,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.0, 0.436]
+input_ns  = [0.0, 0.472]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 

@@ -16,8 +16,8 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # Until the change is routed, rst_n is timed against 0.4 of a period, not the
-# constraint's 0.48. The placement estimates put hundreds of the start's
-# reset paths over 0.48, which would drown the repair of the added cells.
+# constraint's 0.52. The placement estimates put hundreds of the start's
+# reset paths over 0.52, which would drown the repair of the added cells.
 set_input_delay {*}[at_mean_arrival clk] -max [expr {0.4 * [get_property [get_clocks clk] period]}] [get_ports rst_n]
 read_kit_parasitics
 set_kit_dont_use
@@ -473,8 +473,8 @@ write_spef $layout_dir/routed.spef
 read_spef $layout_dir/routed.spef
 
 # The routed change, whose extracted wires give the real delays, is timed
-# with rst_n at the constraint's 0.48 of a period again.
-set_input_delay {*}[at_mean_arrival clk] -max [expr {0.48 * [get_property [get_clocks clk] period]}] [get_ports rst_n]
+# with rst_n at the constraint's 0.52 of a period again.
+set_input_delay {*}[at_mean_arrival clk] -max [expr {0.52 * [get_property [get_clocks clk] period]}] [get_ports rst_n]
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $swap_cells]
