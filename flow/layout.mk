@@ -50,19 +50,19 @@ TOP_HOLD_MARGIN   := 10
 # routed slice of R09 missed hold at FF by 1.8 ps with no repair after
 # routing. The top's input ports lost 10 ps between this repair and sign-off.
 # A 30 ps margin at the top met 5,141 endpoints short of it and left the
-# payload inputs 7.7 ps short in flat timing, so the payload inputs alone get
-# 20 ps more (TOP_PORT_HOLD_EXTRA). The same on rec_ready took the setup of
-# the record merge's counter, which shares its input net, from +20.6 ps to
-# +0.2 ps, so rec_ready is left out.
+# payload inputs 7.7 ps short in flat timing, so the payload inputs get 20 ps
+# more. The same on rec_ready took the setup of the record merge's counter,
+# which shares its input net, from +20.6 ps to +0.2 ps, and with none flat
+# timing read its hold at -1.6 ps at FF, so rec_ready gets 10 ps more.
 SLICE_ROUTED_HOLD_MARGIN := 10
 TOP_ROUTED_HOLD_MARGIN   := 15
-TOP_PORT_HOLD_EXTRA      := 20
+TOP_PORT_HOLD            := pl_* 20 rec_ready 10
 
 SLICE_FINAL_ENV = $(SLICE_ENV) LAYOUT_FINAL_VIEWS=$(SLICE_FINAL_VIEWS) LAYOUT_HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
                   LAYOUT_ROUTED_HOLD_MARGIN=$(SLICE_ROUTED_HOLD_MARGIN)
 TOP_FINAL_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
                   LAYOUT_ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
-                  LAYOUT_PORT_HOLD_PORTS='pl_*' LAYOUT_PORT_HOLD_EXTRA=$(TOP_PORT_HOLD_EXTRA) \
+                  LAYOUT_PORT_HOLD='$(TOP_PORT_HOLD)' \
                   LAYOUT_DIR=$(TOP_LAYOUT) LAYOUT_SDC=constraints/top_func.sdc \
                   LAYOUT_BLOCK_VIEWS=$(SLICE_FINAL_VIEWS) LAYOUT_BLOCK_LIB=$(SLICE_FINAL_VIEWS)/cdpi_slice_SS.lib
 
@@ -210,7 +210,7 @@ top-final: $(TOP_LAYOUT)/final.gds
 $(STAMPS)/top-final.sha: $(TOP_LAYOUT)/placed.def $(SLICE_LAYOUT)/final.gds FORCE
 	$(call stamp,$(TOP_LAYOUT)/placed.odb $(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/cdpi_slice.lef \
 	  $(SLICE_LAYOUT)/final.gds constraints/top_func.sdc $(TOP_SCRIPTS) $(ROUTE_COMMON) \
-	  flow/route_hold.tcl flow/top/cts.tcl flow/top/route.tcl flow/top/finish.tcl,$(TOP_HOLD_MARGIN) $(TOP_ROUTED_HOLD_MARGIN) $(TOP_PORT_HOLD_EXTRA) pl_*)
+	  flow/route_hold.tcl flow/top/cts.tcl flow/top/route.tcl flow/top/finish.tcl,$(TOP_HOLD_MARGIN) $(TOP_ROUTED_HOLD_MARGIN) $(TOP_PORT_HOLD))
 
 $(TOP_LAYOUT)/final.gds: $(STAMPS)/top-final.sha
 	$(call layout_stage,flow/top/cts.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV))

@@ -45,18 +45,21 @@ set setup_margin 20
 set hold_margin  $::env(LAYOUT_ROUTED_HOLD_MARGIN)
 
 # Flat timing takes the mean clock arrival over the slices' registers too,
-# and read the payload inputs of the routed top 16 ps worse at FF than the
-# top's own timing. Inputs named in LAYOUT_PORT_HOLD_PORTS therefore get
-# LAYOUT_PORT_HOLD_EXTRA ps more hold for this repair alone, as a negative
-# minimum input delay, and the constraints are read again behind it.
+# and read the top's input paths up to 16 ps worse at FF than the top's own
+# timing. LAYOUT_PORT_HOLD pairs input port patterns with the extra hold in
+# ps that they get for this repair alone, as a negative minimum input delay,
+# and the constraints are read again behind it.
 set extra_ports {}
-if {[info exists ::env(LAYOUT_PORT_HOLD_PORTS)]} {
-  set extra_ports [get_ports -quiet -filter "direction == input" $::env(LAYOUT_PORT_HOLD_PORTS)]
-  if {[llength $extra_ports] == 0} {
-    error "no input port matches $::env(LAYOUT_PORT_HOLD_PORTS)"
+if {[info exists ::env(LAYOUT_PORT_HOLD)]} {
+  foreach {pattern extra} $::env(LAYOUT_PORT_HOLD) {
+    set ports [get_ports -quiet -filter "direction == input" $pattern]
+    if {[llength $ports] == 0} {
+      error "no input port matches $pattern"
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min -$extra $ports
+    lappend extra_ports {*}$ports
+    puts "route: [llength $ports] inputs $pattern repaired with $extra ps more hold"
   }
-  set_input_delay {*}[at_mean_arrival clk] -min -$::env(LAYOUT_PORT_HOLD_EXTRA) $extra_ports
-  puts "route: [llength $extra_ports] inputs repaired with $::env(LAYOUT_PORT_HOLD_EXTRA) ps more hold"
 }
 layout_repair_routed $setup_margin $hold_margin $platform_dir/rcx_patterns.rules
 if {[llength $extra_ports] > 0} {
