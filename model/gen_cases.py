@@ -453,6 +453,25 @@ def build_nested(rng):
 
 
 # ----------------------------------------------------------------------------
+# chain
+# ----------------------------------------------------------------------------
+
+CHAIN_COPIES = 60
+
+
+def build_chain(rng):
+    # Every copy ends with three records at one position, the last two from
+    # the output chain, so a held record port soon stops a chain.
+    while True:
+        outer = bytes(random_bytes(rng, 40))
+        compiler = load_exact([(outer, 1), (outer[10:], 2), (outer[20:], 3)])
+        if compiler is not None:
+            break
+    flow = flows_of_slice(1, 1, first=0x7C0)[0]
+    return compiler, [Segment(flow, True, outer * CHAIN_COPIES)], None
+
+
+# ----------------------------------------------------------------------------
 # short
 # ----------------------------------------------------------------------------
 
@@ -716,7 +735,8 @@ CASES = [('basic', build_basic, 101),
          ('short', build_short, 109),
          ('backtoback', build_backtoback, 110),
          ('padding', build_padding, 111),
-         ('drop', build_drop, 112)]
+         ('drop', build_drop, 112),
+         ('chain', build_chain, 113)]
 
 
 # ----------------------------------------------------------------------------
@@ -857,6 +877,9 @@ CASE_NOTES = {
     'drop': 'runs of 0x90 of 400 to 900 bytes in every other segment of two '
             'slices, each segment ending inside an occurrence, and sparse '
             'occurrences on the other two slices, for drop mode (DR-8)',
+    'chain': 'a 40-byte pattern with its last 30 and its last 20 bytes, 60 '
+             'copies of it back to back in one segment of slice 1, for table '
+             'access while an output chain waits behind the record port',
 }
 
 
