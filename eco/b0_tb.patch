@@ -870,7 +870,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
    // Runs
    // ==========================================================================
  
-@@ -3220,12 +3972,15 @@
+@@ -3398,12 +4150,15 @@
        end
      end
  
@@ -887,7 +887,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
      run_table_updates();
    endtask
  
-@@ -3335,14 +4090,24 @@
+@@ -3513,14 +4268,24 @@
      case (test)
        "basic":     test_basic();
        "span":      test_span();

@@ -2918,6 +2918,184 @@ module cdpi_tb;
     end
     sink_mode = SINK_ALWAYS;
     check_counters();
+    run_held_table_access();
+  endtask
+
+  // ==========================================================================
+  // Table access behind a held record port
+  // ==========================================================================
+
+  // A slice table access is acknowledged six to eight reg_clk cycles after
+  // reg_req rises, and only a signature bank access may wait for a held
+  // slice (interface description, sections 5.1 and 7).
+  localparam int HELD_CYCLES    = 20000;
+  localparam int SLICE_ACK_LOW  = 6;
+  localparam int SLICE_ACK_HIGH = 8;
+
+  // The acknowledge is counted in reg_clk edges from the rise of reg_req.
+  // After HELD_CYCLES without it the record port is released, so that the
+  // access ends and the run goes on.
+  task automatic timed_access(bit write, logic [15:0] address, logic [63:0] wdata, string what,
+                              output bit in_time);
+    longint raised;
+    int     edges;
+    int     waited;
+    string  kind;
+    kind    = write ? "write" : "read";
+    in_time = 1'b0;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = wdata;
+    reg_req   = 1'b1;
+    raised    = cycle;
+    edges     = 0;
+    while (!reg_ack && cycle - raised < HELD_CYCLES) begin
+      @(negedge reg_clk);
+      edges++;
+    end
+
+    if (!reg_ack) begin
+      fail($sformatf("%s %s (address %h): reg_ack still low %0d clk cycles (%0d reg_clk cycles) after reg_req with rec_ready low, where %0d to %0d reg_clk cycles are allowed",
+                     what, kind, address, cycle - raised, edges, SLICE_ACK_LOW, SLICE_ACK_HIGH));
+      sink_mode = SINK_ALWAYS;
+      raised    = cycle;
+      waited    = 0;
+      while (!reg_ack && waited < REG_TIMEOUT) begin
+        @(negedge reg_clk);
+        waited++;
+      end
+      if (!reg_ack) begin
+        fail($sformatf("%s %s (address %h): no acknowledge after rec_ready rose", what, kind, address));
+        finish_run();
+      end
+      $display("%s: %s %s acknowledged %0d clk cycles after rec_ready rose", test, what, kind, cycle - raised);
+    end else if (edges < SLICE_ACK_LOW || edges > SLICE_ACK_HIGH) begin
+      fail($sformatf("%s %s (address %h): acknowledged %0d reg_clk cycles after reg_req, not %0d to %0d",
+                     what, kind, address, edges, SLICE_ACK_LOW, SLICE_ACK_HIGH));
+    end else begin
+      in_time = 1'b1;
+    end
+
+    if (write) begin
+      mirror_write(address, wdata);
+    end else if (reg_rdata !== model_read(address)) begin
+      fail($sformatf("%s read (address %h): expected %h, got %h", what, address, model_read(address), reg_rdata));
+    end
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    waited  = 0;
+    while (reg_ack && waited < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack) begin
+      fail($sformatf("acknowledge of %h never fell", address));
+      finish_run();
+    end
+  endtask
+
+  // Case chain gives three records at the end of every copy of its longest
+  // pattern, two of them from the output chain. With the record port held,
+  // the record queue and slice 1's eight merge entries fill, and slice 1's
+  // verifier stops with more records to come. One or two occurrences of the
+  // shortest pattern ahead of the copies move the stop by one or two
+  // records. Each round makes the four accesses, each writing back the row
+  // that it reads, from another one on, and releases the port once they are
+  // done or one is late.
+  task automatic run_held_table_access();
+    logic [15:0] addresses [4];
+    bit          writes [4];
+    string       names [4];
+    logic [11:0] step_address;
+    int          found;
+    int          access;
+    int          shift;
+    bit          in_time;
+    int          made;
+    longint      records_before;
+    Segment      segment;
+
+    read_case("chain", 1'b1);
+    load_tables();
+
+    // the transition that ends the longest pattern, found by its state's rule
+    found = 0;
+    for (int address = 12'h400; address < 12'h600; address++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [31:0] transition;
+        logic [31:0] state;
+        logic [8:0]  next;
+        transition = slice_table[1][address][32 * half +: 32];
+        next       = transition[13:5];
+        state      = slice_table[1][12'h800 + next[8:1]][32 * next[0] +: 32];
+        if (transition[31] && state[9] && state[21:10] == pattern_rule[longest_pattern()]) begin
+          found++;
+          step_address = 12'(address);
+        end
+      end
+    end
+    if (found != 1) begin
+      fail($sformatf("%0d transitions end rule %0d, expected one", found, pattern_rule[longest_pattern()]));
+      return;
+    end
+    for (int k = 0; k < 4; k++) begin
+      addresses[k] = slice_address(1, (k == 1 || k == 2) ? step_address : 12'h805);
+      writes[k]    = (k >= 2);
+      names[k]     = (k == 1 || k == 2) ? "transition row" : "rule row";
+    end
+
+    for (int round = 0; round < 5; round++) begin
+      shift          = (round == 4) ? 1 : 2 * (round % 2);
+      sink_mode      = SINK_HOLD;
+      records_before = records_received;
+      if (shift == 0) begin
+        keep_lists = 1'b1;
+        model_records.delete();
+        received_records.delete();
+        queue_case_beats();
+      end else begin
+        segment = new_segment(flow_in_slice(1, 1800 + round), 1'b1, 0);
+        repeat (shift) begin
+          add_random(segment, 7);
+          add_pattern(segment, shortest_pattern(), 0, pattern_length[shortest_pattern()]);
+        end
+        repeat (60) begin
+          add_pattern(segment, longest_pattern(), 0, pattern_length[longest_pattern()]);
+        end
+        queue_segment(segment, 1'b0);
+      end
+      sender_on = 1'b1;
+      repeat (HELD_CYCLES) @(posedge clk);
+
+      // The record queue holds 128 records and the merge 8 of slice 1.
+      if (records_received != records_before) begin
+        fail("records moved while rec_ready was low");
+      end
+      if (expected_total <= 136) begin
+        fail($sformatf("only %0d records wait, so slice 1's verifier need not stop", expected_total));
+      end
+      $display("%s: %0d records waiting after %0d cycles with rec_ready low", test, expected_total, HELD_CYCLES);
+
+      made = 0;
+      for (int k = 0; k < 4; k++) begin
+        access = (round + k) % 4;
+        timed_access(writes[access], addresses[access], model_read(addresses[access]), names[access], in_time);
+        if (!in_time) begin
+          break;
+        end
+        made++;
+      end
+      $display("%s: %0d of 4 table accesses acknowledged in time with rec_ready low", test, made);
+      sink_mode = SINK_ALWAYS;
+      drain(8000);
+      sender_on = 1'b0;
+      if (shift == 0) begin
+        keep_lists = 1'b0;
+        compare_with_case();
+      end
+    end
+    check_counters();
   endtask
 
   // A beat driven in the cycle in which rst_n rises, while pl_ready is still
