@@ -870,7 +870,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
    // Runs
    // ==========================================================================
  
-@@ -3398,12 +4150,15 @@
+@@ -3554,12 +4306,15 @@
        end
      end
  
@@ -887,7 +887,7 @@ diff -ruN a/tb/cdpi_tb.sv b/tb/cdpi_tb.sv
      run_table_updates();
    endtask
  
-@@ -3513,14 +4268,24 @@
+@@ -3669,14 +4424,24 @@
      case (test)
        "basic":     test_basic();
        "span":      test_span();

@@ -2070,6 +2070,7 @@ module cdpi_tb;
     end
     measure_segment_floor();
     measure_five_banks(alone_rate);
+    measure_one_flow();
     run_slow_sender();
     check_counters();
   endtask
@@ -2505,6 +2506,161 @@ module cdpi_tb;
     end
     drain(20000);
     sender_on = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // One flow alone on five-bank beats
+  // ==========================================================================
+
+  // A flow alone takes a slice beat a cycle unless the beat's block ends
+  // exceed the lanes or meet in a bank (interface description, section 3).
+  // The first ALONE_SKIP beats fill the input buffer faster than that, so
+  // the time runs from the take of the last of them to the take of the last
+  // beat of the segment.
+  localparam int ALONE_BYTES  = 16384;
+  localparam int ALONE_SKIP   = 32;
+  localparam int LOOKUP_LANES = 5;
+
+  // Lookup cycles of each payload beat by the lane rule of specification
+  // section 6.1, at least one for each slice beat
+  function automatic void beat_lookup_cycles(byte unsigned data [$], output int cycles [$]);
+    logic [11:0] hashes [$];
+    logic [11:0] lowest;
+    logic [26:0] print;
+    logic [26:0] spread;
+    logic [26:0] byte_value;
+    int          banks [$];
+    bit          taken [8];
+    int          selection;
+    int          last;
+    int          length;
+    int          served;
+    int          lanes;
+    int          slice_cycles;
+    int          port_cycles;
+
+    cycles.delete();
+    last = -1;
+    foreach (data[i]) begin
+      hashes.push_back(pair_hash((i > 0) ? data[i - 1] : 8'd0, data[i]));
+    end
+    port_cycles = 0;
+    for (int beat = 0; beat < data.size() / 8; beat++) begin
+
+      // block ends of the slice beat in offset order
+      banks.delete();
+      for (int i = 8 * beat; i < 8 * beat + 8; i++) begin
+        lowest    = 12'hFFF;
+        selection = i;
+        for (int j = i - 7; j <= i; j++) begin
+          if (((j < 0) ? 12'd0 : hashes[j]) <= lowest) begin
+            lowest    = (j < 0) ? 12'd0 : hashes[j];
+            selection = j;
+          end
+        end
+        if (selection != last) begin
+          length = selection - last;
+          print  = 27'(27'h13A5C7 * length);
+          for (int j = 0; j < length; j++) begin
+            byte_value = 27'((selection - j < 0) ? 8'd0 : data[selection - j]);
+            spread     = byte_value ^ (byte_value << 9) ^ (byte_value << 19);
+            print      = print ^ rotate27(spread, (7 * j) % 27);
+          end
+          banks.push_back(int'(print[2:0]));
+          last = selection;
+        end
+      end
+
+      // lanes and banks
+      served       = 0;
+      slice_cycles = 0;
+      do begin
+        slice_cycles++;
+        lanes = 0;
+        for (int k = 0; k < 8; k++) begin
+          taken[k] = 1'b0;
+        end
+        while (served < banks.size() && lanes < LOOKUP_LANES && !taken[banks[served]]) begin
+          taken[banks[served]] = 1'b1;
+          lanes++;
+          served++;
+        end
+      end while (served < banks.size());
+
+      port_cycles += slice_cycles;
+      if (beat % 4 == 3) begin
+        cycles.push_back(port_cycles);
+        port_cycles = 0;
+      end
+    end
+  endfunction
+
+  task automatic measure_one_flow();
+    Segment segment;
+    int     cycles [$];
+    longint taken_at [$];
+    longint first_beat;
+    longint started;
+    int     beats;
+    int     fitting;
+    int     allowed;
+    int     window;
+    int     measured;
+
+    segment = new_segment(0, 1'b1, 0);
+    add_five_banks(segment, ALONE_BYTES);
+    beats = segment.data.size() / 32;
+    beat_lookup_cycles(segment.data, cycles);
+    fitting = 0;
+    foreach (cycles[i]) begin
+      fitting += int'(cycles[i] == 4);
+    end
+
+    // the longest that the rule allows for any run of the measured length
+    allowed = 0;
+    for (int first = 0; first + beats - ALONE_SKIP <= beats; first++) begin
+      window = 0;
+      for (int k = first; k < first + beats - ALONE_SKIP; k++) begin
+        window += cycles[k];
+      end
+      if (window > allowed) begin
+        allowed = window;
+      end
+    end
+    $display("%s: %0d of %0d beats of one flow's segment take one lookup cycle a slice beat", test, fitting, beats);
+    if (fitting < (beats * 9) / 10) begin
+      fail($sformatf("only %0d of %0d beats take one lookup cycle a slice beat", fitting, beats));
+    end
+
+    for (int slice = 0; slice < 4; slice++) begin
+      segment.flow = flow_in_slice(slice, 160 + slice);
+      first_beat   = slice_beats[slice];
+      taken_at.delete();
+      queue_segment(segment, 1'b0);
+      sender_on = 1'b1;
+      started   = cycle;
+      while (taken_at.size() < beats && cycle - started < 20 * beats) begin
+        @(negedge clk);
+        if (slice_beats[slice] - first_beat > taken_at.size()) begin
+          taken_at.push_back(cycle);
+        end
+      end
+      if (taken_at.size() < beats) begin
+        fail($sformatf("slice %0d alone took only %0d of %0d beats in %0d cycles", slice, taken_at.size(), beats,
+                       cycle - started));
+      end else begin
+        measured = int'(taken_at[beats - 1] - taken_at[ALONE_SKIP - 1]);
+        $display("%s: slice %0d alone took beats %0d to %0d in %0d cycles, %0.2f bytes/cycle, the lane rule gives %0d",
+                 test, slice, ALONE_SKIP + 1, beats, measured, 32.0 * real'(beats - ALONE_SKIP) / real'(measured),
+                 allowed);
+        if (measured > allowed) begin
+          fail($sformatf("slice %0d alone took %0d beats in %0d cycles, more than the %0d that the lane rule gives",
+                         slice, beats - ALONE_SKIP, measured, allowed));
+        end
+      end
+      drain(5000);
+      sender_on = 1'b0;
+    end
   endtask
 
   // ==========================================================================
