@@ -152,8 +152,8 @@ module cdpi_tb;
     end
   end
 
-  // The longest run needs about a third of this when every table row has
-  // to be written.
+  // No run needs more than four fifths of this, even when every table row
+  // has to be written.
   initial begin
     #400_000;
     $display("ERROR %s cycle %0d: watchdog expired", test, cycle);
