@@ -214,8 +214,12 @@ with a mean of 614 ps and 27 ps of skew. Its 360 port registers lie within
 Both resets are active low and synchronous to their own clock at the port.
 One cycle low is enough, because each is registered at the port and
 stretched inside. Every flop resets through its data input, so a clock
-must run while its reset is low. What each reset does alone is given in
-interface section 6.1.
+must run while its reset is low. Inside the engine ``rst_n`` runs from the
+top's reset pipeline to the slices' registers without a register at the
+slice boundary. Each slice is timed with it at 0.52 of a period after its
+mean clock arrival, and the routed top delivers it at 0.511 of a period at
+most (slice 1, run R22), which the project's clock report checks. What each
+reset does alone is given in interface section 6.1.
 
 The resets are listed in the following table.
 
@@ -279,23 +283,24 @@ is 0 on every port.
 
 The budgets of the functional mode are listed in the following table. The
 slack is that of the engine's own timing, with the slices by their timing
-models, at SS for setup and at FF for hold.
+models, at SS for setup and at FF for hold (``flow/port_slack.tcl`` on the
+layout of run R22).
 
 =============================================  ===========  ============  ======  ==========  =========
 Ports                                          Clock        Ext max (ps)  Load    Setup (ps)  Hold (ps)
 =============================================  ===========  ============  ======  ==========  =========
-``pl_valid``, ``pl_data``, ``pl_flow``,        ``clk``      360           --      75.8        35.2
+``pl_valid``, ``pl_data``, ``pl_flow``,        ``clk``      360           --      97.9        46.7
 ``pl_sof``, ``pl_eof``, ``pl_new``,
 ``pl_bytes``
-``pl_ready``                                   ``clk``      360           5 fF    206.5       57.9
-``rec_ready``                                  ``clk``      450           --      23.5        14.8
-``rec_valid``, ``rec_data``                    ``clk``      450           15 fF   153.0       42.6
-``rst_n``                                      ``clk``      450           --      27.7        40.5
-``scan_in[7:0]``                               ``clk``      450           --      88.5        40.8
-``scan_out[7:0]``                              ``clk``      450           5 fF    163.7       49.5
-``reg_rst_n``, ``reg_req``, ``reg_write``,     ``reg_clk``  2,250         --      2,536.8     21.4
+``pl_ready``                                   ``clk``      360           5 fF    140.0       67.6
+``rec_ready``                                  ``clk``      450           --      22.4        21.2
+``rec_valid``, ``rec_data``                    ``clk``      450           15 fF   164.4       35.3
+``rst_n``                                      ``clk``      450           --      31.0        49.2
+``scan_in[7:0]``                               ``clk``      450           --      74.0        36.8
+``scan_out[7:0]``                              ``clk``      450           5 fF    117.2       49.1
+``reg_rst_n``, ``reg_req``, ``reg_write``,     ``reg_clk``  2,250         --      2,555.8     20.2
 ``reg_addr``, ``reg_wdata``, ``scan_in[8]``
-``reg_ack``, ``reg_rdata``, ``scan_out[8]``    ``reg_clk``  2,250         5 fF    2,506.3     48.2
+``reg_ack``, ``reg_rdata``, ``scan_out[8]``    ``reg_clk``  2,250         5 fF    2,459.6     48.0
 =============================================  ===========  ============  ======  ==========  =========
 
 In mode ``shift`` every port keeps the hold slack above and has more than
