@@ -493,7 +493,7 @@ x = 961 um. The record queue stands east of slice 3 and the output registers
 at the east edge. The 54 um north of the slices is the corridor for the
 east-west buses, with one register stage placed over each slice.
 
-The top synthesizes to 19,188 cells, of which 7,570 are registers and four
+The top synthesizes to 18,379 cells, of which 7,570 are registers and four
 are the slices. The plan's estimate of 12,000 left out the corridor
 registers, which carry every slice port one stage on each side of the
 boundary, and the context and record pipelines that cross the strip. The
@@ -511,13 +511,13 @@ Group                   Cells   Registers
 ======================  ======  ==========
 input buffers                1           0
 corridor                 6,850       3,360
-payload dispatcher       2,355       1,035
-context store pipeline   2,289         845
-record merge and queue   5,802       1,798
-register block           1,695         509
+payload dispatcher       2,302       1,035
+context store pipeline   2,292         845
+record merge and queue   5,044       1,798
+register block           1,694         509
 reset synchronizers         57          23
 output buffers             135           0
-total                   19,184       7,570
+total                   18,375       7,570
 ======================  ======  ==========
 
 11.3 Layers and power
@@ -800,17 +800,17 @@ build/slice-b0/synth/synth.v``) is given in the following table.
 =======================  ==========  ==========  ==========
 Slice                    Base        ECO 1       B0
 =======================  ==========  ==========  ==========
-cells                    24,301      24,526      24,526
-registers                6,127       6,127       6,130
-SLVT share               3.3%        4.4%        2.9%
-clock margin estimated   2 ps        1 ps        1 ps
+cells                    24,902      25,198      25,498
+registers                6,486       6,486       6,492
+SLVT share               3.2%        2.9%        4.3%
+clock margin estimated   2 ps        0 ps        5 ps
 =======================  ==========  ==========  ==========
 
-Whole syntheses of nearly equal RTL differ by up to about 200 cells in
-one unchanged module, because the tool trades area against timing across
-the slice. The ECO 1 slice comes out 225 cells larger than the base, with
-its latest path moved into the verifier, where the first form of ECO 1
-(below) came out only 6 cells larger. Each changed module was therefore
+Whole syntheses of nearly equal RTL differ by up to a few hundred cells
+in unchanged modules, because the tool trades area against timing across
+the slice. The ECO 1 slice comes out 296 cells larger than the base and
+the B0 slice 596, where the first form of ECO 1 (below) came out only 6
+cells larger. Each changed module was therefore
 also synthesized alone, with the same libraries and register settings, a
 909 ps clock with the slice's uncertainty and derates, and its ports timed
 from and to the clock edge. The results are given in the following table.
@@ -907,7 +907,19 @@ state with another to follow, a branch that no run reaches.
 
 From the freeze on, a change to ``rtl/`` needs a reason from a timing or
 sign-off report, a design review case or a failing test, and its commit
-message names that reason. The B0 stepping's two changes (section 13) are
+message names that reason. Two changes were made since, each for a test of
+the testbench that failed on the frozen RTL, and both belong to the base
+and so to B0. They are listed in the following table.
+
+=========  ==========================================  ==============================
+Commit     Change                                      Failing test
+=========  ==========================================  ==============================
+8db8a6a    a transition or rule table access goes out  hold run, held record port
+           while an output chain waits for room, and
+           the chain reads its rule row again
+d23110e    five input credits and a five-beat input    stream run, one flow on slice 3
+           buffer in every slice
+=========  ==========================================  ============================== The B0 stepping's two changes (section 13) are
 the requirements' changes after netlist freeze. They are made as ECOs on
 the frozen design, as patches to a copy, so ``rtl/`` and its scripts still
 build the base.
