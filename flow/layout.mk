@@ -210,13 +210,14 @@ top-final: $(TOP_LAYOUT)/final.gds
 $(STAMPS)/top-final.sha: $(TOP_LAYOUT)/placed.def $(SLICE_LAYOUT)/final.gds FORCE
 	$(call stamp,$(TOP_LAYOUT)/placed.odb $(SLICE_FINAL_LIBS) $(SLICE_FINAL_VIEWS)/cdpi_slice.lef \
 	  $(SLICE_LAYOUT)/final.gds constraints/top_func.sdc $(TOP_SCRIPTS) $(ROUTE_COMMON) \
-	  flow/route_hold.tcl flow/top/cts.tcl flow/top/route.tcl flow/top/finish.tcl,$(TOP_HOLD_MARGIN) $(TOP_ROUTED_HOLD_MARGIN) $(TOP_PORT_HOLD))
+	  flow/route_hold.tcl flow/top/cts.tcl flow/top/route.tcl flow/top/slew.tcl flow/top/finish.tcl,$(TOP_HOLD_MARGIN) $(TOP_ROUTED_HOLD_MARGIN) $(TOP_PORT_HOLD))
 
 $(TOP_LAYOUT)/final.gds: $(STAMPS)/top-final.sha
 	$(call layout_stage,flow/top/cts.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV))
 	$(call layout_stage,flow/hold.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV))
 	$(call layout_stage,flow/top/route.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV))
 	$(call layout_stage,flow/route_hold.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV))
+	$(call layout_stage,flow/top/slew.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV))
 	$(call layout_stage,flow/top/finish.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV) LAYOUT_CORNER=SS,finish_SS)
 	$(call layout_stage,flow/top/finish.tcl,$(TOP_LAYOUT),$(TOP_FINAL_ENV) LAYOUT_CORNER=FF,finish_FF)
 	$(call layout_stream,$(TOP_LAYOUT)/final.def,$@,$(SLICE_FINAL_VIEWS)/cdpi_slice.lef,$(SLICE_LAYOUT)/final.gds)

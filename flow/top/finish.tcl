@@ -20,7 +20,7 @@ read_liberty $::env(LAYOUT_BLOCK_VIEWS)/cdpi_slice_$corner.lib
 # spacing to wires. Each threshold voltage has its own implant, so every
 # flavour of filler is offered.
 if {$corner eq "SS"} {
-  read_db $layout_dir/held.odb
+  read_db $layout_dir/mended.odb
   filler_placement -prefix FILLER_ [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
   connect_supplies
   check_supplies
