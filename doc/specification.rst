@@ -870,27 +870,35 @@ the routed slice added 118 cells (run R15).
 -----------------
 
 The testbench of ``tb/`` was run unchanged on the base and on both copies
-(``make bench``, ``make eco1-bench``, ``make b0-base-bench``). The results
-are given in the following table, with rates in payload bytes a cycle.
+at commit c6b75f7 (``make bench``, ``make eco1-bench``, ``make
+b0-base-bench``). The results are given in the following table, with rates
+in payload bytes a cycle.
 
 ==========================================  ==========  ==========  ==========
 Result                                      Base        ECO 1       B0
 ==========================================  ==========  ==========  ==========
 runs passed                                 12 of 12    12 of 12    11 of 12
-stream run, rate of slice 0 on zero bytes   0.99        2.68        2.68
-stream run, cycles                          70,012      66,283      66,283
-workload run, rate                          26.59       26.59       26.59
+stream run, rate of slice 0 on zero bytes   0.98        2.67        2.67
+stream run, cycles                          79,473      75,766      75,766
+workload run, rate                          28.12       28.12       28.12
 ==========================================  ==========  ==========  ==========
 
-Every other run takes the same number of cycles on all three. The
+The other ten runs take the same number of cycles on all three. The
 registers run fails on B0 in its last part, which sets the control bit in
 every slice and sends traffic that the base testbench expects to change
 nothing. There five segments lose candidates and end with an uninspected
-record, and five records of the base are missing, each of a flow with an
-uninspected record. No other record differs. This is drop mode as
-specified, and the B0 testbench runs that part under the rules of drop mode.
-The B0 testbench and its results are described in ``tb/README.rst``
-(section 6).
+record, and six records of the base are missing, each of a flow with an
+uninspected record. No other record differs. The run ends with
+``registers: 17 mismatches, 0 handshake violations``, and its first
+failing line is the following.
+
+::
+
+   ERROR registers cycle 45149: record 000001802588196b (flow 363 rule 259 end 75 slice 3) missing, 000001807208196b (flow 363 rule 259 end 228 slice 3) came first
+
+This is drop mode as specified, and the B0 testbench runs that part under
+the rules of drop mode. The B0 testbench and its results are described in
+the testbench description (Engine Top-Level Testbench, section 6).
 
 14 RTL freeze
 =============
