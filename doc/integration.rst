@@ -257,10 +257,12 @@ traced and simulated them in the routed netlists.
 ======  ===========  ===============  ======  ========================  =============
 Chain   Clock        Pins             Length  Flops                     Polarity
 ======  ===========  ===============  ======  ========================  =============
-0       ``clk``      ``scan_in[0]``,  3,987   4 x 765 in the slices,    inverting
+0       ``clk``      ``scan_in[0]``,  4,167   4 x 810 in the slices,    inverting
                      ``scan_out[0]``          927 in the top
-1 to 7  ``clk``      ``scan_in[k]``,  3,990   4 x 766 in the slices,    non-inverting
-                     ``scan_out[k]``          926 in the top
+4       ``clk``      ``scan_in[4]``,  4,166   4 x 810 in the slices,    non-inverting
+                     ``scan_out[4]``          926 in the top
+1 to 3, ``clk``      ``scan_in[k]``,  4,170   4 x 811 in the slices,    non-inverting
+5 to 7               ``scan_out[k]``          926 in the top
 8       ``reg_clk``  ``scan_in[8]``,  161     161 in the top            inverting
                      ``scan_out[8]``
 ======  ===========  ===============  ======  ========================  =============
@@ -417,61 +419,40 @@ are those of the base. At the ports it differs in two ways:
   slice, and a segment that dropped ends with one record whose uninspected
   bit (63) is set.
 
-Both changes are made inside the slice. ECO 1 is made on the routed base
-slice with 118 cells and ECO 2 on the routed ECO 1 slice with 219 cells
-(run R21), against 250 allowed for each. Both netlists are proved equal to
-their RTL by the flow's equivalence tool (``make eq-slice-eco1`` and ``make
-eq-slice-b0``) and by sign-off's equiv check. The six flops that ECO 2 adds
-take existing clock leaves and join existing scan chains; scan shift passes
-on every chain of both B0 levels.
+Both changes are made inside the slice, and the top's own netlist and
+layout are the same in both steppings: ``make top-b0`` refills and times
+the routed base top with the B0 slices and stops if the top's netlist or
+DEF differ from the base top's.
 
-The top's own netlist and layout are the same in both steppings: ``make
-top-b0`` refills and times the routed base top with the B0 slices and
-stops if the top's netlist or DEF differ from the base top's. The B0 slice
-delivers its reset paths later than the base slice. The base top gives
-``rst_n`` to slice 1 about 0.46 of a period after the clock's mean arrival,
-later than the 0.4 of the slice's port budget, and the B0 top's slack on
-that pin is +10.9 ps at SS in the flow's report, against +32.6 ps with the
-base slice (run R20). A chip that drives the engine's ``rst_n`` keeps the base's
-budget (section 5.2); the difference lies inside the engine.
-
-The B0 figures are listed in the following table (run R21, a clean build
-of commit 090efda).
-
-==================================  ==============================  =============================
-Figure                              B0                              Source
-==================================  ==============================  =============================
-Flat setup slack, SS                +2.9 ps                         own flat timing
-Flat hold slack, FF                 +12.3 ps                        own flat timing
-Slice sign-off slack                setup +15.2 ps, hold +14.8 ps   sign-off slack
-Slice sign-off verdict              SIGNOFF PASS, 29 checks         whole sign-off run
-Top setup slack on ``rst_n`` of     +10.9 ps                        flow report, SS
-slice 1
-Cells of ECO 1, ECO 2, B0 against   118, 219, 337 (at most 250,     sign-off goals
-the base                            250, 500)
-==================================  ==============================  =============================
+The B0 stepping is not built on the current base, which carries the two
+RTL changes of specification section 14. On it ECO 1 takes 129 cells and
+is proved equal to its RTL, but the derivation of ECO 2 had added 306 cells
+with 183 differing sinks left when it was stopped, over the 250 that an ECO
+may add (run R22). The B0 levels last built, in run R21 (ECO 1 118 cells,
+ECO 2 219 cells, B0 slice SIGNOFF PASS), were made on the base before those
+changes and carry neither of them.
 
 The items that remain open stand in ``signoff/pending`` (section 10).
 
 10 Open items
 =============
 
-The base stepping is signed off. A clean build of both levels passed the
-whole sign-off of each (run R18: SIGNOFF PASS for the slice and the top),
-and the project's checks pass on it, with 15.4 ps of flat setup slack at SS
-and 12.2 ps of flat hold slack at FF. The B0 stepping is built at both
-levels (section 9), the B0 slice is signed off (run R21), and the hand-off
-views of both steppings build. The open items stand in ``signoff/pending``
-with their figures and causes:
+The base stepping carries the two RTL changes of specification section 14.
+Run R22 laid out both levels again and ran the whole sign-off of each: the
+slice gives SIGNOFF PASS, and the top fails only its electrical check, on
+one input of a scan enable buffer 3.2 ps over the 0.32 ns slew limit at SS.
+A stage on the routed top repairs that tree (run R22, section 4), and the
+top's whole sign-off on the repaired layout has not been run. The project's
+checks pass, with 24.7 ps of flat setup slack at SS and 5.4 ps of flat hold
+slack at FF on the R22 layouts. The hand-off views of the base build. The
+open items stand in ``signoff/pending`` with their figures and causes:
 
+* The top's whole sign-off on the layout with the repaired scan enable
+  tree.
+* The B0 stepping on the current base (section 9): the ECO 2 derivation
+  exceeds the 250 cells that an ECO may add.
 * Sign-off's frozen check cannot judge the B0 top, whose own layout is the
   base top's byte for byte, and the goal on the top's changed cells takes
   its figures from that check. These are listed as tool items; the flow's
   own comparison of the two tops stands in.
-* The whole sign-off run of the B0 top is recorded in run R21.
-* Release 1.0 is not tagged, because ``make signoff`` with both steppings
-  has not run to its end from a clean checkout: run R21 left out the base
-  top's whole run for time.
-* The B0 slice keeps little setup margin in the flow's own report (+2.9 ps
-  at SS), which depends on the nets that the ECO derivation picks (run
-  R21, section 6).
+* Release 1.0 is not tagged.

@@ -56,4 +56,10 @@ R21    ECO 2, tree to GDS        slice  +2.9         0         +16.9      0     
 R21    B0 top, fill to GDS       top    +10.9        0         +8.3       0         0      die 183,750      ``r21_clean_steppings.rst``
 R21    whole sign-off            slice  +31.2        0         +15.0      0         0      core 23,730      ``r21_clean_steppings.rst``
 R21    whole sign-off, B0        slice  +15.2        0         +14.8      0         0      core 23,730      ``r21_clean_steppings.rst``
+R22    tree, route, GDS          slice  +32.0        0         +10.5      0         0      core 23,730      ``r22_mended_base.rst``
+R22    tree, route, GDS          top    +22.4        0         +17.6      0         0      die 183,750      ``r22_mended_base.rst``
+R22    whole sign-off            slice  +42.0        0         +9.8       0         0      core 23,730      ``r22_mended_base.rst``
+R22    whole sign-off (FAIL)     top    +34.1        0         +11.4      0         0      die 183,750      ``r22_mended_base.rst``
+R22    slew stage, partial       top    +34.1        0         +11.3      0         0      die 183,750      ``r22_mended_base.rst``
+R22    ECO 2 derivation          slice  n/r          --        --         n/r       n/r    core 23,730      ``r22_mended_base.rst``
 =====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================
