@@ -11,6 +11,12 @@ from pathlib import Path
 # Outline, utilization and layers
 UTILIZATION_TARGET = 0.46
 UTILIZATION_TOLERANCE = 0.02
+
+# Placed cells grow by this factor to the routed slice, with the tree, the
+# hold buffers and the routed repairs (4,615 um2 placed and 5,206 um2 routed
+# in run R22).
+ROUTE_GROWTH = 1.13
+
 SLICE_TOP_LAYER = "M6"
 TOP_TOP_LAYER = "M7"
 SUPPLY_TOP_LAYER = "M9"
@@ -179,9 +185,8 @@ def check_utilization(report, level, layout, classes, settings):
             tap_area += area
         else:
             cell_area += area
-    hold_area = settings["slice_sram_inputs"] * settings["slice_hold_per_input"] * settings["slice_hold_cell_area"]
     placed = (macro_area + cell_area + tap_area) / core_area
-    projected = (macro_area + tap_area + hold_area + cell_area * settings["slice_cell_growth"]) / core_area
+    projected = (macro_area + tap_area + cell_area * ROUTE_GROWTH) / core_area
     report.item(level, "utilization", abs(projected - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
                 f"placed {100 * placed:.1f}%, projected to routing {100 * projected:.1f}% "
                 f"(target {100 * UTILIZATION_TARGET:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}), "
