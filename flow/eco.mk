@@ -15,7 +15,15 @@ ECO_REPEAT  := 27
 # ECO 2 adds up to eight dropped candidates to the 32-bit candidate counter,
 # whose carry into its top bits random patterns never give, so its patterns
 # hold runs of ones and zeros from bit 0 of each bus as well.
-ECO_OPTIONS_b0 := --carry-runs
+# Its stall of a full candidate queue, which the new mode bit lifts, is
+# merged into other logic by the synthesis, so no net of the changed
+# netlist carries it and base nets are mended in place as well.
+# Logic levels stand in for delay when base nets are reused: adders count
+# two, and rst_n, which reaches its tree's leaves some 560 ps after a
+# register's output (0.52 of the period outside the slice and about 170 ps
+# of tree, less about 80 ps of clock to output), starts at level 18 at
+# about 30 ps a level.
+ECO_OPTIONS_b0 := --carry-runs --rectify --slow-levels --input-level rst_n=18
 ECO_SCRIPTS := flow/eco_netlist.py flow/slice/eco.tcl $(SLICE_SCRIPTS) $(PLACE_ROUTE_HOOKS)
 
 .PHONY: slice-eco1 slice-b0
@@ -74,13 +82,13 @@ TOP_B0_ENV = $(TOP_FINAL_ENV) LAYOUT_DIR=$(TOP_B0_LAYOUT) LAYOUT_BLOCK_VIEWS=$(S
 top-b0: $(TOP_B0_LAYOUT)/final.gds
 
 $(STAMPS)/top-b0-layout.sha: $(TOP_LAYOUT)/final.gds $(BUILD)/slice-b0/layout/final.gds FORCE
-	$(call stamp,$(TOP_LAYOUT)/held.odb $(foreach corner,SS TT FF,$(SLICE_B0_VIEWS)/cdpi_slice_$(corner).lib) \
+	$(call stamp,$(TOP_LAYOUT)/mended.odb $(foreach corner,SS TT FF,$(SLICE_B0_VIEWS)/cdpi_slice_$(corner).lib) \
 	  $(SLICE_B0_VIEWS)/cdpi_slice.lef $(BUILD)/slice-b0/layout/final.gds constraints/top_func.sdc \
 	  flow/kit.tcl flow/top/settings.tcl flow/top/finish.tcl flow/stream_gds.py)
 
 $(TOP_B0_LAYOUT)/final.gds: $(STAMPS)/top-b0-layout.sha
 	@mkdir -p $(@D)
-	cp $(TOP_LAYOUT)/held.odb $(TOP_B0_LAYOUT)/held.odb
+	cp $(TOP_LAYOUT)/mended.odb $(TOP_B0_LAYOUT)/mended.odb
 	$(call layout_stage,flow/top/finish.tcl,$(TOP_B0_LAYOUT),$(TOP_B0_ENV) LAYOUT_CORNER=SS,finish_SS)
 	$(call layout_stage,flow/top/finish.tcl,$(TOP_B0_LAYOUT),$(TOP_B0_ENV) LAYOUT_CORNER=FF,finish_FF)
 	$(call layout_stream,$(TOP_B0_LAYOUT)/final.def,$@,$(SLICE_B0_VIEWS)/cdpi_slice.lef,$(BUILD)/slice-b0/layout/final.gds)

@@ -199,12 +199,26 @@ def runs(key, bits):
     return value
 
 
+# With --input-level an input starts at that level rather than at 0, for an
+# input that arrives late in the cycle, and its buffer tree adds no level,
+# so that the level stands for its arrival at the tree's leaves in either
+# netlist. With --slow-levels, adders, majority
+# gates and exclusive ORs count two levels, as their delay is about twice a
+# simple gate's in this library.
+INPUT_LEVELS = {}
+SLOW_LEVELS = False
+SLOW_CELL = re.compile(r"^(FA|HA|MAJ|XOR|XNOR)")
+
+
 def depths(netlist):
     """Logic levels of every net from the registers, memories and inputs.
     Buffers and inverters count half a level."""
     level = {}
+    tree = set()
     for net in netlist.inputs:
-        level[net] = 0.0
+        level[net] = INPUT_LEVELS.get(net, 0.0)
+        if net in INPUT_LEVELS:
+            tree.add(net)
     for net in netlist.driver:
         if net in level:
             continue
@@ -232,10 +246,15 @@ def depths(netlist):
                 stack.extend(missing)
                 continue
             step = 0.5 if re.match(r"^(BUF|INV|HB|CKINV|CKBUF)", master) else 1.0
+            if SLOW_LEVELS and SLOW_CELL.match(master):
+                step = 2.0
+            branch = step == 0.5 and len(inputs) == 1 and inputs[0] in tree
             for pin, nets in pins.items():
                 if netlist.is_output(master, pin):
                     for n in nets:
-                        level[n] = step + max((level[i] for i in inputs), default=0.0)
+                        level[n] = (0.0 if branch else step) + max((level[i] for i in inputs), default=0.0)
+                        if branch:
+                            tree.add(n)
             stack.pop()
     return level
 
@@ -375,6 +394,29 @@ def _run_trial(item):
     return _TRIAL(item)
 
 
+_RECTIFY = None
+
+
+def _run_rectify(net):
+    return _RECTIFY(net)
+
+
+# A base net may also be mended in place, by one gate between it and its
+# loads that combines it with a net of the base or of the changed netlist.
+# This is how a changed condition that the synthesis merged into other
+# logic (a stall that a new mode bit now lifts) is found. Rectification is
+# judged on this many nets that reach the most differing sinks.
+RECTIFY_NETS = 32
+GATE_FORMS = {
+    "x": 0,
+    "~x": 1,
+    "v&x": 1,
+    "v|x": 1,
+    "v&~x": 2,
+    "v|~x": 2,
+}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="routed base netlist")
@@ -388,6 +430,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=1, help="worker processes for the trials of a round")
     parser.add_argument("--carry-runs", action="store_true",
                         help="add a part of patterns with runs of equal bits from bit 0 of each bus")
+    parser.add_argument("--rectify", action="store_true",
+                        help="also mend base nets in place by one gate (see RECTIFY_NETS)")
+    parser.add_argument("--input-level", action="append", default=[], metavar="PORT=LEVEL",
+                        help="logic level at which a late input arrives")
+    parser.add_argument("--slow-levels", action="store_true",
+                        help="count adders, majority gates and exclusive ORs as two levels")
     args = parser.parse_args()
 
     global WIDTH, MASK, CARRY_RUNS
@@ -398,6 +446,11 @@ def main():
 
     if args.repeat_period:
         REPEAT_PERIODS[:] = args.repeat_period
+    global SLOW_LEVELS
+    SLOW_LEVELS = args.slow_levels
+    for entry in args.input_level:
+        port, level = entry.split("=")
+        INPUT_LEVELS[port] = float(level)
     functions = read_functions(args.liberty)
     compiled = {master: {pin: compile_function(text) for pin, text in outputs.items()}
                 for master, outputs in functions.items()}
@@ -416,7 +469,8 @@ def main():
     new_registers = [name for name in changed.cells if changed.is_register(name) and name not in base.cells]
     targets = {}
     sink_nets = {}
-    for key, net in sinks(changed).items():
+    changed_sinks = sinks(changed)
+    for key, net in changed_sinks.items():
         if key[0] in new_registers:
             continue
         targets[key] = changed_values[net]
@@ -669,6 +723,147 @@ def main():
 
     new_nets = [net for net, value in changed_values.items()
                 if net in changed.driver and value not in table[0] and (~value & MASK) not in table[0]]
+    sinks_at = {}
+    for key in targets:
+        sinks_at.setdefault(sink_nets[key], []).append(key)
+
+    def form_value(form, v, x):
+        return {"x": x, "~x": ~x & MASK, "v&x": v & x, "v|x": v | x,
+                "v&~x": v & ~x & MASK, "v|~x": (v | ~x) & MASK}[form]
+
+    # The values that a net must take for every sink behind it to stay
+    # right and for as many wrong ones as possible to come right: it must be
+    # 1 in need_one, 0 in need_zero, and is free elsewhere. The cheapest
+    # offer that fits, alone or with the net itself, is the mend.
+    def step_of(master):
+        if re.match(r"^(BUF|INV|HB|CKINV|CKBUF)", master):
+            return 0.5
+        return 2.0 if SLOW_LEVELS and SLOW_CELL.match(master) else 1.0
+
+    def height(net, memo):
+        """Logic levels from a net to the registers, memories and ports it feeds."""
+        if net in memo:
+            return memo[net]
+        memo[net] = 0.0
+        deepest = 0.0
+        for cell, pin, bit in base.loads.get(net, []):
+            master, pins = base.cells[cell]
+            if base.is_register(cell) or base.is_macro(cell) or CLOCK_GATE.match(master):
+                continue
+            for out_pin, nets in pins.items():
+                if base.is_output(master, out_pin):
+                    for out in nets:
+                        deepest = max(deepest, step_of(master) + height(out, memo))
+        memo[net] = deepest
+        return deepest
+
+    # A mend may make the paths through the net no deeper than they are, or
+    # than the changed netlist makes the sinks that it feeds, by more than
+    # LEVEL_SLACK.
+    def deep_enough(net, form, kind, name, keys):
+        below = height(net, {})
+        through = base_level.get(net, 0.0) + below
+        limit = max([through] + [changed_level.get(changed_sinks[key], 0.0) for key in keys if key in changed_sinks])
+        x_level = base_level.get(name, 0.0) if kind == "base" else changed_level.get(name, 0.0)
+        inverted = 0.5 if "~" in form else 0.0
+        if form in ("x", "~x"):
+            depth = x_level + inverted + below
+        else:
+            depth = max(base_level.get(net, 0.0), x_level + inverted) + 1.0 + below
+        return depth <= limit + LEVEL_SLACK
+
+    def rectify(net):
+        zero = propagate(base, compiled, values, {net: 0})
+        one = propagate(base, compiled, values, {net: MASK})
+        view_zero = _View(values, zero)
+        view_one = _View(values, one)
+        keep_zero = keep_one = MASK
+        open_keys = []
+        for touched in sorted(set(zero) | set(one)):
+            for key in sinks_at.get(touched, []):
+                right_zero = ~(view_zero.get(touched) ^ targets[key]) & MASK
+                right_one = ~(view_one.get(touched) ^ targets[key]) & MASK
+                if key in wrong:
+                    open_keys.append((key, right_zero, right_one))
+                else:
+                    keep_zero &= right_zero
+                    keep_one &= right_one
+        mended = 0
+        behind = [key for key, _, _ in open_keys]
+        for touched in set(zero) | set(one):
+            behind.extend(sinks_at.get(touched, []))
+        for key, right_zero, right_one in sorted(open_keys):
+            if (right_zero | right_one) != MASK:
+                continue
+            if ((keep_zero & right_zero) | (keep_one & right_one)) == MASK:
+                keep_zero &= right_zero
+                keep_one &= right_one
+                mended += 1
+        if not mended:
+            return None
+        need_one = keep_one & ~keep_zero
+        need_zero = keep_zero & ~keep_one
+        window = (1 << 4096) - 1
+        low_one = need_one & window
+        low_zero = need_zero & window
+        v = values[net]
+        low_v = v & window
+        below = downstream(net)
+        for price, kind, name, x in offers:
+            if kind == "base" and name in below:
+                continue
+            low_x = x & window
+            for form, gates in GATE_FORMS.items():
+                low_f = form_value(form, low_v, low_x) & window
+                if (low_f & low_one) != low_one or low_f & low_zero:
+                    continue
+                f = form_value(form, v, x)
+                if (f & need_one) == need_one and not f & need_zero \
+                        and deep_enough(net, form, kind, name, behind):
+                    return mended, price + gates, form, kind, name
+        return None
+
+    def mend_in_place(net, form, kind, name):
+        """Put the gate of a rectification between net and its loads."""
+        forbidden.clear()
+        forbidden.update(downstream(net))
+        context.clear()
+        context.update(near_cells(net))
+        if kind == "base":
+            x_net = name
+            x_value = values[name]
+        else:
+            x_net = realize(name)
+            x_value = changed_values[name]
+        forbidden.clear()
+        if form in ("~x", "v&~x", "v|~x"):
+            inverse = ~x_value & MASK
+            found = [n for n in equal[0].get(inverse, []) if n not in downstream(net)]
+            if found and kind == "base":
+                x_net = found[0]
+            else:
+                out = new_name("net")
+                add_cell(new_name("cell"), "INVx1_ASAP7_75t_R", {"A": x_net, "Y": out})
+                values[out] = inverse
+                x_net = out
+            x_value = inverse
+            form = form.replace("~", "")
+        loads = list(base.loads.get(net, []))
+        value = form_value(form, values[net], x_value)
+        if form == "x":
+            built = x_net
+        else:
+            built = new_name("net")
+            master = "AND2x2_ASAP7_75t_R" if "&" in form else "OR2x2_ASAP7_75t_R"
+            add_cell(new_name("cell"), master, {"A": net, "B": x_net, "Y": built})
+        for load in move_loads(net, built, only=loads):
+            if load in sink_nets:
+                sinks_at[sink_nets[load]].remove(load)
+                sink_nets[load] = built
+                sinks_at.setdefault(built, []).append(load)
+        values.update(propagate(base, compiled, values, {built: value}))
+        return built
+
     rounds = 0
     while wrong and rounds < 400:
         rounds += 1
@@ -692,8 +887,22 @@ def main():
             broken = now_wrong - was_wrong
             return len(fixed) if fixed and not broken else 0
 
-        global _TRIAL
+        if args.rectify:
+            base_level.clear()
+            base_level.update(depths(base))
+        reach = {}
+        for key in sorted(wrong) if args.rectify else []:
+            for net in fan_in([sink_nets[key]]):
+                if net in base.driver and not base.is_macro(base.driver[net][0]):
+                    reach[net] = reach.get(net, 0) + 1
+        points = sorted(reach, key=lambda net: (-reach[net], net))[:RECTIFY_NETS]
+        offers = sorted([(0, "base", net, value) for value, net in table[0].items()]
+                        + [(price, "changed", new, changed_values[new]) for price, new in priced],
+                        key=lambda offer: (offer[0], offer[1], offer[2]))
+
+        global _TRIAL, _RECTIFY
         _TRIAL = trial
+        _RECTIFY = rectify
         pool = multiprocessing.get_context("fork").Pool(args.jobs) if args.jobs > 1 else None
         best = None
         position = 0
@@ -718,9 +927,31 @@ def main():
                     score = count / (1 + price)
                     if best is None or score > best[0]:
                         best = (score, net, new, None, price, count)
+        mends = pool.map(_run_rectify, points) if pool else [rectify(net) for net in points]
+        mend = None
+        for net, found in zip(points, mends):
+            if found is None:
+                continue
+            count, price, form, kind, name = found
+            score = count / (1 + price)
+            if (best is None or score > best[0]) and (mend is None or score > mend[0]):
+                mend = (score, net, form, kind, name, price, count)
         if pool:
             pool.close()
             pool.join()
+        if mend is not None:
+            score, net, form, kind, name, price, count = mend
+            before = wrong
+            built = mend_in_place(net, form, kind, name)
+            table[0] = by_value_table()
+            new_nets = [n for n in new_nets if changed_values[n] not in table[0]]
+            wrong = wrong_sinks(_View(values, {}))
+            if wrong - before:
+                sys.exit(f"eco: mending {net} in place broke {len(wrong - before)} sinks")
+            print(f"eco: round {rounds}: {net} takes {form} of {kind} net {name} as {built}, "
+                  f"{len(before) - len(wrong)} sinks mended, {len(wrong)} left, "
+                  f"{len(added)} cells added so far", flush=True)
+            continue
         if best is None:
             break
         score, net, new, _, price, count = best
