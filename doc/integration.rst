@@ -24,8 +24,7 @@ The figures in these notes were read from the layouts built at commit
 abstracts and the timing models in sections 3, 7.2 and 8 were read from
 the layouts built at commit 7bcdb9c and the views that the scripts of
 commit 461f392 wrote from them (run R14), and the slacks of section 2 from
-the base layouts of commit 5bd52e6 (run R18), whose top differs from the
-earlier ones only in its scan enable tree. Figures on paths through an SRAM
+the layouts and views of run R23, built at commit a352ed5. Figures on paths through an SRAM
 rest on the memories' typical-only timing views, which the constraints
 derate by 10%, and are estimates.
 
@@ -85,30 +84,30 @@ slack of the project's own constraints there to 0.01 ps, for the whole
 engine and for its input and output paths alone.
 
 The worst slacks of the engine with the written files are listed in the
-following table, on the base layouts of commit 5bd52e6 (run R18), where
-the target found them equal to those of the project's own constraints. The
-slice's six files give its own figures in the same way.
+following table, on the base layouts of run R23, where the target found
+them equal to those of the project's own constraints. The slice's six
+files give its own figures in the same way.
 
 =========================  ===========  ===========
 File                       Setup (ps)   Hold (ps)
 =========================  ===========  ===========
-``cdpi_top_func_SS.sdc``   14.71        47.18
-``cdpi_top_func_TT.sdc``   142.69       28.97
-``cdpi_top_func_FF.sdc``   206.48       13.44
-``cdpi_top_shift_SS.sdc``  661.74       47.18
-``cdpi_top_shift_TT.sdc``  749.87       28.97
-``cdpi_top_shift_FF.sdc``  794.36       13.44
+``cdpi_top_func_SS.sdc``   23.51        42.57
+``cdpi_top_func_TT.sdc``   151.61       28.21
+``cdpi_top_func_FF.sdc``   210.97       15.85
+``cdpi_top_shift_SS.sdc``  636.12       42.57
+``cdpi_top_shift_TT.sdc``  730.65       28.21
+``cdpi_top_shift_FF.sdc``  781.24       15.85
 =========================  ===========  ===========
 
 The B0 views are built the same way into ``build/handoff/top-b0/`` and
 ``build/handoff/slice-b0/`` (``make handoff HANDOFF_STEPPINGS="base b0"``),
-and the target passed on both B0 levels of run R21 (15 views each, 516
+and the target passed on both B0 levels of run R23 (15 views each, 516
 ports at the top, 675 at the slice; base views rebuilt beside them with the
-same figures as above). With the B0 slice views, the written files of the
-top give 10.90 ps of setup and 47.18 ps of hold at SS in ``func``; at TT
-and FF and in ``shift`` the top's figures are those of the base in the
-table above. The B0 slice's own files give 2.87 ps of setup and 42.24 ps
-of hold at SS in ``func``.
+figures above). With the B0 slice views, the written files of the top give
+-109.46 ps of setup and 42.57 ps of hold at SS in ``func``, the B0 slice's
+setup miss (section 9); at TT and FF and in ``shift`` the top's figures
+are those of the base in the table above. The B0 slice's own files give
+-116.76 ps of setup and 40.22 ps of hold at SS in ``func``.
 
 The corners are listed in the following table.
 
@@ -254,18 +253,18 @@ length in shift cycles.
 The chains are listed in the following table, as the scan shift check
 traced and simulated them in the routed netlists.
 
-======  ===========  ===============  ======  ========================  =============
-Chain   Clock        Pins             Length  Flops                     Polarity
-======  ===========  ===============  ======  ========================  =============
-0       ``clk``      ``scan_in[0]``,  4,167   4 x 810 in the slices,    inverting
-                     ``scan_out[0]``          927 in the top
-4       ``clk``      ``scan_in[4]``,  4,166   4 x 810 in the slices,    non-inverting
-                     ``scan_out[4]``          926 in the top
-1 to 3, ``clk``      ``scan_in[k]``,  4,170   4 x 811 in the slices,    non-inverting
-5 to 7               ``scan_out[k]``          926 in the top
-8       ``reg_clk``  ``scan_in[8]``,  161     161 in the top            inverting
-                     ``scan_out[8]``
-======  ===========  ===============  ======  ========================  =============
+=======  ===========  =================  ======  ========================  =============
+Chain    Clock        Pins               Length  Flops                     Polarity
+=======  ===========  =================  ======  ========================  =============
+0        ``clk``      ``scan_in[0]``,    4,167   4 x 810 in the slices,    inverting
+                      ``scan_out[0]``            927 in the top
+4        ``clk``      ``scan_in[4]``,    4,166   4 x 810 in the slices,    non-inverting
+                      ``scan_out[4]``            926 in the top
+1 to 3,  ``clk``      ``scan_in[k]``,    4,170   4 x 811 in the slices,    non-inverting
+5 to 7                ``scan_out[k]``            926 in the top
+8        ``reg_clk``  ``scan_in[8]``,    161     161 in the top            inverting
+                      ``scan_out[8]``
+=======  ===========  =================  ======  ========================  =============
 
 7 Port timing
 =============
@@ -424,13 +423,14 @@ layout are the same in both steppings: ``make top-b0`` refills and times
 the routed base top with the B0 slices and stops if the top's netlist or
 DEF differ from the base top's.
 
-The B0 stepping is not built on the current base, which carries the two
-RTL changes of specification section 14. On it ECO 1 takes 129 cells and
-is proved equal to its RTL, but the derivation of ECO 2 had added 306 cells
-with 183 differing sinks left when it was stopped, over the 250 that an ECO
-may add (run R22). The B0 levels last built, in run R21 (ECO 1 118 cells,
-ECO 2 219 cells, B0 slice SIGNOFF PASS), were made on the base before those
-changes and carry neither of them.
+The B0 stepping is built on the current base, which carries the two RTL
+changes of specification section 14, but it misses setup and is not signed
+off. ECO 1 takes 129 cells and ECO 2 250, and the B0 slice is proved equal
+to the B0 RTL. The B0 slice's sign-off reads -110.8 ps of setup at SS from
+``rst_n`` into the candidate counter, and flat timing of the B0 levels
+-109.7 ps on the slices' candidate counter and the candidate queue's owed
+count (run R23). Hold, scan shift, the reset check and the reset's arrival
+at the slices pass on B0.
 
 The items that remain open stand in ``signoff/pending`` (section 10).
 
@@ -438,19 +438,15 @@ The items that remain open stand in ``signoff/pending`` (section 10).
 =============
 
 The base stepping carries the two RTL changes of specification section 14.
-Run R22 laid out both levels again and ran the whole sign-off of each: the
-slice gives SIGNOFF PASS, and the top fails only its electrical check, on
-one input of a scan enable buffer 3.2 ps over the 0.32 ns slew limit at SS.
-A stage on the routed top repairs that tree (run R22, section 4), and the
-top's whole sign-off on the repaired layout has not been run. The project's
-checks pass, with 24.7 ps of flat setup slack at SS and 5.4 ps of flat hold
-slack at FF on the R22 layouts. The hand-off views of the base build. The
-open items stand in ``signoff/pending`` with their figures and causes:
+Run R23 ran the whole sign-off of the base slice and of the top with its
+repaired scan enable tree in the working build, and both give SIGNOFF
+PASS. The project's checks pass on the base, with 23.5 ps of flat
+setup slack at SS and 5.5 ps of flat hold slack at FF.
+The open items stand in ``signoff/pending`` with their figures and causes:
 
-* The top's whole sign-off on the layout with the repaired scan enable
-  tree.
-* The B0 stepping on the current base (section 9): the ECO 2 derivation
-  exceeds the 250 cells that an ECO may add.
+* The B0 stepping misses setup (section 9). The ECO 2 derivation reuses
+  base nets whose paths are longer than those of the B0 synthesis, and its
+  250 cells are the most that an ECO may add.
 * Sign-off's frozen check cannot judge the B0 top, whose own layout is the
   base top's byte for byte, and the goal on the top's changed cells takes
   its figures from that check. These are listed as tool items; the flow's

@@ -927,7 +927,8 @@ Commit     Change                                      Failing test
            the chain reads its rule row again
 d23110e    five input credits and a five-beat input    stream run, one flow on slice 3
            buffer in every slice
-=========  ==========================================  ============================== The B0 stepping's two changes (section 13) are
-the requirements' changes after netlist freeze. They are made as ECOs on
-the frozen design, as patches to a copy, so ``rtl/`` and its scripts still
-build the base.
+=========  ==========================================  ==============================
+
+The B0 stepping's two changes (section 13) are the requirements' changes
+after netlist freeze. They are made as ECOs on the frozen design, as
+patches to a copy, so ``rtl/`` and its scripts still build the base.

@@ -62,4 +62,10 @@ R22    whole sign-off            slice  +42.0        0         +9.8       0     
 R22    whole sign-off (FAIL)     top    +34.1        0         +11.4      0         0      die 183,750      ``r22_mended_base.rst``
 R22    slew stage, partial       top    +34.1        0         +11.3      0         0      die 183,750      ``r22_mended_base.rst``
 R22    ECO 2 derivation          slice  n/r          --        --         n/r       n/r    core 23,730      ``r22_mended_base.rst``
+R23    ECO 2, plain levels       slice  -127.2       -1,530    +11.0      --        0      core 23,730      ``r23_top_signoff_b0.rst``
+R23    ECO 2, delay levels       slice  -106.9       -1,042    +10.3      --        0      core 23,730      ``r23_top_signoff_b0.rst``
+R23    whole sign-off            slice  +42.0        0         +9.8       0         0      core 23,730      ``r23_top_signoff_b0.rst``
+R23    whole sign-off (FAIL)     top    +34.1        0         +11.3      0         0      die 183,750      ``r23_top_signoff_b0.rst``
+R23    whole sign-off            top    +34.1        0         +11.3      0         0      die 183,750      ``r23_top_signoff_b0.rst``
+R23    B0 sign-off (FAIL)        slice  -110.8       -868.5    +9.4       0         0      core 23,730      ``r23_top_signoff_b0.rst``
 =====  ========================  =====  ===========  ========  =========  ========  =====  ===============  ====================================
