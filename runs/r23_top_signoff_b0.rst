@@ -101,6 +101,15 @@ eq-slice-b0`` proved the B0 slice EQUIVALENT to the B0 RTL, and ECO 1 on
 the same base (129 cells) again passed equiv, rtl, frozen, placement and
 goals. ECO 2 alone passed frozen, placement and goals (250 cells).
 
+.. image:: ../doc/images/slice_b0_changes_r23.png
+   :alt: the B0 slice of run R23 with the cells of both changes marked
+
+The picture (``make slice-b0-map``, run R23, copied to
+``doc/images/slice_b0_changes_r23.png``) shows the B0 slice with its
+memories in grey, the 129 cells of ECO 1 in red and the 244 gates of ECO 2
+in blue (its six new registers, which keep their RTL names, are not
+marked).
+
 5 Project checks and views
 ==========================
 
